@@ -86,7 +86,9 @@ Port                 Dir    Width  Description
 
 A beat is transferred on a rising edge of ``clk_a`` at which ``fast_valid`` and
 ``fast_ready`` of its channel are both high. A beat carries zero, one or two
-stores and a close flag. Slot 1 may hold a store only when slot 0 does.
+stores and a close flag. Slot 1 may hold a store only when slot 0 does, and a
+slot 1 store without a slot 0 store is ignored (neither hashed, counted nor
+held).
 
 =======================  =====  ===========  =========================================
 Port                     Dir    Width        Description
@@ -241,7 +243,12 @@ entries, and a held write is released on AXI4 only after both records of its
 interval have matched. Writes of one channel leave in the order in which their
 stores were retired. Writes of different channels leave in an order that is
 free. A fast intake holds its ready low when its partition cannot take two more
-writes.
+writes, except while every write that the partition holds belongs to the open
+interval. Such an interval can still reach its P-th external store and close,
+so the intake keeps accepting beats. A held write of the next interval that a
+split beat then carries, and for which the partition has no room, waits inside
+the intake until a release frees its slot. The partition never holds more than
+P writes.
 
 Up to 32 writes are outstanding on AXI4. An error response is counted in
 AXI_ERRORS, logged in the fault log and sets IRQ_STATUS.AXIERR. It does not
@@ -275,7 +282,8 @@ the channel are the restart values captured, so V cannot move after them.
 The unverified held writes of the channel and its unverified ring entries are
 then dropped, and both intakes of the channel get a request that carries the
 channel's next epoch, the restart interval number (V + 1, or the value written
-to RESTART) and the restart hold write pointer.
+to RESTART) and the restart hold write pointer. A RESTART write of n sets V to
+n - 1 when the restart values are captured, so VERIFIED then reads n - 1.
 
 An intake that sees the request clears its signature and count, loads the
 request's values and acknowledges. Its rollback output is high from the cycle
@@ -296,10 +304,12 @@ and no record of an interval above V survives it.
 -----------------------
 
 Each reset asserts every control register of its domain asynchronously and is
-released through a two-flop synchronizer on the domain's own clock. The other
-two domains see the reset through synchronizers of their own, which hold their
-side of every crossing shared with the domain in reset until it has been
-released. A reset of any one domain rolls back every channel. The following
+released through a two-flop synchronizer on the domain's own clock. The clk_fab
+domain sees a reset of clk_a or clk_b, and both intake domains see a reset of
+clk_fab, through synchronizers of their own. These hold their side of every
+crossing shared with the domain in reset until it has been released. The clk_a
+and clk_b domains share no crossing, so each learns of the other's reset only
+through the rollback that follows it. A reset of any one domain rolls back every channel. The following
 table gives what each reset does.
 
 =============  ============================================================
@@ -312,8 +322,8 @@ Reset          Effect
 ``rst_b_n``    The same for the checker intakes and their crossings.
 ``rst_fab_n``  Rings, valid bits, hold buffer, release and register state are
                cleared, so every held write, verified or not, is lost. V is
-               set to 65535 and the epoch to 0, so every channel restarts at
-               interval 0 with an empty partition. Counters and the fault log
+               set to 65535 and the epoch register to 0, so every channel
+               restarts at interval 0, with epoch 1 and an empty partition. Counters and the fault log
                are cleared. Both intakes of every channel are rolled back.
 =============  ============================================================
 
@@ -361,8 +371,10 @@ ungated clock as a four-phase handshake. On a stop request the domain stops
 accepting transfers, completes what it has accepted into its crossings and any
 handshake step of its own, closes its gate and raises its acknowledge. It never
 waits on another domain's clock to do so, because an intake accepts a beat
-only when its crossing has room for all that the beat produces. Any
-combination of stopped domains is legal.
+only when its crossing has room for all that the beat produces. The one
+exception is a held write that waits for a slot in its partition (section 3.3).
+It stays inside the intake through the stop and goes into the crossing after
+the restart. Any combination of stopped domains is legal.
 
 When the request falls, the domain opens its gate, lowers the acknowledge and
 resumes. After ``stop_X_ack`` has risen, the clock of that domain may be

@@ -1,0 +1,197 @@
+// ============================================================================
+// rmu_check_cdc.sv
+// Checker record crossing and return paths, clk_b to clk_fab
+// ============================================================================
+
+module rmu_check_cdc
+  import rmu_pkg::*;
+#(
+  parameter int unsigned DEPTH = 4
+) (
+  // clk_b side
+  input  logic                          clk_b,
+  input  logic                          rst_b_n,
+  input  logic                          wr_valid,
+  input  logic [CHECK_ENTRY_BITS-1:0]   wr_entry,
+  output logic [3:0]                    wr_free,
+  output logic [15:0]                   verified_b,
+  output logic                          rb_req_b,
+  output logic                          rb_epoch_b,
+  output logic [15:0]                   rb_interval_b,
+  input  logic                          rb_ack_b,
+
+  // clk_fab side
+  input  logic                          clk_fab,
+  input  logic                          rst_fab_n,
+  output logic                          rd_valid,
+  output logic [CHECK_ENTRY_BITS-1:0]   rd_entry,
+  input  logic                          rd_pop,
+  input  logic [15:0]                   verified,
+  input  logic                          rb_req,
+  input  logic                          rb_epoch,
+  input  logic [15:0]                   rb_interval,
+  output logic                          rb_ack
+);
+
+  localparam int unsigned ADDR_BITS = $clog2(DEPTH);
+  localparam int unsigned PTR_BITS  = ADDR_BITS + 1;
+
+  // Reset value of the verified return path, Gray code of 16'hFFFF
+  localparam logic [15:0] VERIFIED_GRAY_RESET = 16'h8000;
+
+  // --------------------------------------------------------------------------
+  // Entry memory and write pointer (clk_b)
+  // --------------------------------------------------------------------------
+
+  logic [CHECK_ENTRY_BITS-1:0] entry_memory [DEPTH];
+  logic [PTR_BITS-1:0]        write_pointer;
+  logic [PTR_BITS-1:0]        write_next;
+  logic [PTR_BITS-1:0]        write_gray;
+  logic [PTR_BITS-1:0]        read_gray_b;
+  logic [PTR_BITS-1:0]        read_pointer_b;
+  logic [PTR_BITS-1:0]        free_next;
+  logic [PTR_BITS-1:0]        read_pointer;
+  logic [PTR_BITS-1:0]        read_next;
+  logic [PTR_BITS-1:0]        read_gray;
+  logic [PTR_BITS-1:0]        write_gray_fab;
+
+  always_ff @(posedge clk_b) begin
+    if (wr_valid) begin
+      entry_memory[write_pointer[ADDR_BITS-1:0]] <= wr_entry;
+    end
+  end
+
+  assign write_next = write_pointer + PTR_BITS'(wr_valid);
+
+  rmu_sync #(
+    .WIDTH       (PTR_BITS),
+    .RESET_VALUE (PTR_BITS'(0))
+  ) u_read_gray_sync (
+    .clk   (clk_b),
+    .rst_n (rst_b_n),
+    .d     (read_gray),
+    .q     (read_gray_b)
+  );
+
+  assign read_pointer_b = PTR_BITS'(gray_decode(16'(read_gray_b)));
+  assign free_next      = PTR_BITS'(DEPTH) - (write_next - read_pointer_b);
+
+  // The Gray pointer moves in the same edge as the memory write, and the
+  // free count only ever lags the read side.
+  always_ff @(posedge clk_b or negedge rst_b_n) begin
+    if (!rst_b_n) begin
+      write_pointer <= '0;
+      write_gray    <= '0;
+      wr_free       <= 4'(DEPTH);
+    end else begin
+      write_pointer <= write_next;
+      write_gray    <= PTR_BITS'(gray_encode(16'(write_next)));
+      wr_free       <= 4'(free_next);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read pointer (clk_fab)
+  // --------------------------------------------------------------------------
+
+  rmu_sync #(
+    .WIDTH       (PTR_BITS),
+    .RESET_VALUE (PTR_BITS'(0))
+  ) u_write_gray_sync (
+    .clk   (clk_fab),
+    .rst_n (rst_fab_n),
+    .d     (write_gray),
+    .q     (write_gray_fab)
+  );
+
+  assign rd_valid  = (read_gray != write_gray_fab);
+  assign rd_entry  = entry_memory[read_pointer[ADDR_BITS-1:0]];
+  assign read_next = read_pointer + PTR_BITS'(rd_valid & rd_pop);
+
+  always_ff @(posedge clk_fab or negedge rst_fab_n) begin
+    if (!rst_fab_n) begin
+      read_pointer <= '0;
+      read_gray    <= '0;
+    end else begin
+      read_pointer <= read_next;
+      read_gray    <= PTR_BITS'(gray_encode(16'(read_next)));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Verified number (clk_fab to clk_b)
+  // --------------------------------------------------------------------------
+
+  logic [15:0] verified_gray;
+  logic [15:0] verified_gray_b;
+
+  always_ff @(posedge clk_fab or negedge rst_fab_n) begin
+    if (!rst_fab_n) begin
+      verified_gray <= VERIFIED_GRAY_RESET;
+    end else begin
+      verified_gray <= gray_encode(verified);
+    end
+  end
+
+  rmu_sync #(
+    .WIDTH       (16),
+    .RESET_VALUE (VERIFIED_GRAY_RESET)
+  ) u_verified_sync (
+    .clk   (clk_b),
+    .rst_n (rst_b_n),
+    .d     (verified_gray),
+    .q     (verified_gray_b)
+  );
+
+  always_ff @(posedge clk_b or negedge rst_b_n) begin
+    if (!rst_b_n) begin
+      verified_b <= 16'hFFFF;
+    end else begin
+      verified_b <= gray_decode(verified_gray_b);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Rollback handshake
+  // --------------------------------------------------------------------------
+
+  logic request_sync;
+
+  rmu_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_request_sync (
+    .clk   (clk_b),
+    .rst_n (rst_b_n),
+    .d     (rb_req),
+    .q     (request_sync)
+  );
+
+  always_ff @(posedge clk_b or negedge rst_b_n) begin
+    if (!rst_b_n) begin
+      rb_req_b <= 1'b0;
+    end else begin
+      rb_req_b <= request_sync;
+    end
+  end
+
+  // The payload has been stable since before the request rose, so it is
+  // captured without synchronizers when the synchronized request rises.
+  always_ff @(posedge clk_b) begin
+    if (request_sync & ~rb_req_b) begin
+      rb_epoch_b    <= rb_epoch;
+      rb_interval_b <= rb_interval;
+    end
+  end
+
+  rmu_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_ack_sync (
+    .clk   (clk_fab),
+    .rst_n (rst_fab_n),
+    .d     (rb_ack_b),
+    .q     (rb_ack)
+  );
+
+endmodule

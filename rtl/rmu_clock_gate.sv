@@ -1,0 +1,20 @@
+// ============================================================================
+// rmu_clock_gate.sv
+// Root clock gate with scan test enable
+// ============================================================================
+
+module rmu_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  sky130_fd_sc_hd__sdlclkp_4 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule

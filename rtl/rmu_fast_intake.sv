@@ -1,0 +1,465 @@
+// ============================================================================
+// rmu_fast_intake.sv
+// Fast intake, CRC-64 folds and interval close
+// ============================================================================
+
+module rmu_fast_intake
+  import rmu_pkg::*;
+#(
+  parameter int unsigned NUM_CHANNELS = 4
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       stopping,
+  output logic                       idle,
+
+  input  logic                       valid,
+  output logic                       ready,
+  input  logic [1:0]                 store_valid,
+  input  logic                       close,
+  input  logic [63:0]                addr,
+  input  logic [127:0]               data,
+  input  logic [15:0]                strb,
+  input  logic [7:0]                 attr,
+  output logic                       rollback,
+
+  output logic                       wr_valid,
+  output logic [FAST_ENTRY_BITS-1:0] wr_entry,
+  input  logic [3:0]                 wr_free,
+
+  input  logic [SEQ_BITS-1:0]        rel_seq,
+  input  logic [15:0]                verified,
+  input  logic                       rb_req,
+  input  logic                       rb_epoch,
+  input  logic [15:0]                rb_interval,
+  input  logic [SEQ_BITS-1:0]        rb_wseq,
+  output logic                       rb_ack
+);
+
+  localparam int unsigned PARTITION   = partition_size(NUM_CHANNELS);
+  localparam int unsigned COUNT_BITS  = $clog2(PARTITION);
+  localparam int unsigned STAGE_DEPTH = 8;
+  localparam int unsigned STAGE_BITS  = $clog2(STAGE_DEPTH);
+
+  localparam logic [1:0] MODE_NONE   = 2'd0;
+  localparam logic [1:0] MODE_SINGLE = 2'd1;
+  localparam logic [1:0] MODE_PAIR   = 2'd2;
+
+  // --------------------------------------------------------------------------
+  // Rollback sequencing
+  // --------------------------------------------------------------------------
+
+  typedef enum logic [2:0] {
+    RB_WAIT   = 3'd0,
+    RB_RUN    = 3'd1,
+    RB_FLUSH  = 3'd2,
+    RB_SETTLE = 3'd3,
+    RB_ACKED  = 3'd4
+  } rb_state_t;
+
+  rb_state_t rb_state;
+  logic      rb_start;
+  logic      running;
+
+  assign rb_start = rb_req & ((rb_state == RB_WAIT) | (rb_state == RB_RUN));
+  assign running  = (rb_state == RB_RUN) & ~rb_req;
+
+  // The pipeline and staging are dropped when the request is seen, because
+  // the clk_fab side discards every entry of the old epoch anyway. The
+  // acknowledge then trails the last possible crossing write by two cycles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rb_state <= RB_WAIT;
+      rollback <= 1'b1;
+      rb_ack   <= 1'b0;
+    end else begin
+      case (rb_state)
+        RB_WAIT,
+        RB_RUN: begin
+          if (rb_req) begin
+            rb_state <= RB_FLUSH;
+            rollback <= 1'b1;
+          end
+        end
+        RB_FLUSH: begin
+          rb_state <= RB_SETTLE;
+        end
+        RB_SETTLE: begin
+          rb_state <= RB_ACKED;
+          rb_ack   <= 1'b1;
+        end
+        RB_ACKED: begin
+          if (!rb_req) begin
+            rb_state <= RB_RUN;
+            rollback <= 1'b0;
+            rb_ack   <= 1'b0;
+          end
+        end
+        default: begin
+          rb_state <= RB_WAIT;
+        end
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Beat capture
+  // --------------------------------------------------------------------------
+
+  logic                  beat_valid;
+  logic [1:0]            beat_store_valid;
+  logic                  beat_close;
+  logic [STORE_BITS-1:0] beat_message [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= valid & ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_store_valid <= store_valid;
+    beat_close       <= close;
+    beat_message[0]  <= store_message(addr[31:0], data[63:0], strb[7:0], attr[3:0]);
+    beat_message[1]  <= store_message(addr[63:32], data[127:64], strb[15:8], attr[7:4]);
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 1: classify the beat, message products
+  // --------------------------------------------------------------------------
+
+  logic [15:0]           interval;
+  logic [SEQ_BITS-1:0]   write_seq;
+  logic [COUNT_BITS-1:0] external_count;
+  logic                  external_last;
+  logic                  epoch;
+
+  logic                  slot0;
+  logic                  slot1;
+  logic                  external0;
+  logic                  external1;
+  logic                  split;
+  logic [COUNT_BITS:0]   external_sum;
+  logic                  auto_close;
+  logic                  close_first;
+  logic                  close_second;
+  logic [1:0]            beat_mode;
+  logic [1:0]            beat_writes;
+  logic [1:0]            beat_closes;
+  logic [2:0]            beat_entries;
+  logic [COUNT_BITS-1:0] external_next;
+
+  // Slot 1 counts only together with slot 0
+  assign slot0     = beat_store_valid[0];
+  assign slot1     = beat_store_valid[1] & beat_store_valid[0];
+  assign external0 = slot0 & beat_message[0][0];
+  assign external1 = slot1 & beat_message[1][0];
+
+  // P-th external store in slot 0 with a slot 1 store behind it
+  assign split        = external0 & slot1 & external_last;
+  assign external_sum = {1'b0, external_count} + (COUNT_BITS+1)'(external0) + (COUNT_BITS+1)'(external1);
+  assign auto_close   = (external_sum == (COUNT_BITS+1)'(PARTITION));
+  assign close_first  = split | beat_close | auto_close;
+  assign close_second = split & beat_close;
+
+  always_comb begin
+    if (split) begin
+      beat_mode = MODE_SINGLE;
+    end else if (slot1) begin
+      beat_mode = MODE_PAIR;
+    end else if (slot0) begin
+      beat_mode = MODE_SINGLE;
+    end else begin
+      beat_mode = MODE_NONE;
+    end
+  end
+
+  assign beat_writes  = 2'(external0) + 2'(external1);
+  assign beat_closes  = 2'(close_first) + 2'(close_second);
+  assign beat_entries = 3'(beat_writes) + 3'(beat_closes);
+
+  always_comb begin
+    if (split) begin
+      external_next = close_second ? '0 : COUNT_BITS'(external1);
+    end else if (close_first) begin
+      external_next = '0;
+    end else begin
+      external_next = external_sum[COUNT_BITS-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rb_start) begin
+      interval       <= rb_interval;
+      write_seq      <= rb_wseq;
+      epoch          <= rb_epoch;
+      external_count <= '0;
+      external_last  <= (PARTITION == 1);
+    end else if (beat_valid & running) begin
+      interval       <= interval + 16'(beat_closes);
+      write_seq      <= write_seq + SEQ_BITS'(beat_writes);
+      external_count <= external_next;
+      external_last  <= (external_next == COUNT_BITS'(PARTITION - 1));
+    end
+  end
+
+  // Message products. On a split the pair matrix sees slot 0 as zeros and
+  // gives the slot 1 product for the next interval.
+  logic [2*STORE_BITS-1:0] pair_message;
+  logic [63:0]             pair_product;
+  logic [63:0]             single_product;
+
+  assign pair_message = {beat_message[0] & {STORE_BITS{~split}}, beat_message[1]};
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      pair_product[i]   = ^(CRC_MESSAGE[i] & pair_message);
+      single_product[i] = ^(CRC_MESSAGE[i][STORE_BITS-1:0] & beat_message[0]);
+    end
+  end
+
+  // Stage 1 to 2 register
+  logic                  fold_valid;
+  logic [1:0]            fold_mode;
+  logic                  fold_split;
+  logic                  fold_close_first;
+  logic                  fold_close_second;
+  logic                  fold_hold0;
+  logic                  fold_hold1;
+  logic [15:0]           fold_interval;
+  logic [63:0]           fold_pair_product;
+  logic [63:0]           fold_single_product;
+  logic [STORE_BITS-1:0] fold_message [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fold_valid <= 1'b0;
+    end else begin
+      fold_valid <= beat_valid & running;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fold_mode           <= beat_mode;
+    fold_split          <= split;
+    fold_close_first    <= close_first;
+    fold_close_second   <= close_second;
+    fold_hold0          <= external0;
+    fold_hold1          <= external1;
+    fold_interval       <= interval;
+    fold_pair_product   <= pair_product;
+    fold_single_product <= single_product;
+    fold_message        <= beat_message;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 2: fold into the state, build entries
+  // --------------------------------------------------------------------------
+
+  logic [63:0] crc_state;
+  logic [15:0] store_count;
+  logic [63:0] state_single;
+  logic [63:0] state_pair;
+  logic [63:0] folded;
+  logic [63:0] second_signature;
+  logic [15:0] count_first;
+  logic [15:0] interval_second;
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      state_single[i] = ^(CRC_STATE_SINGLE[i] & crc_state);
+      state_pair[i]   = ^(CRC_STATE_PAIR[i] & crc_state);
+    end
+  end
+
+  always_comb begin
+    case (fold_mode)
+      MODE_SINGLE: folded = state_single ^ fold_single_product;
+      MODE_PAIR:   folded = state_pair ^ fold_pair_product;
+      default:     folded = crc_state;
+    endcase
+  end
+
+  // Slot 1 of a split starts the next interval from the initial value.
+  assign second_signature = CRC_INIT_SINGLE ^ fold_pair_product;
+  assign count_first      = store_count + 16'(fold_mode);
+  assign interval_second  = fold_interval + 16'd1;
+
+  always_ff @(posedge clk) begin
+    if (rb_start) begin
+      crc_state   <= CRC_INIT;
+      store_count <= '0;
+    end else if (fold_valid) begin
+      if (fold_split) begin
+        crc_state   <= fold_close_second ? CRC_INIT : second_signature;
+        store_count <= fold_close_second ? 16'd0 : 16'd1;
+      end else begin
+        crc_state   <= fold_close_first ? CRC_INIT : folded;
+        store_count <= fold_close_first ? 16'd0 : count_first;
+      end
+    end
+  end
+
+  // Entries in program order: slot 0 write, split record, slot 1 write,
+  // closing record
+  logic [FAST_ENTRY_BITS-1:0] push_entry [4];
+  logic [3:0]                 push_present;
+  logic [1:0]                 push_offset [4];
+  logic [2:0]                 push_total;
+  logic [RECORD_BITS-1:0]     first_record;
+  logic [RECORD_BITS-1:0]     second_record;
+
+  assign first_record  = record_payload(folded, count_first, fold_interval);
+  assign second_record = record_payload(second_signature, 16'd1, interval_second);
+
+  assign push_entry[0] = fast_write_entry(epoch, fold_interval, fold_message[0]);
+  assign push_entry[1] = fast_record_entry(epoch, first_record);
+  assign push_entry[2] = fast_write_entry(epoch, fold_split ? interval_second : fold_interval, fold_message[1]);
+  assign push_entry[3] = fast_record_entry(epoch, fold_split ? second_record : first_record);
+
+  assign push_present[0] = fold_valid & fold_hold0;
+  assign push_present[1] = fold_valid & fold_split;
+  assign push_present[2] = fold_valid & fold_hold1;
+  assign push_present[3] = fold_valid & (fold_split ? fold_close_second : fold_close_first);
+
+  assign push_offset[0] = 2'd0;
+  assign push_offset[1] = 2'(push_present[0]);
+  assign push_offset[2] = 2'(push_present[0]) + 2'(push_present[1]);
+  assign push_offset[3] = 2'(push_present[0]) + 2'(push_present[1]) + 2'(push_present[2]);
+  assign push_total     = 3'(push_offset[3]) + 3'(push_present[3]);
+
+  // --------------------------------------------------------------------------
+  // Staging into the crossing
+  // --------------------------------------------------------------------------
+
+  logic [FAST_ENTRY_BITS-1:0] stage_entry [STAGE_DEPTH];
+  logic [STAGE_BITS-1:0]      stage_head;
+  logic [STAGE_BITS-1:0]      stage_tail;
+  logic [STAGE_BITS:0]        stage_count;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (push_present[i]) begin
+        stage_entry[stage_tail + STAGE_BITS'(push_offset[i])] <= push_entry[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_head  <= '0;
+      stage_tail  <= '0;
+      stage_count <= '0;
+    end else if (rb_start) begin
+      stage_head  <= '0;
+      stage_tail  <= '0;
+      stage_count <= '0;
+    end else begin
+      stage_head  <= stage_head + STAGE_BITS'(wr_valid);
+      stage_tail  <= stage_tail + STAGE_BITS'(push_total);
+      stage_count <= stage_count + (STAGE_BITS+1)'(push_total) - (STAGE_BITS+1)'(wr_valid);
+    end
+  end
+
+  // A held write leaves only while the partition has a free slot. The slot 1
+  // write of a split can find the partition full of its own interval, and it
+  // waits here until the fab releases that interval.
+  logic [SEQ_BITS-1:0] sent_seq;
+  logic [SEQ_BITS-1:0] sent_outstanding;
+  logic                head_write;
+  logic                parked;
+
+  assign wr_entry         = stage_entry[stage_head];
+  assign head_write       = ~wr_entry[FAST_ENTRY_BITS-2];
+  assign sent_outstanding = sent_seq - rel_seq;
+  assign parked           = (stage_count != '0) & head_write & (sent_outstanding >= SEQ_BITS'(PARTITION));
+  assign wr_valid         = (stage_count != '0) & ~parked;
+
+  always_ff @(posedge clk) begin
+    if (rb_start) begin
+      sent_seq <= rb_wseq;
+    end else if (wr_valid & head_write) begin
+      sent_seq <= sent_seq + SEQ_BITS'(1);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Ready
+  // --------------------------------------------------------------------------
+
+  // ready is a register, so it must cover the beat that may be taken at this
+  // edge as well as the next one. A beat gives at most two writes, and three
+  // entries and one close unless it splits. Only one of the two beats can
+  // split, and only when the external count is within three of P.
+  //
+  // Credit alone would stall the open interval for good once it holds P - 3
+  // writes. When every unreleased write belongs to the open interval, beats
+  // are taken regardless, because that interval closes at P and any write
+  // beyond the partition waits in the staging behind its record.
+  logic [COUNT_BITS-1:0] external_after;
+  logic                  near_split;
+  logic [4:0]            backlog;
+  logic [5:0]            entries_needed;
+  logic [SEQ_BITS-1:0]   writes_after;
+  logic [SEQ_BITS-1:0]   outstanding;
+  logic [SEQ_BITS:0]     writes_needed;
+  logic [15:0]           interval_after;
+  logic [15:0]           distance;
+  logic [16:0]           closes_needed;
+  logic                  entries_ok;
+  logic                  credit_ok;
+  logic                  ring_ok;
+
+  assign external_after = beat_valid ? external_next : external_count;
+  assign near_split     = (external_after >= COUNT_BITS'(PARTITION - 3));
+
+  assign backlog        = 5'(beat_valid ? beat_entries : 3'd0) + 5'(push_total) + 5'(stage_count);
+  assign entries_needed = 6'(backlog) + (ready ? 6'd3 : 6'd0) + 6'd3 + 6'(near_split);
+  assign entries_ok     = (entries_needed <= 6'(wr_free));
+
+  assign writes_after   = write_seq + (beat_valid ? SEQ_BITS'(beat_writes) : '0);
+  assign outstanding    = writes_after - rel_seq;
+  assign writes_needed  = (SEQ_BITS+1)'(outstanding) + (ready ? 'd2 : 'd0) + 'd2;
+  assign credit_ok      = (writes_needed <= (SEQ_BITS+1)'(PARTITION)) | (outstanding == SEQ_BITS'(external_after));
+
+  assign interval_after = interval + (beat_valid ? 16'(beat_closes) : 16'd0);
+  assign distance       = interval_after - verified;
+  assign closes_needed  = 17'(distance) + (ready ? 17'd1 : 17'd0) + 17'd1 + 17'(near_split);
+  assign ring_ok        = (closes_needed <= 17'(PARTITION));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= running & ~stopping & entries_ok & credit_ok & ring_ok;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Idle for clock stop
+  // --------------------------------------------------------------------------
+
+  logic rb_busy;
+
+  assign rb_busy = rb_start | (rb_state == RB_FLUSH) | (rb_state == RB_SETTLE);
+  // A parked write waits on a release, never on the crossing, so it does not
+  // hold off a stop.
+  assign idle    = ~ready & ~beat_valid & ~fold_valid & ((stage_count == '0) | parked) & ~rb_busy;
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  // The reservation in ready holds only while the staging is as deep as the
+  // crossing.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      assert (wr_free <= 4'(STAGE_DEPTH));
+      assert (!wr_valid || (wr_free != 4'd0));
+      assert (sent_outstanding <= SEQ_BITS'(PARTITION));
+    end
+  end
+
+endmodule
