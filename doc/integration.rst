@@ -1,0 +1,203 @@
+.. ==========================================================================
+.. integration.rst
+.. Chip integration notes for the RMU block
+.. ==========================================================================
+
+===================================
+Amberjack-RMU Integration Notes
+===================================
+
+1 Block
+=======
+
+The RMU is delivered as one hardened block, ``rmu``, on sky130hd with ten
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside it. Its outline is an L,
+the bounding box less its top-right quarter. The first outline is 3,672.4 by
+1,906.2 um with a notch of 1,836.2 by 953.1 um, and it will shrink toward the
+55% utilization goal at RTL freeze. The outline of the delivered LEF is the
+one to use. The ports and registers are specified in the Amberjack-RMU
+Interface (doc/interface.rst) and the design in the Amberjack-RMU
+Specification (doc/specification.rst).
+
+No figure in these notes is measured yet. Power, timing margins and chain
+lengths will be added from the signed-off run.
+
+2 Clocks
+========
+
+The block takes three clocks that are mutually asynchronous, so no phase or
+frequency relation between them is assumed. They are listed below.
+
+===========  =========  ================================================  ==========
+Port         Frequency  Source                                            Insertion
+                                                                          cap
+===========  =========  ================================================  ==========
+``clk_fab``  100 MHz    chip clock generator, four times the backbone     4.5 ns
+                        100BASE-T1 MII clock
+``clk_a``    120 MHz    clock of the fast core cluster                    4.0 ns
+``clk_b``    60 MHz     clock of the checker core cluster                 4.0 ns
+===========  =========  ================================================  ==========
+
+The constraints take 3% of each period as setup uncertainty, and that must
+cover the jitter of each source. clk_fab must keep a duty cycle between 40%
+and 60%, because the SRAMs give their read data after its falling edge. The
+clock latency of each port register is in the block's Liberty views. Port
+timing counts from the mean clock arrival at the port registers, as given in
+the specification, section 7.3.
+
+A clock may be stopped at its source only after the domain's stop
+acknowledge has risen (section 4) or while its reset is asserted. In scan
+shift all three clock ports run at 25 MHz.
+
+3 Reset
+=======
+
+Each domain has its own active-low reset (``rst_fab_n``, ``rst_a_n``,
+``rst_b_n``). A reset may assert at any time, without a running clock, and
+may be released asynchronously, because the block synchronizes the release.
+Each reset must be held low for at least two periods of its own clock, 20 ns,
+17 ns and 34 ns. What each reset does, and the state of every port during
+it, is given in interface section 4.
+
+At power-up the three resets are asserted together and may be released in any
+order. The intakes hold ready low and rollback high until clk_fab is out of
+reset and has rolled every channel back to interval 0. A reset of clk_a or
+clk_b alone is legal at any time. It rolls back every channel, and each core
+must then rerun its task from the restart interval, which is one past the
+last verified interval (VERIFIED + 1). A reset of clk_fab loses every held
+write, verified or not.
+
+The AXI4 interconnect must be reset together with ``rst_fab_n``. A write
+response that arrives after that reset for a write issued before it is taken
+and ignored.
+
+4 Clock Stop
+============
+
+Each domain is stopped and restarted by a four-phase handshake on its own
+ungated clock, as follows:
+
+1. Raise ``stop_X_req``.
+2. Wait for ``stop_X_ack``. The domain has drained its crossings and closed
+   its root clock gate.
+3. Stop the clock at its source if wanted.
+4. To restart, run the clock again, then lower ``stop_X_req``. The
+   acknowledge falls and the domain resumes.
+
+A restart may come with a reset of the domain, and the request may then fall
+before, during or after the reset. Any combination of stopped domains is
+legal, and the other domains keep running. While clk_fab is stopped no write
+is released and every AHB-Lite transfer gets an ERROR response. The port
+state of each stopped domain is given in interface section 5.
+
+5 AXI4 Write Master
+===================
+
+The master only writes. Every write is one single-beat INCR burst of 8 bytes,
+with AW and W presented in the same cycle, ``axi_awid`` set to the channel
+number and ``axi_awcache`` taken from CTRL (reset value 0x3). The interconnect
+must keep the order of writes and responses within one ID, as AXI4 requires,
+because the writes of one channel are issued in program order.
+
+Up to 32 writes are outstanding. The block keeps one write a clk_fab cycle
+while the B latency, counted from the AW handshake to the B handshake, is at
+most 28 clk_fab cycles. A longer latency only lowers the release rate, and
+the fast cores are then stalled by their hold partitions. ``axi_bready`` is
+high except in reset and while clk_fab is stopped. An error response (SLVERR
+or DECERR) is counted and logged, and the write is not retried.
+
+Inputs and outputs of the AXI4 port take 5.0 ns of the clk_fab period outside
+the block.
+
+6 AHB-Lite Slave
+================
+
+The slave is on the ungated clk_fab and decodes ``ahb_haddr[11:2]``, a 4 KB
+region of word registers. Every transfer takes one wait state:
+``ahb_hreadyout`` is low in the first data-phase cycle and high, with the
+read data, in the second. While clk_fab is stopped a transfer gets a
+two-cycle ERROR response. ``ahb_irq`` is a level, high while an enabled
+IRQ_STATUS bit is set. Inputs and outputs take 5.0 ns of the clk_fab period
+outside the block.
+
+7 Scan
+======
+
+The block has eight scan chains, which are stitched after placement. The
+chains and their clocks are listed below.
+
+=========  =========  ===========================
+Chains     Clock      Ports
+=========  =========  ===========================
+0 to 3     clk_fab    ``scan_in[3:0]``, ``scan_out[3:0]``
+4 to 6     clk_a      ``scan_in[6:4]``, ``scan_out[6:4]``
+7          clk_b      ``scan_in[7]``, ``scan_out[7]``
+=========  =========  ===========================
+
+Shift runs at 25 MHz on all three clock ports with ``scan_en`` high.
+``test_mode`` high opens the root clock gates and holds every synchronized
+reset inactive, and it is held high for the whole test. ``scan_in`` and
+``scan_out`` take 10.0 ns of the 40 ns period outside the block. In functional
+use ``test_mode`` and ``scan_en`` must be held low. The chain lengths will be
+given with the stitched netlist.
+
+8 Pins
+======
+
+The pins are grouped by interface on the edges below, which are those of the
+first outline with the origin at the bounding box's lower-left corner. The
+pin counts and pitches are given in the specification, section 6.3.
+
+==========================  ===============================  =========================================
+Edge                        Place (um)                       Ports
+==========================  ===============================  =========================================
+west                        x = 0, y 0 to 1,906.2            ``fast_*``, channel 0 at the south
+south                       y = 0, x 350 to 1,836.2          ``chk_*``, channel 0 at the west
+east of the lower leg       x = 3,672.4, y 0 to 953.1        ``axi_*``, ``ahb_*``, ``fab_*``
+vertical notch edge         x = 1,836.2, y 953.1 to 1,906.2  clk_a, rst_a_n and stop_a pins near the
+                                                             corner, scan and test pins
+horizontal notch edge       y = 953.1, x 1,836.2 to 3,672.4  clk_fab, clk_b, their resets and stop
+                                                             pins near the corner, scan and test pins
+north of the west leg       y = 1,906.2                      none
+==========================  ===============================  =========================================
+
+Every port is registered inside the block, and no combinational path runs
+from an input to an output.
+
+9 Hand-off Views
+================
+
+The views are built from a clean checkout by ``make views`` and are written to
+``build/views/``. None of them is kept in the repository. They are listed
+below.
+
+=========  ======================================  ===============================================
+View       File                                    Content
+=========  ======================================  ===============================================
+GDS        ``rmu.gds``                             routed block merged with the SRAM layouts
+LEF        ``rmu.lef``                             outline, pins, met1 to met5 obstructions,
+                                                   vccd1 and vssd1 on met5
+Liberty    ``rmu_<corner>.lib``                    timing model at ss_100C_1v60, tt_025C_1v80
+                                                   and ff_n40C_1v95
+Netlist    ``rmu.v``                               final netlist with scan chains and SRAM
+                                                   instances
+SPEF       ``rmu_<corner>.spef``                   parasitics with maximum, nominal and minimum RC
+SDC        ``rmu_func.sdc``, ``rmu_shift.sdc``     constraints of the two modes, as signed off
+=========  ======================================  ===============================================
+
+The SRAM kit has a typical Liberty view only, so the SRAMs are timed with a
+10% derate at every corner, and the SRAM part of every Liberty view is an
+estimate.
+
+10 Power
+========
+
+The block has one supply pair, ``vccd1`` and ``vssd1``, at 1.80 V nominal.
+Its supply pins are the horizontal met5 straps, and the chip grid must join
+them at the block edge. The block uses every layer from met1 to met5, so no
+chip wire can pass over it.
+
+The static IR drop limit is 3% of the supply on each rail, counted from the
+block's met5 pins, with each SRAM taken at 10 mW (estimate). The chip's own
+drop to those pins adds to it and must be budgeted at the chip level. The
+power of the sustained workload will be added from the signed-off run.
