@@ -120,6 +120,7 @@ module rmu_check_intake
   // --------------------------------------------------------------------------
 
   logic [15:0]           interval;
+  logic [15:0]           interval_plus1;
   logic [COUNT_BITS-1:0] external_count;
   logic                  external_last;
   logic                  epoch;
@@ -143,11 +144,15 @@ module rmu_check_intake
   always_ff @(posedge clk) begin
     if (rb_start) begin
       interval       <= rb_interval;
+      interval_plus1 <= rb_interval + 16'd1;
       epoch          <= rb_epoch;
       external_count <= '0;
       external_last  <= (PARTITION == 1);
     end else if (beat_valid & running) begin
-      interval       <= interval + 16'(close_any);
+      if (close_any) begin
+        interval       <= interval_plus1;
+        interval_plus1 <= interval_plus1 + 16'd1;
+      end
       external_count <= external_next;
       external_last  <= (external_next == COUNT_BITS'(PARTITION - 1));
     end
@@ -235,9 +240,10 @@ module rmu_check_intake
   // edge and the next one, one record and one close each.
   logic [2:0]  backlog;
   logic [3:0]  entries_needed;
-  logic [15:0] interval_after;
   logic [15:0] distance;
-  logic [16:0] closes_needed;
+  logic [15:0] distance_closed;
+  logic        ring_fit;
+  logic        ring_fit_closed;
   logic        entries_ok;
   logic        ring_ok;
 
@@ -245,10 +251,13 @@ module rmu_check_intake
   assign entries_needed = 4'(backlog) + (ready ? 4'd1 : 4'd0) + 4'd1;
   assign entries_ok     = (entries_needed <= wr_free);
 
-  assign interval_after = interval + 16'(beat_valid & close_any);
-  assign distance       = interval_after - verified;
-  assign closes_needed  = 17'(distance) + (ready ? 17'd1 : 17'd0) + 17'd1;
-  assign ring_ok        = (closes_needed <= 17'(PARTITION));
+  // The ring bound is formed for both outcomes of the beat in stage 1, which
+  // then only selects one
+  assign distance        = interval - verified;
+  assign distance_closed = interval_plus1 - verified;
+  assign ring_fit        = (17'(distance) + (ready ? 17'd1 : 17'd0) + 17'd1 <= 17'(PARTITION));
+  assign ring_fit_closed = (17'(distance_closed) + (ready ? 17'd1 : 17'd0) + 17'd1 <= 17'(PARTITION));
+  assign ring_ok         = (beat_valid & close_any) ? ring_fit_closed : ring_fit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

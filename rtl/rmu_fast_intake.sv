@@ -131,9 +131,16 @@ module rmu_fast_intake
   // --------------------------------------------------------------------------
 
   logic [15:0]           interval;
+  logic [15:0]           interval_plus1;
+  logic [15:0]           interval_plus2;
   logic [SEQ_BITS-1:0]   write_seq;
+  logic [SEQ_BITS-1:0]   write_seq_plus1;
+  logic [SEQ_BITS-1:0]   write_seq_plus2;
+  logic [SEQ_BITS-1:0]   open_start;
   logic [COUNT_BITS-1:0] external_count;
   logic                  external_last;
+  logic                  external_second_last;
+  logic [2:0]            external_high;
   logic                  epoch;
 
   logic                  slot0;
@@ -141,7 +148,7 @@ module rmu_fast_intake
   logic                  external0;
   logic                  external1;
   logic                  split;
-  logic [COUNT_BITS:0]   external_sum;
+  logic [COUNT_BITS-1:0] external_sum;
   logic                  auto_close;
   logic                  close_first;
   logic                  close_second;
@@ -159,8 +166,8 @@ module rmu_fast_intake
 
   // P-th external store in slot 0 with a slot 1 store behind it
   assign split        = external0 & slot1 & external_last;
-  assign external_sum = {1'b0, external_count} + (COUNT_BITS+1)'(external0) + (COUNT_BITS+1)'(external1);
-  assign auto_close   = (external_sum == (COUNT_BITS+1)'(PARTITION));
+  assign external_sum = external_count + COUNT_BITS'(external0) + COUNT_BITS'(external1);
+  assign auto_close   = (external_last & (external0 ^ external1)) | (external_second_last & external0 & external1);
   assign close_first  = split | beat_close | auto_close;
   assign close_second = split & beat_close;
 
@@ -186,22 +193,70 @@ module rmu_fast_intake
     end else if (close_first) begin
       external_next = '0;
     end else begin
-      external_next = external_sum[COUNT_BITS-1:0];
+      external_next = external_sum;
+    end
+  end
+
+  // Counters with incremented copies
+  logic [15:0]         interval_step  [5];
+  logic [SEQ_BITS-1:0] write_seq_step [5];
+  logic [SEQ_BITS-1:0] open_start_next;
+
+  always_comb begin
+    interval_step[0]  = interval;
+    interval_step[1]  = interval_plus1;
+    interval_step[2]  = interval_plus2;
+    interval_step[3]  = interval_plus2 + 16'd1;
+    interval_step[4]  = interval_plus2 + 16'd2;
+    write_seq_step[0] = write_seq;
+    write_seq_step[1] = write_seq_plus1;
+    write_seq_step[2] = write_seq_plus2;
+    write_seq_step[3] = write_seq_plus2 + SEQ_BITS'(1);
+    write_seq_step[4] = write_seq_plus2 + SEQ_BITS'(2);
+  end
+
+  // open_start is the sequence number of the first write of the open
+  // interval, which is write_seq less the external count
+  always_comb begin
+    if (split & ~close_second) begin
+      open_start_next = write_seq_plus1;
+    end else if (close_first) begin
+      open_start_next = write_seq_step[3'(beat_writes)];
+    end else begin
+      open_start_next = open_start;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rb_start) begin
-      interval       <= rb_interval;
-      write_seq      <= rb_wseq;
-      epoch          <= rb_epoch;
-      external_count <= '0;
-      external_last  <= (PARTITION == 1);
+      interval             <= rb_interval;
+      interval_plus1       <= rb_interval + 16'd1;
+      interval_plus2       <= rb_interval + 16'd2;
+      write_seq            <= rb_wseq;
+      write_seq_plus1      <= rb_wseq + SEQ_BITS'(1);
+      write_seq_plus2      <= rb_wseq + SEQ_BITS'(2);
+      open_start           <= rb_wseq;
+      epoch                <= rb_epoch;
+      external_count       <= '0;
+      external_last        <= (PARTITION == 1);
+      external_second_last <= (PARTITION == 2);
+      for (int k = 0; k < 3; k++) begin
+        external_high[k] <= (k + 3 >= PARTITION);
+      end
     end else if (beat_valid & running) begin
-      interval       <= interval + 16'(beat_closes);
-      write_seq      <= write_seq + SEQ_BITS'(beat_writes);
-      external_count <= external_next;
-      external_last  <= (external_next == COUNT_BITS'(PARTITION - 1));
+      interval             <= interval_step[3'(beat_closes)];
+      interval_plus1       <= interval_step[3'(beat_closes) + 3'd1];
+      interval_plus2       <= interval_step[3'(beat_closes) + 3'd2];
+      write_seq            <= write_seq_step[3'(beat_writes)];
+      write_seq_plus1      <= write_seq_step[3'(beat_writes) + 3'd1];
+      write_seq_plus2      <= write_seq_step[3'(beat_writes) + 3'd2];
+      open_start           <= open_start_next;
+      external_count       <= external_next;
+      external_last        <= (external_next == COUNT_BITS'(PARTITION - 1));
+      external_second_last <= (external_next == COUNT_BITS'(PARTITION - 2));
+      for (int k = 0; k < 3; k++) begin
+        external_high[k] <= ((COUNT_BITS+2)'(external_next) + (COUNT_BITS+2)'(k) >= (COUNT_BITS+2)'(PARTITION - 3));
+      end
     end
   end
 
@@ -229,6 +284,7 @@ module rmu_fast_intake
   logic                  fold_hold0;
   logic                  fold_hold1;
   logic [15:0]           fold_interval;
+  logic [15:0]           fold_interval_plus1;
   logic [63:0]           fold_pair_product;
   logic [63:0]           fold_single_product;
   logic [STORE_BITS-1:0] fold_message [2];
@@ -249,6 +305,7 @@ module rmu_fast_intake
     fold_hold0          <= external0;
     fold_hold1          <= external1;
     fold_interval       <= interval;
+    fold_interval_plus1 <= interval_plus1;
     fold_pair_product   <= pair_product;
     fold_single_product <= single_product;
     fold_message        <= beat_message;
@@ -260,6 +317,8 @@ module rmu_fast_intake
 
   logic [63:0] crc_state;
   logic [15:0] store_count;
+  logic [15:0] store_count_plus1;
+  logic [15:0] store_count_plus2;
   logic [63:0] state_single;
   logic [63:0] state_pair;
   logic [63:0] folded;
@@ -284,20 +343,38 @@ module rmu_fast_intake
 
   // Slot 1 of a split starts the next interval from the initial value.
   assign second_signature = CRC_INIT_SINGLE ^ fold_pair_product;
-  assign count_first      = store_count + 16'(fold_mode);
-  assign interval_second  = fold_interval + 16'd1;
+  // The count carries incremented copies, so the record needs no adder
+  always_comb begin
+    case (fold_mode)
+      MODE_SINGLE: count_first = store_count_plus1;
+      MODE_PAIR:   count_first = store_count_plus2;
+      default:     count_first = store_count;
+    endcase
+  end
+  assign interval_second  = fold_interval_plus1;
 
   always_ff @(posedge clk) begin
     if (rb_start) begin
-      crc_state   <= CRC_INIT;
-      store_count <= '0;
+      crc_state         <= CRC_INIT;
+      store_count       <= 16'd0;
+      store_count_plus1 <= 16'd1;
+      store_count_plus2 <= 16'd2;
     end else if (fold_valid) begin
       if (fold_split) begin
-        crc_state   <= fold_close_second ? CRC_INIT : second_signature;
-        store_count <= fold_close_second ? 16'd0 : 16'd1;
+        crc_state         <= fold_close_second ? CRC_INIT : second_signature;
+        store_count       <= fold_close_second ? 16'd0 : 16'd1;
+        store_count_plus1 <= fold_close_second ? 16'd1 : 16'd2;
+        store_count_plus2 <= fold_close_second ? 16'd2 : 16'd3;
+      end else if (fold_close_first) begin
+        crc_state         <= CRC_INIT;
+        store_count       <= 16'd0;
+        store_count_plus1 <= 16'd1;
+        store_count_plus2 <= 16'd2;
       end else begin
-        crc_state   <= fold_close_first ? CRC_INIT : folded;
-        store_count <= fold_close_first ? 16'd0 : count_first;
+        crc_state         <= folded;
+        store_count       <= count_first;
+        store_count_plus1 <= count_first + 16'd1;
+        store_count_plus2 <= count_first + 16'd2;
       end
     end
   end
@@ -398,36 +475,91 @@ module rmu_fast_intake
   // writes. When every unreleased write belongs to the open interval, beats
   // are taken regardless, because that interval closes at P and any write
   // beyond the partition waits in the staging behind its record.
-  logic [COUNT_BITS-1:0] external_after;
+  //
+  // Each sum is formed ahead for every count of writes, closes or entries
+  // that the beat in stage 1 can add, and that beat only selects the result.
   logic                  near_split;
-  logic [4:0]            backlog;
-  logic [5:0]            entries_needed;
-  logic [SEQ_BITS-1:0]   writes_after;
+  logic                  count_after_close;
+  logic [1:0]            writes_taken;
+  logic [1:0]            closes_taken;
+  logic [2:0]            entries_taken;
+  logic [4:0]            entries_fixed;
+  logic [5:0]            entries_fit;
+  logic [SEQ_BITS-1:0]   outstanding_step [3];
+  logic [2:0]            open_step;
+  logic                  open_only;
+  logic                  all_open;
   logic [SEQ_BITS-1:0]   outstanding;
-  logic [SEQ_BITS:0]     writes_needed;
-  logic [15:0]           interval_after;
-  logic [15:0]           distance;
-  logic [16:0]           closes_needed;
+  logic [15:0]           distance_step [3];
+  logic [1:0]            ring_fit [3];
   logic                  entries_ok;
   logic                  credit_ok;
   logic                  ring_ok;
 
-  assign external_after = beat_valid ? external_next : external_count;
-  assign near_split     = (external_after >= COUNT_BITS'(PARTITION - 3));
+  // Near split: the external count after stage 1 is within three of P
+  assign count_after_close = split & ~close_second & external1;
 
-  assign backlog        = 5'(beat_valid ? beat_entries : 3'd0) + 5'(push_total) + 5'(stage_count);
-  assign entries_needed = 6'(backlog) + (ready ? 6'd3 : 6'd0) + 6'd3 + 6'(near_split);
-  assign entries_ok     = (entries_needed <= 6'(wr_free));
+  always_comb begin
+    if (!beat_valid) begin
+      near_split = external_high[0];
+    end else if (close_first) begin
+      near_split = ((COUNT_BITS+2)'(count_after_close) >= (COUNT_BITS+2)'(PARTITION - 3));
+    end else begin
+      near_split = external_high[beat_writes];
+    end
+  end
 
-  assign writes_after   = write_seq + (beat_valid ? SEQ_BITS'(beat_writes) : '0);
-  assign outstanding    = writes_after - rel_seq;
-  assign writes_needed  = (SEQ_BITS+1)'(outstanding) + (ready ? 'd2 : 'd0) + 'd2;
-  assign credit_ok      = (writes_needed <= (SEQ_BITS+1)'(PARTITION)) | (outstanding == SEQ_BITS'(external_after));
+  assign writes_taken  = beat_valid ? beat_writes : 2'd0;
+  assign closes_taken  = beat_valid ? beat_closes : 2'd0;
+  assign entries_taken = beat_valid ? beat_entries : 3'd0;
 
-  assign interval_after = interval + (beat_valid ? 16'(beat_closes) : 16'd0);
-  assign distance       = interval_after - verified;
-  assign closes_needed  = 17'(distance) + (ready ? 17'd1 : 17'd0) + 17'd1 + 17'(near_split);
-  assign ring_ok        = (closes_needed <= 17'(PARTITION));
+  // Crossing entries
+  assign entries_fixed = 5'(push_total) + 5'(stage_count) + (ready ? 5'd6 : 5'd3);
+
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      entries_fit[k] = (6'(entries_fixed) + 6'(k) <= 6'(wr_free));
+    end
+  end
+
+  assign entries_ok = entries_fit[3'(entries_taken) + 3'(near_split)];
+
+  // Hold credit, or every unreleased write in the open interval
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      outstanding_step[k] = write_seq_step[k] - rel_seq;
+      open_step[k]        = (rel_seq == write_seq_step[k]);
+    end
+  end
+
+  assign open_only = (rel_seq == open_start);
+
+  always_comb begin
+    if (!beat_valid) begin
+      all_open = open_only;
+    end else if (split & ~close_second) begin
+      all_open = open_step[1];
+    end else if (close_first) begin
+      all_open = open_step[beat_writes];
+    end else begin
+      all_open = open_only;
+    end
+  end
+
+  assign outstanding = outstanding_step[writes_taken];
+  assign credit_ok   = ((SEQ_BITS+1)'(outstanding) + (ready ? 'd2 : 'd0) + 'd2 <= (SEQ_BITS+1)'(PARTITION)) | all_open;
+
+  // Ring bound
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      distance_step[k] = interval_step[k] - verified;
+      for (int j = 0; j < 2; j++) begin
+        ring_fit[k][j] = (17'(distance_step[k]) + (ready ? 17'd1 : 17'd0) + 17'd1 + 17'(j) <= 17'(PARTITION));
+      end
+    end
+  end
+
+  assign ring_ok = ring_fit[closes_taken][near_split];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

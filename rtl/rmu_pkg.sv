@@ -129,11 +129,12 @@ package rmu_pkg;
     return value ^ (value >> 1);
   endfunction
 
+  // Each bit is the parity of the Gray bits at and above it, written as its
+  // own reduction so that it maps to a tree and not to a chain of 16 gates.
   function automatic logic [15:0] gray_decode(input logic [15:0] gray);
     logic [15:0] value;
-    value[15] = gray[15];
-    for (int i = 14; i >= 0; i--) begin
-      value[i] = value[i+1] ^ gray[i];
+    for (int i = 0; i < 16; i++) begin
+      value[i] = ^(gray >> i);
     end
     return value;
   endfunction

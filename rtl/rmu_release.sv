@@ -57,8 +57,9 @@ module rmu_release #(
   // Release arbiter
   // ==========================================================================
 
-  // pending counts writes read from the hold buffer but not yet on AXI, and
-  // is kept at or below the queue depth so a stalled output never loses one
+  // pending counts writes read from the hold buffer and not yet popped from
+  // the queue, and is kept at or below the queue depth so a stalled output
+  // never loses one
   logic [2:0]   pending_q;
   logic [N-1:0] request;
   logic [N-1:0] above_q;
@@ -157,28 +158,39 @@ module rmu_release #(
   // Output queue
   // ==========================================================================
 
+  // Every write read from the hold buffer is pushed, also one that goes
+  // straight to the output registers. The load is seen a cycle later through
+  // loaded_q, which pops the entry and counts the write as outstanding, so
+  // that AWREADY and WREADY reach only the output registers.
   write_t     queue_q [QUEUE_DEPTH];
   logic [1:0] queue_head_q;
   logic [1:0] queue_tail_q;
   logic [2:0] queue_count_q;
-  logic       queue_empty;
-
-  assign queue_empty = queue_count_q == '0;
-
+  logic       loaded_q;
   logic [5:0] outstanding_q;
+  logic       awvalid_q;
+  logic       wvalid_q;
+
+  logic [1:0] queue_front;
+  logic       queue_waiting;
+  logic       room;
   logic       have_next;
+  logic       output_free;
   logic       load;
-  logic       push;
-  logic       pop;
   write_t     next_write;
+
+  assign queue_front   = queue_head_q + 2'(loaded_q);
+  assign queue_waiting = queue_count_q != 3'(loaded_q);
+
+  // The write loaded at the last edge is not yet in outstanding_q
+  assign room = loaded_q ? (outstanding_q < 6'(OUTSTANDING - 1)) : (outstanding_q < 6'(OUTSTANDING));
 
   // AW and W of one write leave together, so the next write is loaded only
   // once both channels are free
-  assign have_next  = (~queue_empty | data_valid_q) & (outstanding_q < 6'(OUTSTANDING));
-  assign load       = have_next & (~axi_awvalid | axi_awready) & (~axi_wvalid | axi_wready);
-  assign next_write = queue_empty ? data_write : queue_q[queue_head_q];
-  assign pop        = load & ~queue_empty;
-  assign push       = data_valid_q & ~(load & queue_empty);
+  assign have_next   = (queue_waiting | data_valid_q) & room;
+  assign output_free = (~awvalid_q | axi_awready) & (~wvalid_q | axi_wready);
+  assign load        = have_next & output_free;
+  assign next_write  = queue_waiting ? queue_q[queue_front] : data_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -187,19 +199,17 @@ module rmu_release #(
       queue_count_q <= '0;
       pending_q     <= '0;
     end else begin
-      if (push) begin
+      if (data_valid_q) begin
         queue_tail_q <= queue_tail_q + 2'd1;
       end
-      if (pop) begin
-        queue_head_q <= queue_head_q + 2'd1;
-      end
-      queue_count_q <= queue_count_q + {2'd0, push} - {2'd0, pop};
-      pending_q     <= pending_q + {2'd0, release_valid} - {2'd0, load};
+      queue_head_q  <= queue_front;
+      queue_count_q <= queue_count_q + {2'd0, data_valid_q} - {2'd0, loaded_q};
+      pending_q     <= pending_q + {2'd0, release_valid} - {2'd0, loaded_q};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (data_valid_q) begin
       queue_q[queue_tail_q] <= data_write;
     end
   end
@@ -208,8 +218,6 @@ module rmu_release #(
   // AW and W output registers
   // ==========================================================================
 
-  logic       awvalid_q;
-  logic       wvalid_q;
   write_t     out_q;
   logic [3:0] awcache_q;
 
@@ -217,11 +225,13 @@ module rmu_release #(
     if (!rst_n) begin
       awvalid_q <= 1'b0;
       wvalid_q  <= 1'b0;
+      loaded_q  <= 1'b0;
       out_q     <= '0;
       awcache_q <= '0;
     end else begin
       awvalid_q <= load | (awvalid_q & ~axi_awready);
       wvalid_q  <= load | (wvalid_q & ~axi_wready);
+      loaded_q  <= load;
       if (load) begin
         out_q     <= next_write;
         awcache_q <= awcache;
@@ -261,7 +271,7 @@ module rmu_release #(
     end else begin
       bready_q      <= ~(stopping & quiet);
       response_q    <= axi_bvalid & bready_q;
-      outstanding_q <= outstanding_q + {5'd0, load} - {5'd0, response_counted};
+      outstanding_q <= outstanding_q + {5'd0, loaded_q} - {5'd0, response_counted};
     end
   end
 
@@ -270,7 +280,9 @@ module rmu_release #(
     response_error_q <= axi_bresp[1];
   end
 
-  // A response with nothing outstanding belongs to a write from before reset
+  // A response with nothing outstanding belongs to a write from before reset.
+  // The earliest response to a write comes two cycles after loaded_q, so the
+  // late count never takes one for such a response.
   assign response_counted = response_q & (outstanding_q != '0);
   assign axi_bready       = bready_q;
   assign axi_error_event  = response_counted & response_error_q;
@@ -281,20 +293,27 @@ module rmu_release #(
   // Events and idle
   // ==========================================================================
 
-  logic [N-1:0] release_event_q;
+  logic       accepted_q;
+  logic [2:0] accepted_channel_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      release_event_q <= '0;
+      accepted_q <= 1'b0;
     end else begin
-      for (int c = 0; c < N; c++) begin
-        release_event_q[c] <= awvalid_q & axi_awready & (out_q.channel == 3'(c));
-      end
+      accepted_q <= awvalid_q & axi_awready;
     end
   end
 
-  assign release_event = release_event_q;
+  always_ff @(posedge clk) begin
+    accepted_channel_q <= out_q.channel;
+  end
 
-  assign idle = quiet & ~bready_q & ~response_q & ~|release_event_q;
+  always_comb begin
+    for (int c = 0; c < N; c++) begin
+      release_event[c] = accepted_q & (accepted_channel_q == 3'(c));
+    end
+  end
+
+  assign idle = quiet & ~bready_q & ~response_q & ~accepted_q;
 
 endmodule
