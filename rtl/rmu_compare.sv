@@ -67,7 +67,8 @@ module rmu_compare
   output logic                                idle
 );
 
-  localparam int unsigned N = NUM_CHANNELS;
+  localparam int unsigned N            = NUM_CHANNELS;
+  localparam logic [1:0]  QUIET_CYCLES = 2'd3;
 
   typedef enum logic [1:0] {
     RUN     = 2'd0,
@@ -201,7 +202,7 @@ module rmu_compare
         end
         REQUEST: begin
           if (fast_rb_ack[c] && check_rb_ack[c]
-              && fast_quiet_q[c] == 2'd2 && check_quiet_q[c] == 2'd2) begin
+              && fast_quiet_q[c] == QUIET_CYCLES && check_quiet_q[c] == QUIET_CYCLES) begin
             state_next[c] = RELEASE;
           end
         end
@@ -274,15 +275,17 @@ module rmu_compare
           again_q[c] <= 1'b1;
         end
 
-        // Crossing drained once rd_valid stays low for two cycles after ack
+        // Crossing drained once rd_valid stays low for three cycles after
+        // ack. The third cycle covers the head register of the crossing,
+        // which shows a late entry one cycle after its pointer arrives.
         if (!fast_rb_ack[c] || fast_rd_valid[c]) begin
           fast_quiet_q[c] <= '0;
-        end else if (fast_quiet_q[c] != 2'd2) begin
+        end else if (fast_quiet_q[c] != QUIET_CYCLES) begin
           fast_quiet_q[c] <= fast_quiet_q[c] + 2'd1;
         end
         if (!check_rb_ack[c] || check_rd_valid[c]) begin
           check_quiet_q[c] <= '0;
-        end else if (check_quiet_q[c] != 2'd2) begin
+        end else if (check_quiet_q[c] != QUIET_CYCLES) begin
           check_quiet_q[c] <= check_quiet_q[c] + 2'd1;
         end
       end

@@ -95,7 +95,7 @@ module rmu_fast_cdc
   end
 
   // --------------------------------------------------------------------------
-  // Read pointer (clk_fab)
+  // Read pointer and head register (clk_fab)
   // --------------------------------------------------------------------------
 
   rmu_sync #(
@@ -108,17 +108,32 @@ module rmu_fast_cdc
     .q     (write_gray_fab)
   );
 
-  assign rd_valid  = (read_gray != write_gray_fab);
-  assign rd_entry  = entry_memory[read_pointer[ADDR_BITS-1:0]];
-  assign read_next = read_pointer + PTR_BITS'(rd_valid & rd_pop);
+  // The head entry is held in a register, so that the arbiter behind it
+  // starts from flops. A slot is freed when its entry moves into the head.
+  logic memory_valid;
+  logic head_load;
+
+  assign memory_valid = (read_gray != write_gray_fab);
+  assign head_load    = memory_valid & (~rd_valid | rd_pop);
+  assign read_next    = read_pointer + PTR_BITS'(1);
 
   always_ff @(posedge clk_fab or negedge rst_fab_n) begin
     if (!rst_fab_n) begin
       read_pointer <= '0;
       read_gray    <= '0;
+      rd_valid     <= 1'b0;
     end else begin
-      read_pointer <= read_next;
-      read_gray    <= PTR_BITS'(gray_encode(16'(read_next)));
+      if (head_load) begin
+        read_pointer <= read_next;
+        read_gray    <= PTR_BITS'(gray_encode(16'(read_next)));
+      end
+      rd_valid     <= head_load | (rd_valid & ~rd_pop);
+    end
+  end
+
+  always_ff @(posedge clk_fab) begin
+    if (head_load) begin
+      rd_entry <= entry_memory[read_pointer[ADDR_BITS-1:0]];
     end
   end
 

@@ -140,7 +140,8 @@ module rmu_fast_intake
   logic [COUNT_BITS-1:0] external_count;
   logic                  external_last;
   logic                  external_second_last;
-  logic [2:0]            external_high;
+  logic                  split_near;
+  logic                  split_ahead;
   logic                  epoch;
 
   logic                  slot0;
@@ -240,9 +241,8 @@ module rmu_fast_intake
       external_count       <= '0;
       external_last        <= (PARTITION == 1);
       external_second_last <= (PARTITION == 2);
-      for (int k = 0; k < 3; k++) begin
-        external_high[k] <= (k + 3 >= PARTITION);
-      end
+      split_near           <= (PARTITION <= 5);
+      split_ahead          <= (PARTITION <= 7);
     end else if (beat_valid & running) begin
       interval             <= interval_step[3'(beat_closes)];
       interval_plus1       <= interval_step[3'(beat_closes) + 3'd1];
@@ -254,9 +254,8 @@ module rmu_fast_intake
       external_count       <= external_next;
       external_last        <= (external_next == COUNT_BITS'(PARTITION - 1));
       external_second_last <= (external_next == COUNT_BITS'(PARTITION - 2));
-      for (int k = 0; k < 3; k++) begin
-        external_high[k] <= ((COUNT_BITS+2)'(external_next) + (COUNT_BITS+2)'(k) >= (COUNT_BITS+2)'(PARTITION - 3));
-      end
+      split_near           <= ((COUNT_BITS+1)'(external_next) + (COUNT_BITS+1)'(5) >= (COUNT_BITS+1)'(PARTITION));
+      split_ahead          <= ((COUNT_BITS+1)'(external_next) + (COUNT_BITS+1)'(7) >= (COUNT_BITS+1)'(PARTITION));
     end
   end
 
@@ -443,22 +442,40 @@ module rmu_fast_intake
   // A held write leaves only while the partition has a free slot. The slot 1
   // write of a split can find the partition full of its own interval, and it
   // waits here until the fab releases that interval.
+  //
+  // The free-slot flag is a register formed from the last cycle's release
+  // sequence, which can only have grown since, so it errs on the safe side.
   logic [SEQ_BITS-1:0] sent_seq;
   logic [SEQ_BITS-1:0] sent_outstanding;
+  logic                slot_free;
   logic                head_write;
+  logic                sending;
   logic                parked;
 
   assign wr_entry         = stage_entry[stage_head];
   assign head_write       = ~wr_entry[FAST_ENTRY_BITS-2];
   assign sent_outstanding = sent_seq - rel_seq;
-  assign parked           = (stage_count != '0) & head_write & (sent_outstanding >= SEQ_BITS'(PARTITION));
+  assign parked           = (stage_count != '0) & head_write & ~slot_free;
   assign wr_valid         = (stage_count != '0) & ~parked;
+  assign sending          = wr_valid & head_write;
 
   always_ff @(posedge clk) begin
     if (rb_start) begin
       sent_seq <= rb_wseq;
-    end else if (wr_valid & head_write) begin
+    end else if (sending) begin
       sent_seq <= sent_seq + SEQ_BITS'(1);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_free <= 1'b0;
+    end else if (rb_start) begin
+      slot_free <= 1'b0;
+    end else if (sending) begin
+      slot_free <= (sent_outstanding < SEQ_BITS'(PARTITION - 1));
+    end else begin
+      slot_free <= (sent_outstanding < SEQ_BITS'(PARTITION));
     end
   end
 
@@ -468,104 +485,112 @@ module rmu_fast_intake
 
   // ready is a register, so it must cover the beat that may be taken at this
   // edge as well as the next one. A beat gives at most two writes, and three
-  // entries and one close unless it splits. Only one of the two beats can
-  // split, and only when the external count is within three of P.
+  // entries and one close unless it splits. Only one beat in flight can
+  // split, and only when the external count is within five of P
+  // (split_near), which then reserves one more entry. The ring bound looks
+  // one beat further ahead and uses seven (split_ahead) for its extra close.
   //
-  // Credit alone would stall the open interval for good once it holds P - 3
-  // writes. When every unreleased write belongs to the open interval, beats
-  // are taken regardless, because that interval closes at P and any write
-  // beyond the partition waits in the staging behind its record.
+  // Crossing room is exact. claimed_entries counts every entry of a beat past
+  // stage 1 that is not yet in the crossing, and the beat in stage 1 selects
+  // one of the prepared comparisons with its own entry count.
   //
-  // Each sum is formed ahead for every count of writes, closes or entries
-  // that the beat in stage 1 can add, and that beat only selects the result.
-  logic                  near_split;
-  logic                  count_after_close;
-  logic [1:0]            writes_taken;
-  logic [1:0]            closes_taken;
+  // Credit and ring bound are registers formed a cycle ahead from the
+  // counters before stage 1, so they reserve one beat more than the crossing.
+  // Credit alone would stall the open interval for good near P. When every
+  // unreleased write belongs to the open interval, beats are taken
+  // regardless, because that interval closes at P and any write beyond the
+  // partition waits in the staging behind its record.
+  localparam int unsigned CLAIM_BITS = STAGE_BITS + 3;
+
+  logic [CLAIM_BITS-1:0] claimed_entries;
+  logic [CLAIM_BITS-1:0] entries_reserved;
   logic [2:0]            entries_taken;
-  logic [4:0]            entries_fixed;
-  logic [5:0]            entries_fit;
-  logic [SEQ_BITS-1:0]   outstanding_step [3];
-  logic [2:0]            open_step;
-  logic                  open_only;
-  logic                  all_open;
-  logic [SEQ_BITS-1:0]   outstanding;
-  logic [15:0]           distance_step [3];
-  logic [1:0]            ring_fit [3];
+  logic [4:0]            entries_fit;
   logic                  entries_ok;
+
+  logic [1:0]            writes_taken;
+  logic [2:0]            credit_index;
+  logic [SEQ_BITS-1:0]   outstanding;
+  logic [4:0]            credit_fit;
   logic                  credit_ok;
+  logic                  all_open;
+
+  logic                  accepting;
+
+  logic [1:0]            closes_taken;
+  logic [2:0]            ring_index;
+  logic [15:0]           distance;
+  logic [4:0]            ring_fit;
   logic                  ring_ok;
 
-  // Near split: the external count after stage 1 is within three of P
-  assign count_after_close = split & ~close_second & external1;
-
-  always_comb begin
-    if (!beat_valid) begin
-      near_split = external_high[0];
-    end else if (close_first) begin
-      near_split = ((COUNT_BITS+2)'(count_after_close) >= (COUNT_BITS+2)'(PARTITION - 3));
-    end else begin
-      near_split = external_high[beat_writes];
-    end
-  end
-
-  assign writes_taken  = beat_valid ? beat_writes : 2'd0;
-  assign closes_taken  = beat_valid ? beat_closes : 2'd0;
-  assign entries_taken = beat_valid ? beat_entries : 3'd0;
-
   // Crossing entries
-  assign entries_fixed = 5'(push_total) + 5'(stage_count) + (ready ? 5'd6 : 5'd3);
-
-  always_comb begin
-    for (int k = 0; k < 6; k++) begin
-      entries_fit[k] = (6'(entries_fixed) + 6'(k) <= 6'(wr_free));
-    end
-  end
-
-  assign entries_ok = entries_fit[3'(entries_taken) + 3'(near_split)];
-
-  // Hold credit, or every unreleased write in the open interval
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      outstanding_step[k] = write_seq_step[k] - rel_seq;
-      open_step[k]        = (rel_seq == write_seq_step[k]);
-    end
-  end
-
-  assign open_only = (rel_seq == open_start);
-
-  always_comb begin
-    if (!beat_valid) begin
-      all_open = open_only;
-    end else if (split & ~close_second) begin
-      all_open = open_step[1];
-    end else if (close_first) begin
-      all_open = open_step[beat_writes];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      claimed_entries <= '0;
+    end else if (rb_start) begin
+      claimed_entries <= '0;
     end else begin
-      all_open = open_only;
+      claimed_entries <= claimed_entries + CLAIM_BITS'((beat_valid & running) ? beat_entries : 3'd0)
+                       - CLAIM_BITS'(wr_valid);
     end
   end
 
-  assign outstanding = outstanding_step[writes_taken];
-  assign credit_ok   = ((SEQ_BITS+1)'(outstanding) + (ready ? 'd2 : 'd0) + 'd2 <= (SEQ_BITS+1)'(PARTITION)) | all_open;
+  assign entries_reserved = claimed_entries + (accepting ? CLAIM_BITS'(6) : CLAIM_BITS'(3)) + CLAIM_BITS'(split_near);
+  assign entries_taken    = beat_valid ? beat_entries : 3'd0;
 
-  // Ring bound
   always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      distance_step[k] = interval_step[k] - verified;
-      for (int j = 0; j < 2; j++) begin
-        ring_fit[k][j] = (17'(distance_step[k]) + (ready ? 17'd1 : 17'd0) + 17'd1 + 17'(j) <= 17'(PARTITION));
-      end
+    for (int k = 0; k < 5; k++) begin
+      entries_fit[k] = (entries_reserved + CLAIM_BITS'(k) <= CLAIM_BITS'(wr_free));
     end
   end
 
-  assign ring_ok = ring_fit[closes_taken][near_split];
+  assign entries_ok = entries_fit[entries_taken];
+
+  // Hold credit, two more beats ahead
+  assign writes_taken = beat_valid ? beat_writes : 2'd0;
+  assign credit_index = 3'(writes_taken) + (accepting ? 3'd2 : 3'd0);
+  assign outstanding  = write_seq - rel_seq;
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      credit_fit[k] = ((SEQ_BITS+1)'(outstanding) + (SEQ_BITS+1)'(k + 4) <= (SEQ_BITS+1)'(PARTITION));
+    end
+  end
+
+  // Ring bound, two more closes ahead
+  assign closes_taken = beat_valid ? beat_closes : 2'd0;
+  assign ring_index   = 3'(closes_taken) + 3'(accepting) + 3'(split_ahead);
+  assign distance     = interval - verified;
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      ring_fit[k] = (17'(distance) + 17'(k + 2) <= 17'(PARTITION));
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ready <= 1'b0;
+      credit_ok <= 1'b0;
+      all_open  <= 1'b0;
+      ring_ok   <= 1'b0;
     end else begin
-      ready <= running & ~stopping & entries_ok & credit_ok & ring_ok;
+      credit_ok <= credit_fit[credit_index];
+      all_open  <= (rel_seq == open_start) & ~(beat_valid & close_first);
+      ring_ok   <= ring_fit[ring_index];
+    end
+  end
+
+  // accepting is a copy of ready for the logic inside, so that the port
+  // register drives little more than its output.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready     <= 1'b0;
+      accepting <= 1'b0;
+    end else begin
+      ready     <= running & ~stopping & entries_ok & ring_ok
+                 & (credit_ok | (all_open & ~(beat_valid & close_first)));
+      accepting <= running & ~stopping & entries_ok & ring_ok
+                 & (credit_ok | (all_open & ~(beat_valid & close_first)));
     end
   end
 
@@ -578,7 +603,7 @@ module rmu_fast_intake
   assign rb_busy = rb_start | (rb_state == RB_FLUSH) | (rb_state == RB_SETTLE);
   // A parked write waits on a release, never on the crossing, so it does not
   // hold off a stop.
-  assign idle    = ~ready & ~beat_valid & ~fold_valid & ((stage_count == '0) | parked) & ~rb_busy;
+  assign idle    = ~accepting & ~beat_valid & ~fold_valid & ((stage_count == '0) | parked) & ~rb_busy;
 
   // --------------------------------------------------------------------------
   // Assertions
@@ -591,6 +616,7 @@ module rmu_fast_intake
       assert (wr_free <= 4'(STAGE_DEPTH));
       assert (!wr_valid || (wr_free != 4'd0));
       assert (sent_outstanding <= SEQ_BITS'(PARTITION));
+      assert (claimed_entries == CLAIM_BITS'(stage_count) + CLAIM_BITS'(push_total));
     end
   end
 

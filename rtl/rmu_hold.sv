@@ -124,7 +124,13 @@ module rmu_hold
           boundary_seq_q[c]   <= boundary_seq_q[c] + seq_t'(1);
           boundary_entry_q[c] <= entry_next(boundary_entry_q[c], c);
         end
-        matched_q[c] <= matched_q[c] + {8'd0, match_select[c]} - {8'd0, walk_step[c] & walk_last[c]};
+        // Both neighbours are formed from the register, and the late mark
+        // lookup only selects one
+        case ({match_select[c], walk_step[c] & walk_last[c]})
+          2'b10:   matched_q[c] <= matched_q[c] + 9'd1;
+          2'b01:   matched_q[c] <= matched_q[c] - 9'd1;
+          default: matched_q[c] <= matched_q[c];
+        endcase
 
         if (release_select[c]) begin
           release_seq_q[c]   <= release_seq_q[c] + seq_t'(1);
