@@ -233,7 +233,9 @@ empty.
 A fast intake may close interval n only while ``(n - V) mod 65536`` is less
 than R, where V is the channel's last verified interval. The checker intake
 is held to the same bound. An intake that cannot close its next interval holds
-its ready low.
+its ready low. Because ready is decided a cycle ahead of the beats still in the
+intake, it may fall up to six intervals before the bound is reached, so
+(n - V) mod 65536 reaches at least R - 6 before an intake stalls on the bound.
 
 3.3 Holding and release
 -----------------------
@@ -248,7 +250,8 @@ interval. Such an interval can still reach its P-th external store and close,
 so the intake keeps accepting beats. A held write of the next interval that a
 split beat then carries, and for which the partition has no room, waits inside
 the intake until a release frees its slot. The partition never holds more than
-P writes.
+P writes. For the same reason as in section 3.2, ready may fall while up to
+eight entries of the partition are still free.
 
 Up to 32 writes are outstanding on AXI4. An error response is counted in
 AXI_ERRORS, logged in the fault log and sets IRQ_STATUS.AXIERR. It does not
@@ -359,9 +362,13 @@ between clocks.
 4.3 After reset
 ---------------
 
-The first cycle after a reset's release may carry an access. A fast or checker
-beat offered then waits until ready rises at the end of the rollback. An AHB
-transfer in that cycle is served normally.
+A domain leaves reset at the second rising edge of its clock after its reset
+pin rises, when the block's synchronizer releases. The first cycle after that
+edge may carry an access. A fast or checker beat offered then waits until
+ready rises at the end of the rollback. An AHB transfer whose address phase
+falls in that cycle is served normally. The AHB master must not start a
+transfer before that edge, because the slave is still in reset and ignores
+it.
 
 5 Clock Stop
 ============
@@ -436,11 +443,16 @@ Offset      Name            Access  Reset   Description
 0x108+20c   MATCHES         RO      0       match verdicts
 0x10C+20c   MISMATCHES      RO      0       mismatch verdicts
 0x110+20c   RELEASED        RO      0       writes released on AXI4
-0x114+20c   ROLLBACKS       RO      0       rollbacks of the channel
+0x114+20c   ROLLBACKS       RO      0       rollback requests raised to the
+                                            channel, note 2
 0x118+20c   HELD            RO      0       entries held in the partition
 ==========  ==============  ======  ======  ==========================================
 
 Note 1: the ID reads the same in and out of reset.
+
+Note 2: every request that rises counts once, whatever its cause, except the
+first request after rst_fab_n. A reset that arrives while a request is up
+causes a second request when the first has completed, and that counts too.
 
 6.2 Fault log
 -------------
