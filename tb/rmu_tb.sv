@@ -1,0 +1,2269 @@
+// ============================================================================
+// rmu_tb.sv
+// Self-checking top-level testbench of the RMU
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module rmu_tb;
+
+  // ==========================================================================
+  // Sizes and register map
+  // ==========================================================================
+
+  localparam int N           = 4;
+  localparam int P           = 512 / N;
+  localparam int R           = 512 / N;
+  localparam int MAX_TASKS   = 2048;
+  localparam int MAX_STORES  = 8192;
+  localparam int MAX_BEATS   = 8192;
+  localparam int MAX_WRITES  = 8192;
+  localparam int HEAD_WORDS  = 16;
+  localparam int OUTSTANDING = 32;
+
+  // Writes read out of a partition into the AXI output stages no longer hold
+  // an entry, so the occupancy seen from the ports may pass P by that many.
+  localparam int RELEASE_STAGES = 4;
+
+  localparam logic [31:0] ID_VALUE = {16'h524D, 8'h01, 8'(N)};
+
+  localparam logic [31:0] REG_ID           = 32'h000;
+  localparam logic [31:0] REG_STATUS       = 32'h004;
+  localparam logic [31:0] REG_IRQ_STATUS   = 32'h008;
+  localparam logic [31:0] REG_IRQ_ENABLE   = 32'h00C;
+  localparam logic [31:0] REG_CTRL         = 32'h010;
+  localparam logic [31:0] REG_FAULT_STATUS = 32'h014;
+  localparam logic [31:0] REG_FAULT_POP    = 32'h018;
+  localparam logic [31:0] REG_AXI_ERRORS   = 32'h01C;
+  localparam logic [31:0] REG_VERIFIED     = 32'h100;
+  localparam logic [31:0] REG_RESTART      = 32'h104;
+  localparam logic [31:0] REG_MATCHES      = 32'h108;
+  localparam logic [31:0] REG_MISMATCHES   = 32'h10C;
+  localparam logic [31:0] REG_RELEASED     = 32'h110;
+  localparam logic [31:0] REG_ROLLBACKS    = 32'h114;
+  localparam logic [31:0] REG_HELD         = 32'h118;
+
+  // The failed flag clears once the rollback handshake has returned, which
+  // the fabric sees a few cycles after the intakes lower their rollback.
+  localparam int FAULT_GRACE = 8;
+
+  localparam int FAST  = 0;
+  localparam int CHECK = 1;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic              clk_fab;
+  logic              clk_a;
+  logic              clk_b;
+  logic              rst_fab_n;
+  logic              rst_a_n;
+  logic              rst_b_n;
+  logic              stop_fab_req;
+  logic              stop_fab_ack;
+  logic              stop_a_req;
+  logic              stop_a_ack;
+  logic              stop_b_req;
+  logic              stop_b_ack;
+  logic              test_mode;
+  logic              scan_en;
+  logic [7:0]        scan_in;
+  logic [7:0]        scan_out;
+
+  logic [N-1:0]      fast_valid;
+  logic [N-1:0]      fast_ready;
+  logic [2*N-1:0]    fast_store_valid;
+  logic [N-1:0]      fast_close;
+  logic [2*N*32-1:0] fast_addr;
+  logic [2*N*64-1:0] fast_data;
+  logic [2*N*8-1:0]  fast_strb;
+  logic [2*N*4-1:0]  fast_attr;
+  logic [N-1:0]      fast_rollback;
+
+  logic [N-1:0]      chk_valid;
+  logic [N-1:0]      chk_ready;
+  logic [N-1:0]      chk_store_valid;
+  logic [N-1:0]      chk_close;
+  logic [N*32-1:0]   chk_addr;
+  logic [N*64-1:0]   chk_data;
+  logic [N*8-1:0]    chk_strb;
+  logic [N*4-1:0]    chk_attr;
+  logic [N-1:0]      chk_rollback;
+
+  logic              axi_awvalid;
+  logic              axi_awready;
+  logic [3:0]        axi_awid;
+  logic [31:0]       axi_awaddr;
+  logic [7:0]        axi_awlen;
+  logic [2:0]        axi_awsize;
+  logic [1:0]        axi_awburst;
+  logic [3:0]        axi_awcache;
+  logic [2:0]        axi_awprot;
+  logic              axi_wvalid;
+  logic              axi_wready;
+  logic [63:0]       axi_wdata;
+  logic [7:0]        axi_wstrb;
+  logic              axi_wlast;
+  logic              axi_bvalid;
+  logic              axi_bready;
+  logic [3:0]        axi_bid;
+  logic [1:0]        axi_bresp;
+
+  logic              ahb_hsel;
+  logic [31:0]       ahb_haddr;
+  logic [1:0]        ahb_htrans;
+  logic              ahb_hwrite;
+  logic [2:0]        ahb_hsize;
+  logic [31:0]       ahb_hwdata;
+  logic              ahb_hready;
+  logic              ahb_hreadyout;
+  logic              ahb_hresp;
+  logic [31:0]       ahb_hrdata;
+  logic              ahb_irq;
+
+  logic              fab_verdict_valid;
+  logic [2:0]        fab_verdict_channel;
+  logic [15:0]       fab_verdict_interval;
+  logic              fab_verdict_match;
+  logic [N-1:0]      fab_fault;
+
+  // Single slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  rmu dut (
+    .clk_fab              (clk_fab),
+    .clk_a                (clk_a),
+    .clk_b                (clk_b),
+    .rst_fab_n            (rst_fab_n),
+    .rst_a_n              (rst_a_n),
+    .rst_b_n              (rst_b_n),
+    .stop_fab_req         (stop_fab_req),
+    .stop_fab_ack         (stop_fab_ack),
+    .stop_a_req           (stop_a_req),
+    .stop_a_ack           (stop_a_ack),
+    .stop_b_req           (stop_b_req),
+    .stop_b_ack           (stop_b_ack),
+    .test_mode            (test_mode),
+    .scan_en              (scan_en),
+    .scan_in              (scan_in),
+    .scan_out             (scan_out),
+    .fast_valid           (fast_valid),
+    .fast_ready           (fast_ready),
+    .fast_store_valid     (fast_store_valid),
+    .fast_close           (fast_close),
+    .fast_addr            (fast_addr),
+    .fast_data            (fast_data),
+    .fast_strb            (fast_strb),
+    .fast_attr            (fast_attr),
+    .fast_rollback        (fast_rollback),
+    .chk_valid            (chk_valid),
+    .chk_ready            (chk_ready),
+    .chk_store_valid      (chk_store_valid),
+    .chk_close            (chk_close),
+    .chk_addr             (chk_addr),
+    .chk_data             (chk_data),
+    .chk_strb             (chk_strb),
+    .chk_attr             (chk_attr),
+    .chk_rollback         (chk_rollback),
+    .axi_awvalid          (axi_awvalid),
+    .axi_awready          (axi_awready),
+    .axi_awid             (axi_awid),
+    .axi_awaddr           (axi_awaddr),
+    .axi_awlen            (axi_awlen),
+    .axi_awsize           (axi_awsize),
+    .axi_awburst          (axi_awburst),
+    .axi_awcache          (axi_awcache),
+    .axi_awprot           (axi_awprot),
+    .axi_wvalid           (axi_wvalid),
+    .axi_wready           (axi_wready),
+    .axi_wdata            (axi_wdata),
+    .axi_wstrb            (axi_wstrb),
+    .axi_wlast            (axi_wlast),
+    .axi_bvalid           (axi_bvalid),
+    .axi_bready           (axi_bready),
+    .axi_bid              (axi_bid),
+    .axi_bresp            (axi_bresp),
+    .ahb_hsel             (ahb_hsel),
+    .ahb_haddr            (ahb_haddr),
+    .ahb_htrans           (ahb_htrans),
+    .ahb_hwrite           (ahb_hwrite),
+    .ahb_hsize            (ahb_hsize),
+    .ahb_hwdata           (ahb_hwdata),
+    .ahb_hready           (ahb_hready),
+    .ahb_hreadyout        (ahb_hreadyout),
+    .ahb_hresp            (ahb_hresp),
+    .ahb_hrdata           (ahb_hrdata),
+    .ahb_irq              (ahb_irq),
+    .fab_verdict_valid    (fab_verdict_valid),
+    .fab_verdict_channel  (fab_verdict_channel),
+    .fab_verdict_interval (fab_verdict_interval),
+    .fab_verdict_match    (fab_verdict_match),
+    .fab_fault            (fab_fault)
+  );
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  string test_name = "workload";
+  bit    armed     = 0;
+  bit    first_reset = 0;
+  int    errors    = 0;
+  int    max_errors = 12;
+  bit    finished  = 0;
+
+  function automatic void finish_bench();
+    if (finished)
+      return;
+    finished = 1;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors in %s)", errors, test_name);
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR %0.3f ns %s: %s", $realtime, test_name, message);
+    if (errors >= max_errors)
+      finish_bench();
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real     period_fab = 10.0;
+  real     period_a   = 8.333;
+  real     period_b   = 16.667;
+  bit      run_fab    = 1;
+  bit      run_a      = 1;
+  bit      run_b      = 1;
+  realtime rise_fab   = 0;
+  realtime rise_a     = 0;
+  realtime rise_b     = 0;
+  longint  fab_cycle  = 0;
+  longint  a_cycle    = 0;
+  longint  b_cycle    = 0;
+
+  // A stopped source holds its clock high, so a cycle whose inputs were
+  // driven at the falling edge always ends with its rising edge.
+  initial begin
+    clk_fab = 1'b0;
+    forever begin
+      #(period_fab / 2.0);
+      if (!clk_fab) begin
+        clk_fab  = 1'b1;
+        rise_fab = $realtime;
+      end else if (run_fab) begin
+        clk_fab = 1'b0;
+      end
+    end
+  end
+
+  initial begin
+    clk_a = 1'b0;
+    #1.3;
+    forever begin
+      #(period_a / 2.0);
+      if (!clk_a) begin
+        clk_a  = 1'b1;
+        rise_a = $realtime;
+      end else if (run_a) begin
+        clk_a = 1'b0;
+      end
+    end
+  end
+
+  initial begin
+    clk_b = 1'b0;
+    #2.9;
+    forever begin
+      #(period_b / 2.0);
+      if (!clk_b) begin
+        clk_b  = 1'b1;
+        rise_b = $realtime;
+      end else if (run_b) begin
+        clk_b = 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Vectors
+  // ==========================================================================
+
+  logic [31:0]  head_mem  [0:N*HEAD_WORDS+1];
+  logic [127:0] store_mem [0:N*MAX_STORES-1];
+  logic [7:0]   fast_mem  [0:N*MAX_BEATS-1];
+  logic [3:0]   check_mem [0:N*MAX_BEATS-1];
+  logic [255:0] task_mem  [0:N*MAX_TASKS-1];
+  logic [31:0]  write_mem [0:N*MAX_WRITES-1];
+
+  int          n_tasks   [N];
+  int          n_stores  [N];
+  int          n_fast    [N];
+  int          n_check   [N];
+  int          n_writes  [N];
+  int          n_corrupt [N];
+  logic [15:0] start_num [N];
+  int          marks     [N][8];
+  logic [63:0] corrupt_mask;
+
+  task automatic load_vectors(string name);
+    string prefix;
+    prefix = {"tests/cases/", name};
+    $readmemh({prefix, "_head.hex"}, head_mem);
+    $readmemh({prefix, "_store.hex"}, store_mem);
+    $readmemh({prefix, "_fast.hex"}, fast_mem);
+    $readmemh({prefix, "_check.hex"}, check_mem);
+    $readmemh({prefix, "_task.hex"}, task_mem);
+    $readmemh({prefix, "_write.hex"}, write_mem);
+    for (int c = 0; c < N; c++) begin
+      n_tasks[c]   = int'(head_mem[c*HEAD_WORDS + 0]);
+      n_stores[c]  = int'(head_mem[c*HEAD_WORDS + 1]);
+      n_fast[c]    = int'(head_mem[c*HEAD_WORDS + 2]);
+      n_check[c]   = int'(head_mem[c*HEAD_WORDS + 3]);
+      n_writes[c]  = int'(head_mem[c*HEAD_WORDS + 4]);
+      start_num[c] = head_mem[c*HEAD_WORDS + 5][15:0];
+      n_corrupt[c] = int'(head_mem[c*HEAD_WORDS + 6]);
+      for (int m = 0; m < 8; m++)
+        marks[c][m] = int'(head_mem[c*HEAD_WORDS + 8 + m]);
+      if ($isunknown(head_mem[c*HEAD_WORDS]))
+        fail($sformatf("vector set %s is missing or unreadable", name));
+    end
+    corrupt_mask = {head_mem[N*HEAD_WORDS], head_mem[N*HEAD_WORDS + 1]};
+  endtask
+
+  function automatic logic [127:0] store_word(int c, int index);
+    return store_mem[c*MAX_STORES + index];
+  endfunction
+
+  function automatic logic [255:0] task_word(int c, int k);
+    return task_mem[c*MAX_TASKS + k];
+  endfunction
+
+  function automatic int task_fast_beat(int c, int k);
+    return int'(task_word(c, k)[15:0]);
+  endfunction
+
+  function automatic bit task_fast_slot(int c, int k);
+    return task_word(c, k)[16];
+  endfunction
+
+  function automatic int task_check_beat(int c, int k);
+    return int'(task_word(c, k)[47:32]);
+  endfunction
+
+  function automatic int task_first_store(int c, int k);
+    return int'(task_word(c, k)[63:48]);
+  endfunction
+
+  function automatic int task_first_write(int c, int k);
+    return int'(task_word(c, k)[79:64]);
+  endfunction
+
+  function automatic int task_writes(int c, int k);
+    return int'(task_word(c, k)[95:80]);
+  endfunction
+
+  function automatic bit task_corrupt(int c, int k);
+    return task_word(c, k)[112];
+  endfunction
+
+  function automatic int write_task(int c, int index);
+    return int'(write_mem[c*MAX_WRITES + index][31:16]);
+  endfunction
+
+  function automatic int write_store(int c, int index);
+    return int'(write_mem[c*MAX_WRITES + index][15:0]);
+  endfunction
+
+  // ==========================================================================
+  // Channel state seen from the ports
+  // ==========================================================================
+
+  // verdict trace
+  logic [15:0] v_num        [N];
+  int          v_task       [N];
+  logic [15:0] num_base     [N];
+  bit          corrupt_done [N][MAX_TASKS];
+  int          match_count  [N];
+  int          mismatches   [N];
+  int          released     [N];
+  int          widx         [N];
+  longint      verdict_total = 0;
+  realtime     verdict_time [N];
+  int          fault_due    [N];
+  int          fault_grace  [N];
+
+  // rollback windows
+  bit          win_open     [N];
+  bit          seen_high    [N][2];
+  bit          no_verdict   [N];
+  bit          rb_pending   [N];
+  bit          bound_ok     [N];
+  int          causes       [N];
+  int          merged       [N];
+  int          opened       [N];
+  int          windows      [N];
+  int          rb_base      [N];
+
+  // fast drivers
+  int          f_task       [N];
+  int          f_beat       [N];
+  bit          f_split      [N];
+  int          f_store      [N];
+  int          f_limit      [N];
+  int          f_rate       [N];
+  bit          f_rb_now     [N];
+  bit          f_reset_rb   [N];
+  int          f_occ        [N];
+  realtime     f_close_time [N];
+  longint      held_in_total = 0;
+
+  // checker drivers
+  int          c_task       [N];
+  int          c_beat       [N];
+  int          c_store      [N];
+  int          c_limit      [N];
+  int          c_rate       [N];
+  bit          c_rb_now     [N];
+  bit          c_reset_rb   [N];
+  realtime     c_close_time [N];
+
+  bit          hold_offer    = 1;
+  bit          trace         = 0;
+  realtime     fab_reset_at  = -1.0;
+  realtime     a_reset_at    = -1.0;
+  realtime     b_reset_at    = -1.0;
+  bit          a_reset_reported = 0;
+  bit          b_reset_reported = 0;
+  bit          fab_reset_reported = 0;
+  int          fab_resets    = 0;
+
+  // ring bound checks wait for the verdicts shown before their transfer
+  int          bound_c    [$];
+  logic [15:0] bound_num  [$];
+  realtime     bound_time [$];
+
+  // Causes that meet may share one rollback, or restart one that the ports
+  // show as a single window, so ROLLBACKS is held to the windows seen within
+  // the number of such causes, and a window needs a cause of its own only
+  // when it would outnumber them.
+  function automatic void rollback_cause(int c);
+    if (rb_pending[c])
+      merged[c]++;
+    rb_pending[c] = 1;
+    causes[c]++;
+    if (trace)
+      $display("%0.3f ns: channel %0d rollback cause %0d", $realtime, c, causes[c]);
+  endfunction
+
+  function automatic void intake_high(int c, int side, bit request);
+    if (!win_open[c]) begin
+      if (opened[c] >= causes[c])
+        fail($sformatf("channel %0d: rollback without a cause (%s rollback rose, V %0d)",
+                       c, side == FAST ? "fast" : "checker", v_num[c]));
+      opened[c]++;
+      win_open[c]     = 1;
+      if (trace)
+        $display("%0.3f ns: channel %0d rollback opens (%s side, V %0d)", $realtime, c,
+                 side == FAST ? "fast" : "checker", v_num[c]);
+      seen_high[c][0] = 0;
+      seen_high[c][1] = 0;
+    end
+    seen_high[c][side] = 1;
+    if (request)
+      no_verdict[c] = 1;
+  endfunction
+
+  function automatic void intake_low(int c);
+    if (win_open[c] && seen_high[c][0] && seen_high[c][1] && !f_rb_now[c] && !c_rb_now[c]) begin
+      win_open[c]   = 0;
+      no_verdict[c] = 0;
+      rb_pending[c] = 0;
+      bound_ok[c]   = 1;
+      windows[c]++;
+      fault_grace[c] = FAULT_GRACE;
+      if (trace)
+        $display("%0.3f ns: channel %0d rollback %0d ends, restart at %0d",
+                 $realtime, c, windows[c], 16'(v_num[c] + 1));
+    end
+  endfunction
+
+  function automatic void domain_reset(int domain);
+    for (int c = 0; c < N; c++) begin
+      rollback_cause(c);
+      if (domain == 1)
+        f_reset_rb[c] = 1;
+      if (domain == 2)
+        c_reset_rb[c] = 1;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Fast intake drivers (clk_a)
+  // ==========================================================================
+
+  logic [1:0] f_sv [N];
+  bit         f_cl [N];
+  int         f_nc [N];
+
+  function automatic bit fast_available(int c);
+    return f_beat[c] < n_fast[c] && f_task[c] < f_limit[c];
+  endfunction
+
+  function automatic void fast_restart(int c);
+    int k;
+    k = v_task[c];
+    f_task[c]  = k;
+    f_beat[c]  = task_fast_beat(c, k);
+    f_split[c] = task_fast_slot(c, k);
+    f_store[c] = task_first_store(c, k);
+    f_occ[c]   = task_first_write(c, k) - widx[c];
+    if (f_occ[c] < 0)
+      fail($sformatf("channel %0d: %0d writes released, only %0d verified",
+                     c, widx[c], task_first_write(c, k)));
+  endfunction
+
+  function automatic void fast_payload(int c, bit offer);
+    logic [7:0]   beat;
+    logic [127:0] word;
+    logic [63:0]  data;
+    int           index;
+    beat = fast_mem[c*MAX_BEATS + f_beat[c]];
+    f_sv[c] = beat[1:0];
+    f_cl[c] = beat[2];
+    f_nc[c] = int'(beat[4:3]);
+    if (f_split[c]) begin
+      f_sv[c] = 2'b01;
+      f_nc[c] = f_nc[c] - 1;
+    end
+    if (!offer) begin
+      f_sv[c] = 2'($urandom);
+      f_cl[c] = 1'($urandom);
+    end
+    fast_store_valid[2*c +: 2] = f_sv[c];
+    fast_close[c] = f_cl[c];
+    for (int slot = 0; slot < 2; slot++) begin
+      index = 2*c + slot;
+      if (offer && f_sv[c][slot]) begin
+        word = store_word(c, f_store[c] + slot);
+        data = word[95:32];
+        if (word[108] && !corrupt_done[c][word[127:112]])
+          data = data ^ corrupt_mask;
+        fast_addr[index*32 +: 32] = word[31:0];
+        fast_data[index*64 +: 64] = data;
+        fast_strb[index*8 +: 8]   = word[103:96];
+        fast_attr[index*4 +: 4]   = word[107:104];
+      end else begin
+        fast_addr[index*32 +: 32] = $urandom;
+        fast_data[index*64 +: 64] = {$urandom, $urandom};
+        fast_strb[index*8 +: 8]   = 8'($urandom);
+        fast_attr[index*4 +: 4]   = 4'($urandom);
+      end
+    end
+  endfunction
+
+  function automatic void fast_accept(int c);
+    int external;
+    external = 0;
+    for (int slot = 0; slot < 2; slot++)
+      if (f_sv[c][slot])
+        external += int'(store_word(c, f_store[c] + slot)[104]);
+    if (bound_ok[c]) begin
+      for (int i = 0; i < f_nc[c]; i++) begin
+        bound_c.push_back(c);
+        bound_num.push_back(16'(num_base[c] + f_task[c] + i));
+        bound_time.push_back($realtime + period_a / 2.0);
+      end
+      f_occ[c] += external;
+      if (f_occ[c] > P + RELEASE_STAGES)
+        fail($sformatf("channel %0d: %0d held writes accepted and not released (P %0d)",
+                       c, f_occ[c], P));
+    end
+    if (f_nc[c] > 0)
+      f_close_time[c] = $realtime + period_a / 2.0;
+    held_in_total += external;
+    f_store[c] += int'(f_sv[c][0]) + int'(f_sv[c][1]);
+    f_task[c]  += f_nc[c];
+    f_beat[c]  += 1;
+    f_split[c]  = 0;
+  endfunction
+
+  always @(negedge clk_a) begin
+    bit rollback;
+    bit ready;
+    bit offer;
+    a_cycle++;
+    for (int c = 0; c < N && armed; c++) begin
+      rollback = fast_rollback[c];
+      ready    = fast_ready[c];
+      if (!rst_a_n && $realtime > a_reset_at && !first_reset) begin
+        if ((fast_ready[c] !== 1'b0 || fast_rollback[c] !== 1'b1) && !a_reset_reported) begin
+          fail($sformatf("channel %0d: fast_ready %b fast_rollback %b in rst_a_n",
+                         c, fast_ready[c], fast_rollback[c]));
+          a_reset_reported = 1;
+        end
+      end else if ($isunknown(fast_ready[c]) || $isunknown(fast_rollback[c])) begin
+        fail($sformatf("channel %0d: fast_ready %b fast_rollback %b unknown",
+                       c, fast_ready[c], fast_rollback[c]));
+      end
+      if (ready && rollback)
+        fail($sformatf("channel %0d: fast_ready high during rollback", c));
+      if (ready && stop_a_ack)
+        fail($sformatf("channel %0d: fast_ready high while clk_a is stopped", c));
+
+      // rollback edges
+      if (rollback) begin
+        if (!f_rb_now[c] && !f_reset_rb[c])
+          intake_high(c, FAST, 1);
+        else
+          intake_high(c, FAST, 0);
+      end
+      if (!rollback && f_rb_now[c]) begin
+        f_rb_now[c] = 0;
+        fast_restart(c);
+        intake_low(c);
+      end
+      if (!rollback)
+        f_reset_rb[c] = 0;
+      f_rb_now[c] = rollback;
+
+      // next beat
+      if (rollback)
+        offer = hold_offer && fast_available(c);
+      else
+        offer = fast_available(c) && ($urandom_range(99) < f_rate[c]);
+      fast_payload(c, offer);
+      fast_valid[c] = offer;
+      if (offer && ready && !rollback && rst_a_n)
+        fast_accept(c);
+    end
+  end
+
+  // ==========================================================================
+  // Checker intake drivers (clk_b)
+  // ==========================================================================
+
+  bit c_sv [N];
+  bit c_cl [N];
+  int c_nc [N];
+
+  function automatic bit check_available(int c);
+    return c_beat[c] < n_check[c] && c_task[c] < c_limit[c];
+  endfunction
+
+  function automatic void check_restart(int c);
+    int k;
+    k = v_task[c];
+    c_task[c]  = k;
+    c_beat[c]  = task_check_beat(c, k);
+    c_store[c] = task_first_store(c, k);
+  endfunction
+
+  function automatic void check_payload(int c, bit offer);
+    logic [3:0]   beat;
+    logic [127:0] word;
+    beat = check_mem[c*MAX_BEATS + c_beat[c]];
+    c_sv[c] = beat[0];
+    c_cl[c] = beat[1];
+    c_nc[c] = int'(beat[2]);
+    if (!offer) begin
+      c_sv[c] = 1'($urandom);
+      c_cl[c] = 1'($urandom);
+    end
+    chk_store_valid[c] = c_sv[c];
+    chk_close[c] = c_cl[c];
+    if (offer && c_sv[c]) begin
+      word = store_word(c, c_store[c]);
+      chk_addr[c*32 +: 32] = word[31:0];
+      chk_data[c*64 +: 64] = word[95:32];
+      chk_strb[c*8 +: 8]   = word[103:96];
+      chk_attr[c*4 +: 4]   = word[107:104];
+    end else begin
+      chk_addr[c*32 +: 32] = $urandom;
+      chk_data[c*64 +: 64] = {$urandom, $urandom};
+      chk_strb[c*8 +: 8]   = 8'($urandom);
+      chk_attr[c*4 +: 4]   = 4'($urandom);
+    end
+  endfunction
+
+  function automatic void check_accept(int c);
+    if (bound_ok[c] && c_nc[c] > 0) begin
+      bound_c.push_back(c);
+      bound_num.push_back(16'(num_base[c] + c_task[c]));
+      bound_time.push_back($realtime + period_b / 2.0);
+    end
+    if (c_nc[c] > 0)
+      c_close_time[c] = $realtime + period_b / 2.0;
+    c_store[c] += int'(c_sv[c]);
+    c_task[c]  += c_nc[c];
+    c_beat[c]  += 1;
+  endfunction
+
+  always @(negedge clk_b) begin
+    bit rollback;
+    bit ready;
+    bit offer;
+    b_cycle++;
+    for (int c = 0; c < N && armed; c++) begin
+      rollback = chk_rollback[c];
+      ready    = chk_ready[c];
+      if (!rst_b_n && $realtime > b_reset_at && !first_reset) begin
+        if ((chk_ready[c] !== 1'b0 || chk_rollback[c] !== 1'b1) && !b_reset_reported) begin
+          fail($sformatf("channel %0d: chk_ready %b chk_rollback %b in rst_b_n",
+                         c, chk_ready[c], chk_rollback[c]));
+          b_reset_reported = 1;
+        end
+      end else if ($isunknown(chk_ready[c]) || $isunknown(chk_rollback[c])) begin
+        fail($sformatf("channel %0d: chk_ready %b chk_rollback %b unknown",
+                       c, chk_ready[c], chk_rollback[c]));
+      end
+      if (ready && rollback)
+        fail($sformatf("channel %0d: chk_ready high during rollback", c));
+      if (ready && stop_b_ack)
+        fail($sformatf("channel %0d: chk_ready high while clk_b is stopped", c));
+
+      // rollback edges
+      if (rollback) begin
+        if (!c_rb_now[c] && !c_reset_rb[c])
+          intake_high(c, CHECK, 1);
+        else
+          intake_high(c, CHECK, 0);
+      end
+      if (!rollback && c_rb_now[c]) begin
+        c_rb_now[c] = 0;
+        check_restart(c);
+        intake_low(c);
+      end
+      if (!rollback)
+        c_reset_rb[c] = 0;
+      c_rb_now[c] = rollback;
+
+      // next beat
+      if (rollback)
+        offer = hold_offer && check_available(c);
+      else
+        offer = check_available(c) && ($urandom_range(99) < c_rate[c]);
+      check_payload(c, offer);
+      chk_valid[c] = offer;
+      if (offer && ready && !rollback && rst_b_n)
+        check_accept(c);
+    end
+  end
+
+  // ==========================================================================
+  // Verdict trace
+  // ==========================================================================
+
+  // release latency
+  bit     lat_armed   = 0;
+  int     lat_channel = 0;
+  int     lat_task    = 0;
+  longint lat_cycle   = -1;
+  int     lat_worst   = 0;
+  int     lat_samples = 0;
+
+  // fault log and interrupt model
+  logic [31:0] log_model [$];
+  bit          log_full_seen = 0;
+  logic [31:0] irq_model     = 0;
+  logic [31:0] irq_enable    = 0;
+
+  function automatic void log_fault(logic [31:0] entry, int irq_bit);
+    irq_model[irq_bit] = 1'b1;
+    if (log_model.size() < 8)
+      log_model.push_back(entry);
+    else begin
+      log_full_seen = 1;
+      irq_model[9]  = 1'b1;
+    end
+  endfunction
+
+  function automatic void check_bounds(realtime edge_time);
+    int          c;
+    logic [15:0] distance;
+    while (bound_c.size() > 0 && bound_time[0] <= edge_time) begin
+      c = bound_c.pop_front();
+      distance = bound_num.pop_front() - v_num[c];
+      void'(bound_time.pop_front());
+      if (bound_ok[c] && int'(distance) >= R)
+        fail($sformatf("channel %0d: interval %0d closed with V %0d (ring bound %0d)",
+                       c, 16'(v_num[c] + distance), v_num[c], R));
+    end
+  endfunction
+
+  function automatic void verdict(int c, logic [15:0] number, bit match);
+    int k;
+    bit expect_match;
+    k = v_task[c];
+    if (no_verdict[c])
+      fail($sformatf("channel %0d: verdict for %0d (match %b) during rollback, V %0d",
+                     c, number, match, v_num[c]));
+    if (number !== 16'(v_num[c] + 1)) begin
+      fail($sformatf("channel %0d: verdict for interval %0d (match %b), expected %0d",
+                     c, number, match, 16'(v_num[c] + 1)));
+      return;
+    end
+    if (k >= n_tasks[c]) begin
+      fail($sformatf("channel %0d: verdict for %0d past the last interval", c, number));
+      return;
+    end
+    expect_match = !(task_corrupt(c, k) && !corrupt_done[c][k]);
+    if (match !== expect_match)
+      fail($sformatf("channel %0d: interval %0d %s, expected %s", c, number,
+                     match ? "matched" : "mismatched", expect_match ? "a match" : "a mismatch"));
+    if (match) begin
+      verdict_time[c] = rise_fab;
+      v_num[c] = number;
+      v_task[c]++;
+      match_count[c]++;
+      if (lat_armed && c == lat_channel && k == lat_task)
+        lat_cycle = fab_cycle;
+    end else begin
+      corrupt_done[c][k] = 1;
+      mismatches[c]++;
+      no_verdict[c] = 1;
+      fault_due[c]  = 2;
+      rollback_cause(c);
+      log_fault({1'b1, 1'b0, 2'd1, 1'b0, 3'(c), 8'd0, number}, c);
+    end
+  endfunction
+
+  // ==========================================================================
+  // AXI4 slave (clk_fab)
+  // ==========================================================================
+
+  int  ready_percent = 100;
+  bit  axi_stall     = 0;
+  bit  ready_coupled = 1;
+  int  b_min         = 1;
+  int  b_max         = 1;
+  int  err_permille  = 0;
+  int  exok_permille = 0;
+  bit  stale_b       = 0;
+  logic [3:0] awcache_expected = 4'h3;
+
+  bit          aw_pending = 0;
+  bit          w_pending  = 0;
+  logic [50:0] aw_seen;
+  logic [72:0] w_seen;
+  int          aw_q_c [$];
+  int          aw_q_i [$];
+  logic [72:0] w_q    [$];
+  int          b_q_id  [$];
+  longint      b_q_due [$];
+  logic [1:0]  b_q_resp[$];
+  bit          b_q_stale[$];
+  int          outstanding = 0;
+  longint      aw_total    = 0;
+  int          axi_errors  = 0;
+
+  function automatic void axi_clear();
+    aw_pending = 0;
+    w_pending  = 0;
+    aw_q_c.delete();
+    aw_q_i.delete();
+    w_q.delete();
+    b_q_id.delete();
+    b_q_due.delete();
+    b_q_resp.delete();
+    b_q_stale.delete();
+    outstanding = 0;
+  endfunction
+
+  function automatic logic [1:0] pick_resp();
+    int roll;
+    roll = $urandom_range(999);
+    if (roll < err_permille)
+      return (roll % 2) ? 2'b11 : 2'b10;
+    if (roll < err_permille + exok_permille)
+      return 2'b01;
+    return 2'b00;
+  endfunction
+
+  function automatic void aw_present();
+    int           c;
+    int           index;
+    logic [127:0] word;
+    c = int'(axi_awid);
+    if (c >= N) begin
+      fail($sformatf("AWID %0d is no channel", axi_awid));
+      return;
+    end
+    index = widx[c];
+    if (index >= n_writes[c] || v_task[c] > n_tasks[c]) begin
+      fail($sformatf("channel %0d: write to %h past the last held write", c, axi_awaddr));
+      return;
+    end
+    word = store_word(c, write_store(c, index));
+    if (write_task(c, index) >= v_task[c])
+      fail($sformatf("channel %0d: write %0d of interval %0d released with V %0d",
+                     c, index, 16'(num_base[c] + write_task(c, index)), v_num[c]));
+    if (axi_awaddr !== word[31:0] || axi_awprot !== word[107:105])
+      fail($sformatf("channel %0d: write %0d AWADDR %h AWPROT %0d, expected %h %0d",
+                     c, index, axi_awaddr, axi_awprot, word[31:0], word[107:105]));
+    if (axi_awlen !== 8'd0 || axi_awsize !== 3'd3 || axi_awburst !== 2'd1)
+      fail($sformatf("AW len %0d size %0d burst %0d", axi_awlen, axi_awsize, axi_awburst));
+    if (axi_awcache !== awcache_expected)
+      fail($sformatf("AWCACHE %h, expected %h", axi_awcache, awcache_expected));
+    if (lat_armed && lat_cycle >= 0 && c == lat_channel && write_task(c, index) == lat_task) begin
+      lat_samples++;
+      if (int'(fab_cycle - lat_cycle) + 3 > lat_worst)
+        lat_worst = int'(fab_cycle - lat_cycle) + 3;
+      lat_armed = 0;
+    end
+  endfunction
+
+  function automatic void aw_handshake();
+    int c;
+    c = int'(axi_awid);
+    if (c >= N)
+      return;
+    aw_q_c.push_back(c);
+    aw_q_i.push_back(widx[c]);
+    widx[c]++;
+    released[c]++;
+    f_occ[c]--;
+    aw_total++;
+    outstanding++;
+    if (outstanding > OUTSTANDING)
+      fail($sformatf("%0d writes outstanding", outstanding));
+  endfunction
+
+  function automatic void pair_writes();
+    int           c;
+    int           index;
+    logic [127:0] word;
+    logic [72:0]  w;
+    while (aw_q_c.size() > 0 && w_q.size() > 0) begin
+      c = aw_q_c.pop_front();
+      index = aw_q_i.pop_front();
+      w = w_q.pop_front();
+      word = store_word(c, write_store(c, index));
+      if (w[63:0] !== word[95:32] || w[71:64] !== word[103:96] || w[72] !== 1'b1)
+        fail($sformatf("channel %0d: write %0d WDATA %h WSTRB %h WLAST %b, expected %h %h",
+                       c, index, w[63:0], w[71:64], w[72], word[95:32], word[103:96]));
+      b_q_id.push_back(c);
+      b_q_due.push_back(fab_cycle + longint'($urandom_range(b_max, b_min)));
+      b_q_resp.push_back(pick_resp());
+      b_q_stale.push_back(0);
+    end
+  endfunction
+
+  function automatic void axi_step();
+    bit new_aw;
+    bit new_w;
+    bit b_now;
+
+    // write address and data presentation
+    if ($isunknown(axi_awvalid) || $isunknown(axi_wvalid) || $isunknown(axi_bready))
+      fail($sformatf("AXI valid or ready unknown: AWVALID %b WVALID %b BREADY %b",
+                     axi_awvalid, axi_wvalid, axi_bready));
+    new_aw = axi_awvalid && !aw_pending;
+    new_w  = axi_wvalid && !w_pending;
+    if (new_aw != new_w && (new_aw || new_w))
+      fail($sformatf("AW and W of one write not presented together (AW %b W %b)",
+                     new_aw, new_w));
+    if (!axi_awvalid && aw_pending)
+      fail("AWVALID fell before its handshake");
+    if (!axi_wvalid && w_pending)
+      fail("WVALID fell before its handshake");
+    if (aw_pending && axi_awvalid &&
+        aw_seen !== {axi_awid, axi_awaddr, axi_awprot, axi_awcache, axi_awlen})
+      fail("AW changed before its handshake");
+    if (w_pending && axi_wvalid && w_seen !== {axi_wlast, axi_wstrb, axi_wdata})
+      fail("W changed before its handshake");
+    if (new_aw)
+      aw_present();
+    aw_pending = axi_awvalid;
+    w_pending  = axi_wvalid;
+    aw_seen    = {axi_awid, axi_awaddr, axi_awprot, axi_awcache, axi_awlen};
+    w_seen     = {axi_wlast, axi_wstrb, axi_wdata};
+    if (stop_fab_ack && (axi_awvalid || axi_wvalid || axi_bready || fab_verdict_valid))
+      fail($sformatf("clk_fab stopped with AWVALID %b WVALID %b BREADY %b verdict %b",
+                     axi_awvalid, axi_wvalid, axi_bready, fab_verdict_valid));
+
+    // readies for the coming edge
+    axi_awready = !axi_stall && ($urandom_range(99) < ready_percent);
+    axi_wready  = ready_coupled ? axi_awready : (!axi_stall && ($urandom_range(99) < ready_percent));
+    if (axi_awvalid && axi_awready) begin
+      aw_handshake();
+      aw_pending = 0;
+    end
+    if (axi_wvalid && axi_wready) begin
+      w_q.push_back({axi_wlast, axi_wstrb, axi_wdata});
+      w_pending = 0;
+    end
+    pair_writes();
+
+    // write responses
+    b_now = b_q_id.size() > 0 && b_q_due[0] <= fab_cycle;
+    axi_bvalid = b_now;
+    axi_bid    = b_now ? 4'(b_q_id[0]) : 4'($urandom);
+    axi_bresp  = b_now ? b_q_resp[0] : 2'($urandom);
+    if (b_now && axi_bready) begin
+      if (!b_q_stale[0]) begin
+        outstanding--;
+        if (b_q_resp[0][1]) begin
+          axi_errors++;
+          log_fault({1'b1, 1'b0, 2'd2, 1'b0, 3'(b_q_id[0]), 24'd0}, 8);
+        end
+      end
+      void'(b_q_id.pop_front());
+      void'(b_q_due.pop_front());
+      void'(b_q_resp.pop_front());
+      void'(b_q_stale.pop_front());
+    end
+  endfunction
+
+  // ==========================================================================
+  // clk_fab monitor
+  // ==========================================================================
+
+  always @(negedge clk_fab) begin
+    fab_cycle++;
+    if (!armed) begin
+      axi_awready = 1'b0;
+      axi_wready  = 1'b0;
+      axi_bvalid  = 1'b0;
+    end else if (!rst_fab_n) begin
+      if (!fab_reset_reported && $realtime > fab_reset_at && !first_reset && (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0 || axi_bready !== 1'b0 ||
+          ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_irq !== 1'b0 ||
+          fab_verdict_valid !== 1'b0 || fab_fault !== '0 || stop_fab_ack !== 1'b0)) begin
+        fab_reset_reported = 1;
+        fail($sformatf("rst_fab_n: AW %b W %b B %b HREADYOUT %b HRESP %b IRQ %b verdict %b fault %b ack %b",
+                       axi_awvalid, axi_wvalid, axi_bready, ahb_hreadyout, ahb_hresp, ahb_irq,
+                       fab_verdict_valid, fab_fault, stop_fab_ack));
+      end
+      axi_awready = 1'($urandom);
+      axi_wready  = 1'($urandom);
+      axi_bvalid  = 1'b0;
+    end else begin
+      if ($isunknown(fab_verdict_valid) || $isunknown(fab_fault) || $isunknown(ahb_hreadyout) ||
+          $isunknown(ahb_irq) || $isunknown(stop_fab_ack))
+        fail($sformatf("clk_fab outputs unknown: verdict %b fault %b HREADYOUT %b IRQ %b ack %b",
+                       fab_verdict_valid, fab_fault, ahb_hreadyout, ahb_irq, stop_fab_ack));
+      check_bounds(rise_fab);
+      if (fab_verdict_valid === 1'b1) begin
+        verdict_total++;
+        if (int'(fab_verdict_channel) >= N)
+          fail($sformatf("verdict for channel %0d", fab_verdict_channel));
+        else
+          verdict(int'(fab_verdict_channel), fab_verdict_interval, fab_verdict_match);
+      end
+      for (int c = 0; c < N; c++) begin
+        if (fab_fault[c])
+          fault_due[c] = 0;
+        else if (fault_due[c] > 0) begin
+          fault_due[c]--;
+          if (fault_due[c] == 0)
+            fail($sformatf("channel %0d: fab_fault low after a mismatch", c));
+        end
+        if (fab_fault[c] && !rb_pending[c] && !win_open[c]) begin
+          if (fault_grace[c] > 0)
+            fault_grace[c]--;
+          else
+            fail($sformatf("channel %0d: fab_fault high %0d cycles after its rollback ended",
+                           c, FAULT_GRACE));
+        end
+      end
+      axi_step();
+    end
+  end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  always @(negedge rst_fab_n) begin
+    fab_reset_reported = 0;
+    fab_reset_at = $realtime;
+    fab_resets++;
+    for (int c = 0; c < N; c++) begin
+      rollback_cause(c);
+      v_num[c]      = 16'hFFFF;
+      v_task[c]     = 0;
+      num_base[c]   = 16'h0000;
+      match_count[c]    = 0;
+      mismatches[c] = 0;
+      released[c]   = 0;
+      widx[c]       = 0;
+      f_occ[c]      = 0;
+      bound_ok[c]   = 0;
+      no_verdict[c] = 0;
+      fault_due[c]  = 0;
+    end
+    bound_c.delete();
+    bound_num.delete();
+    bound_time.delete();
+    if (stale_b && b_q_id.size() > 0) begin
+      b_q_id    = '{b_q_id[0]};
+      b_q_due   = '{0};
+      b_q_resp  = '{2'b10};
+      b_q_stale = '{1};
+      aw_pending = 0;
+      w_pending  = 0;
+      aw_q_c.delete();
+      aw_q_i.delete();
+      w_q.delete();
+      outstanding = 0;
+    end else begin
+      axi_clear();
+    end
+    log_model.delete();
+    log_full_seen    = 0;
+    irq_model        = 0;
+    irq_enable       = 0;
+    axi_errors       = 0;
+    awcache_expected = 4'h3;
+    lat_armed        = 0;
+    #0.05;
+    if (!rst_fab_n && !first_reset && (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0 || ahb_hreadyout !== 1'b1 ||
+                       fab_verdict_valid !== 1'b0 || stop_fab_ack !== 1'b0))
+      fail($sformatf("rst_fab_n: AWVALID %b WVALID %b HREADYOUT %b verdict %b ack %b at once",
+                     axi_awvalid, axi_wvalid, ahb_hreadyout, fab_verdict_valid, stop_fab_ack));
+  end
+
+  always @(negedge rst_a_n) begin
+    a_reset_reported = 0;
+    a_reset_at = $realtime;
+    domain_reset(1);
+    #0.05;
+    if (!rst_a_n && !first_reset && (fast_ready !== '0 || fast_rollback !== '1 || stop_a_ack !== 1'b0))
+      fail($sformatf("rst_a_n: fast_ready %b fast_rollback %b stop_a_ack %b at once",
+                     fast_ready, fast_rollback, stop_a_ack));
+  end
+
+  always @(negedge rst_b_n) begin
+    b_reset_reported = 0;
+    b_reset_at = $realtime;
+    domain_reset(2);
+    #0.05;
+    if (!rst_b_n && !first_reset && (chk_ready !== '0 || chk_rollback !== '1 || stop_b_ack !== 1'b0))
+      fail($sformatf("rst_b_n: chk_ready %b chk_rollback %b stop_b_ack %b at once",
+                     chk_ready, chk_rollback, stop_b_ack));
+  end
+
+  task automatic pulse(int domain, real length);
+    case (domain)
+      0: rst_fab_n = 1'b0;
+      1: rst_a_n   = 1'b0;
+      default: rst_b_n = 1'b0;
+    endcase
+    #(length);
+    case (domain)
+      0: rst_fab_n = 1'b1;
+      1: rst_a_n   = 1'b1;
+      default: rst_b_n = 1'b1;
+    endcase
+  endtask
+
+  // Stop handshakes follow the four-phase rule, and a reset clears the acknowledge
+  always @(posedge stop_a_ack)
+    if (armed && !stop_a_req)
+      fail("stop_a_ack rose without a request");
+  always @(posedge stop_b_ack)
+    if (armed && !stop_b_req)
+      fail("stop_b_ack rose without a request");
+  always @(posedge stop_fab_ack)
+    if (armed && !stop_fab_req)
+      fail("stop_fab_ack rose without a request");
+  always @(negedge stop_a_ack)
+    if (armed && stop_a_req && rst_a_n)
+      fail("stop_a_ack fell while requested");
+  always @(negedge stop_b_ack)
+    if (armed && stop_b_req && rst_b_n)
+      fail("stop_b_ack fell while requested");
+  always @(negedge stop_fab_ack)
+    if (armed && stop_fab_req && rst_fab_n)
+      fail("stop_fab_ack fell while requested");
+
+  // ==========================================================================
+  // AHB-Lite master
+  // ==========================================================================
+
+  // now: drive the address phase at once, for an access in the first cycle
+  // after a reset release that does not fall next to a falling edge
+  task automatic ahb_transfer(input bit write, input logic [31:0] addr, input logic [31:0] wdata,
+                              input logic [2:0] size, input bit now,
+                              output logic [31:0] rdata, output bit error);
+    bit first;
+    if (!now)
+      @(negedge clk_fab);
+    if (ahb_hreadyout !== 1'b1)
+      fail($sformatf("AHB HREADYOUT %b before the address phase", ahb_hreadyout));
+    ahb_hsel   = 1'b1;
+    ahb_haddr  = addr;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize  = size;
+    @(posedge clk_fab);
+    @(negedge clk_fab);
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_haddr  = $urandom;
+    ahb_hwrite = 1'($urandom);
+    ahb_hwdata = wdata;
+    first = ahb_hresp;
+    if (ahb_hreadyout !== 1'b0)
+      fail($sformatf("AHB %s %h: no wait state", write ? "write" : "read", addr));
+    @(negedge clk_fab);
+    if (ahb_hreadyout !== 1'b1) begin
+      fail($sformatf("AHB %s %h: HREADYOUT low in the second data cycle", write ? "write" : "read", addr));
+      for (int i = 0; i < 16 && ahb_hreadyout !== 1'b1; i++)
+        @(negedge clk_fab);
+    end
+    rdata = ahb_hrdata;
+    error = ahb_hresp;
+    if (first !== error)
+      fail($sformatf("AHB %s %h: HRESP %b then %b", write ? "write" : "read", addr, first, error));
+  endtask
+
+  // A transfer during rst_fab_n must leave HREADYOUT high and HRESP low
+  task automatic ahb_ignored(input bit write, input logic [31:0] addr, input logic [31:0] wdata);
+    @(negedge clk_fab);
+    ahb_hsel   = 1'b1;
+    ahb_haddr  = addr;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize  = 3'd2;
+    @(negedge clk_fab);
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = wdata;
+    repeat (2) begin
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        fail($sformatf("AHB transfer in rst_fab_n: HREADYOUT %b HRESP %b", ahb_hreadyout, ahb_hresp));
+      @(negedge clk_fab);
+    end
+  endtask
+
+  task automatic reg_read(input logic [31:0] addr, output logic [31:0] data);
+    bit error;
+    ahb_transfer(0, addr, $urandom, 3'd2, 0, data, error);
+    if (error)
+      fail($sformatf("AHB read %h: ERROR response", addr));
+    if ($isunknown(data))
+      fail($sformatf("AHB read %h: unknown data %h", addr, data));
+  endtask
+
+  task automatic reg_write(input logic [31:0] addr, input logic [31:0] data);
+    bit          error;
+    logic [31:0] unused;
+    ahb_transfer(1, addr, data, 3'd2, 0, unused, error);
+    if (error)
+      fail($sformatf("AHB write %h: ERROR response", addr));
+  endtask
+
+  task automatic expect_reg(input logic [31:0] addr, input logic [31:0] value, input string name);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== value)
+      fail($sformatf("%s (%h) reads %h, expected %h", name, addr, data, value));
+  endtask
+
+  function automatic logic [31:0] channel_reg(logic [31:0] offset, int c);
+    return offset + 32'(32 * c);
+  endfunction
+
+  task automatic restart_channel(int c, logic [15:0] number);
+    rollback_cause(c);
+    no_verdict[c] = 1;
+    reg_write(channel_reg(REG_RESTART, c), {16'd0, number});
+    v_num[c]    = number - 16'd1;
+    num_base[c] = number - 16'(v_task[c]);
+    bound_c.delete();
+    bound_num.delete();
+    bound_time.delete();
+  endtask
+
+  // V can move during the read, so the value must lie between the trace's V
+  // start the read and two cycles after it
+  task automatic check_verified(int c);
+    logic [31:0] data;
+    logic [15:0] start;
+    start = v_num[c];
+    reg_read(channel_reg(REG_VERIFIED, c), data);
+    wait_fab(2);
+    if (data[31:16] !== 16'd0 || 16'(data[15:0] - start) > 16'(v_num[c] - start))
+      fail($sformatf("channel %0d: VERIFIED reads %h while the trace moved from %0d to %0d",
+                     c, data, start, v_num[c]));
+  endtask
+
+  task automatic set_irq_enable(logic [31:0] value);
+    reg_write(REG_IRQ_ENABLE, value);
+    irq_enable = value;
+  endtask
+
+  task automatic check_irq();
+    logic [31:0] status;
+    reg_read(REG_IRQ_STATUS, status);
+    if (status !== irq_model)
+      fail($sformatf("IRQ_STATUS %h, expected %h", status, irq_model));
+    @(negedge clk_fab);
+    if (ahb_irq !== |(status & irq_enable))
+      fail($sformatf("ahb_irq %b with IRQ_STATUS %h IRQ_ENABLE %h", ahb_irq, status, irq_enable));
+  endtask
+
+  task automatic pop_faults();
+    logic [31:0] data;
+    logic [31:0] expected;
+    expect_reg(REG_FAULT_STATUS, 32'(log_model.size()), "FAULT_STATUS");
+    while (log_model.size() > 0) begin
+      expected = log_model.pop_front();
+      reg_read(REG_FAULT_POP, data);
+      if (data !== expected)
+        fail($sformatf("FAULT_POP %h, expected %h", data, expected));
+    end
+    expect_reg(REG_FAULT_POP, 32'h0, "FAULT_POP of an empty log");
+  endtask
+
+  task automatic clear_irq();
+    reg_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    irq_model = 0;
+    check_irq();
+  endtask
+
+  // ==========================================================================
+  // Waiting
+  // ==========================================================================
+
+  function automatic int goal(int c);
+    int g;
+    g = n_tasks[c];
+    if (f_limit[c] < g)
+      g = f_limit[c];
+    if (c_limit[c] < g)
+      g = c_limit[c];
+    return g;
+  endfunction
+
+  function automatic bit channel_done(int c);
+    return !rb_pending[c] && !win_open[c] && v_task[c] >= goal(c) &&
+           widx[c] == task_first_write(c, v_task[c]);
+  endfunction
+
+  function automatic bit all_done();
+    for (int c = 0; c < N; c++)
+      if (!channel_done(c))
+        return 0;
+    return !aw_pending && !w_pending && aw_q_c.size() == 0 && w_q.size() == 0 &&
+           b_q_id.size() == 0;
+  endfunction
+
+  function automatic bit all_quiet();
+    for (int c = 0; c < N; c++)
+      if (rb_pending[c] || win_open[c])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic void dump_state();
+    for (int c = 0; c < N; c++)
+      $display("  ch%0d V %0d task %0d/%0d | fast task %0d beat %0d limit %0d valid %b ready %b rollback %b | check task %0d beat %0d limit %0d valid %b ready %b rollback %b | writes %0d/%0d held %0d | window %b cause %b fault %b",
+               c, v_num[c], v_task[c], n_tasks[c], f_task[c], f_beat[c], f_limit[c], fast_valid[c],
+               fast_ready[c], fast_rollback[c], c_task[c], c_beat[c], c_limit[c], chk_valid[c],
+               chk_ready[c], chk_rollback[c], widx[c], n_writes[c], f_occ[c], win_open[c],
+               rb_pending[c], fab_fault[c]);
+    $display("  AXI AW %b/%b W %b/%b B %b/%b queued AW %0d W %0d B %0d outstanding %0d stall %b",
+             axi_awvalid, axi_awready, axi_wvalid, axi_wready, axi_bvalid, axi_bready,
+             aw_q_c.size(), w_q.size(), b_q_id.size(), outstanding, axi_stall);
+  endfunction
+
+  task automatic wait_done(int timeout, string what);
+    int count;
+    count = 0;
+    while (!all_done()) begin
+      @(negedge clk_fab);
+      if (++count > timeout) begin
+        fail($sformatf("%s not reached in %0d clk_fab cycles", what, timeout));
+        dump_state();
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic wait_quiet(int timeout, string what);
+    int count;
+    count = 0;
+    while (!all_quiet()) begin
+      @(negedge clk_fab);
+      if (++count > timeout) begin
+        fail($sformatf("rollback after %s not ended in %0d clk_fab cycles", what, timeout));
+        dump_state();
+        finish_bench();
+      end
+    end
+  endtask
+
+  function automatic int mismatch_total();
+    int total;
+    total = 0;
+    for (int c = 0; c < N; c++)
+      total += mismatches[c];
+    return total;
+  endfunction
+
+  task automatic wait_mismatches(int count, int timeout);
+    for (int i = 0; i < timeout && mismatch_total() < count; i++)
+      @(negedge clk_fab);
+    if (mismatch_total() < count)
+      fail($sformatf("%0d mismatches seen, %0d expected", mismatch_total(), count));
+  endtask
+
+  task automatic wait_fab(int cycles);
+    repeat (cycles) @(negedge clk_fab);
+  endtask
+
+  task automatic set_limits(int c, int fast_limit, int check_limit);
+    f_limit[c] = fast_limit;
+    c_limit[c] = check_limit;
+  endtask
+
+  task automatic set_all_limits(int limit);
+    for (int c = 0; c < N; c++)
+      set_limits(c, limit, limit);
+  endtask
+
+  task automatic set_rates(int fast_rate, int check_rate);
+    for (int c = 0; c < N; c++) begin
+      f_rate[c] = fast_rate;
+      c_rate[c] = check_rate;
+    end
+  endtask
+
+  task automatic rebaseline();
+    logic [31:0] data;
+    for (int c = 0; c < N; c++) begin
+      reg_read(channel_reg(REG_ROLLBACKS, c), data);
+      rb_base[c] = int'(data);
+      windows[c] = 0;
+      merged[c]  = 0;
+    end
+  endtask
+
+  // ==========================================================================
+  // Start and end of a test
+  // ==========================================================================
+
+  // Port states are not judged in the first reset, because a two-state start
+  // with synchronizers already low gives the reset no edge to act on.
+  task automatic start_test(string set_name, real fab_length, real a_length, real b_length);
+    load_vectors(set_name);
+    for (int c = 0; c < N; c++) begin
+      set_limits(c, 0, 0);
+      f_rate[c] = 100;
+      c_rate[c] = 100;
+    end
+    armed = 1;
+    first_reset = 1;
+    fork
+      pulse(0, fab_length);
+      pulse(1, a_length);
+      pulse(2, b_length);
+    join
+    first_reset = 0;
+    wait_quiet(2000, "the first reset");
+    expect_reg(REG_ID, ID_VALUE, "ID");
+    expect_reg(REG_CTRL, 32'h3, "CTRL");
+    for (int c = 0; c < N; c++)
+      expect_reg(channel_reg(REG_VERIFIED, c), 32'h0000_FFFF, "VERIFIED");
+    rebaseline();
+  endtask
+
+  task automatic final_checks(bit whole_program);
+    logic [31:0] data;
+    wait_fab(8);
+    for (int c = 0; c < N; c++) begin
+      expect_reg(channel_reg(REG_VERIFIED, c), {16'd0, v_num[c]}, $sformatf("ch%0d VERIFIED", c));
+      expect_reg(channel_reg(REG_MATCHES, c), 32'(match_count[c]), $sformatf("ch%0d MATCHES", c));
+      expect_reg(channel_reg(REG_MISMATCHES, c), 32'(mismatches[c]), $sformatf("ch%0d MISMATCHES", c));
+      expect_reg(channel_reg(REG_RELEASED, c), 32'(released[c]), $sformatf("ch%0d RELEASED", c));
+      reg_read(channel_reg(REG_ROLLBACKS, c), data);
+      if (int'(data) > rb_base[c] + windows[c] + merged[c] ||
+          int'(data) < rb_base[c] + windows[c] - merged[c])
+        fail($sformatf("ch%0d ROLLBACKS reads %0d, expected %0d (%0d of its causes met another)",
+                       c, data, rb_base[c] + windows[c], merged[c]));
+      expect_reg(channel_reg(REG_HELD, c), 32'h0, $sformatf("ch%0d HELD", c));
+      if (whole_program) begin
+        if (v_task[c] != n_tasks[c] || widx[c] != n_writes[c])
+          fail($sformatf("channel %0d: %0d of %0d intervals verified, %0d of %0d writes released",
+                         c, v_task[c], n_tasks[c], widx[c], n_writes[c]));
+        if (fab_resets == 1 && (match_count[c] != n_tasks[c] || mismatches[c] != n_corrupt[c]))
+          fail($sformatf("channel %0d: %0d matches and %0d mismatches, model gives %0d and %0d",
+                         c, match_count[c], mismatches[c], n_tasks[c], n_corrupt[c]));
+      end
+    end
+    expect_reg(REG_STATUS, 32'h0, "STATUS");
+    expect_reg(REG_AXI_ERRORS, 32'(axi_errors), "AXI_ERRORS");
+    check_irq();
+    pop_faults();
+    clear_irq();
+    $display("%s: %0d verdicts, %0d writes, %0d rollbacks, %0d clk_fab cycles",
+             test_name, verdict_total, aw_total, windows[0] + windows[1] + windows[2] + windows[3],
+             fab_cycle);
+  endtask
+
+  function automatic int permille(longint count, longint cycles);
+    return int'((1000 * count + cycles / 2) / cycles);
+  endfunction
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // Workload: a write-heavy phase gives the hold buffer rates, a record-heavy
+  // phase the verdict rate and a quiet phase, one interval at a time, the
+  // release latency.
+  task automatic test_workload();
+    longint in_start;
+    longint out_start;
+    longint cycle_start;
+    longint verdict_start;
+    int     hold_in;
+    int     hold_out;
+    int     verdicts;
+    bit     busy;
+    int     fast_second;
+
+    start_test("workload", 60, 60, 60);
+
+    // write-heavy phase
+    b_min = 24;
+    b_max = 24;
+    for (int c = 0; c < N; c++)
+      set_limits(c, marks[c][0], marks[c][0]);
+    wait_fab(1500);
+    in_start    = held_in_total;
+    out_start   = aw_total;
+    cycle_start = fab_cycle;
+    wait_fab(8000);
+    busy = 1;
+    for (int c = 0; c < N; c++)
+      busy &= fast_available(c);
+    if (!busy)
+      fail("a fast program ran out inside the hold window");
+    hold_in  = permille(held_in_total - in_start, fab_cycle - cycle_start);
+    hold_out = permille(aw_total - out_start, fab_cycle - cycle_start);
+    wait_done(20000, "end of the write-heavy phase");
+
+    // record-heavy phase
+    b_min = 2;
+    b_max = 6;
+    for (int c = 0; c < N; c++)
+      set_limits(c, marks[c][1], marks[c][1]);
+    wait_fab(600);
+    verdict_start = verdict_total;
+    cycle_start   = fab_cycle;
+    wait_fab(3000);
+    busy = 1;
+    for (int c = 0; c < N; c++)
+      busy &= check_available(c);
+    if (!busy)
+      fail("a checker program ran out inside the verdict window");
+    verdicts = permille(verdict_total - verdict_start, fab_cycle - cycle_start);
+    wait_done(20000, "end of the record-heavy phase");
+
+    // quiet phase
+    b_min = 1;
+    b_max = 1;
+    for (int k = marks[0][1]; k < marks[0][2]; k++) begin
+      for (int c = 0; c < N; c++) begin
+        fast_second = (k + c) % 2;
+        if (fast_second)
+          set_limits(c, k, k + 1);
+        else
+          set_limits(c, k + 1, k);
+        wait_fab(80);
+        lat_armed   = 1;
+        lat_channel = c;
+        lat_task    = k;
+        lat_cycle   = -1;
+        set_limits(c, k + 1, k + 1);
+        wait_done(2000, "quiet interval");
+        if (lat_armed)
+          fail($sformatf("channel %0d: no latency sample for interval %0d", c, k));
+        lat_armed = 0;
+      end
+    end
+
+    $display("FIGURE hold_in_permille %0d", hold_in);
+    $display("FIGURE hold_out_permille %0d", hold_out);
+    $display("FIGURE verdict_permille %0d", verdicts);
+    $display("FIGURE release_latency_cycles %0d", lat_worst);
+    $display("release latency from %0d intervals, worst %0d cycles", lat_samples, lat_worst);
+    final_checks(1);
+  endtask
+
+  // Reset of one domain alone in mid-traffic, after an odd number of
+  // mismatches, with a beat or a transfer offered in the first cycle after it
+  task automatic test_reset_domain(int domain);
+    int  total;
+    real length;
+    start_test("traffic", 60, 60, 60);
+    ready_percent = 80;
+    b_min = 1;
+    b_max = 12;
+    set_rates(75, 90);
+    set_all_limits(MAX_TASKS);
+    stale_b = domain == 0;
+    for (int round = 0; round < 6; round++) begin
+      wait_fab(900 + 300 * (round % 3));
+      total = 0;
+      for (int c = 0; c < N; c++)
+        total += mismatches[c];
+      if (round == 0 && total % 2 == 0)
+        wait_mismatches(total + 1, 20000);
+      if (round % 3 == 1) begin
+        axi_stall = 1;
+        wait_fab(400);
+      end
+      wait_quiet(3000, "mismatch");
+      length = 30.0 + 7.3 * (round % 3);
+      if (domain == 0) begin
+        // transfers in the reset are ignored, and the first one after is served
+        @(negedge clk_fab);
+        #1;
+        rst_fab_n = 1'b0;
+        ahb_ignored(1, REG_IRQ_ENABLE, 32'h30F);
+        #(length);
+        @(negedge clk_fab);
+        #0.5;
+        rst_fab_n = 1'b1;
+        if (round % 2 == 1) begin
+          logic [31:0] data;
+          bit          error;
+          ahb_transfer(0, REG_ID, 0, 3'd2, 1, data, error);
+          if (error || data !== ID_VALUE)
+            fail($sformatf("AHB read in the first cycle after rst_fab_n: %h error %b", data, error));
+          expect_reg(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a write in reset");
+        end else begin
+          logic [31:0] unused;
+          bit          error;
+          ahb_transfer(1, REG_IRQ_ENABLE, 32'h0F, 3'd2, 1, unused, error);
+          if (error)
+            fail("AHB write in the first cycle after rst_fab_n: ERROR response");
+          irq_enable = 32'h0F;
+          expect_reg(REG_IRQ_ENABLE, 32'h0F, "IRQ_ENABLE written in the first cycle after reset");
+        end
+      end else begin
+        pulse(domain, length);
+        $display("%0.3f ns: rst_%s_n released with fast_valid %b chk_valid %b",
+                 $realtime, domain == 1 ? "a" : "b", fast_valid, chk_valid);
+      end
+      axi_stall = 0;
+      wait_quiet(4000, "the reset");
+      if (domain == 0)
+        rebaseline();
+      for (int c = 0; c < N; c++)
+        check_verified(c);
+    end
+    wait_done(60000, "end of the traffic");
+    final_checks(1);
+  endtask
+
+  // Minimum-length resets, alone and together, at phases swept against the
+  // three clocks while transfers cross between them
+  task automatic test_reset_min();
+    real    offset;
+    int     kind;
+    real    lengths [3];
+    lengths = '{20.0, 17.0, 34.0};
+    start_test("traffic", 20.0, 17.0, 34.0);
+    ready_percent = 85;
+    b_min = 1;
+    b_max = 10;
+    set_rates(70, 85);
+    set_all_limits(MAX_TASKS);
+    for (int trial = 0; trial < 72; trial++) begin
+      wait_fab(150 + (trial * 37) % 200);
+      offset = (trial * 1.618) - $floor(trial * 1.618 / 16.667) * 16.667;
+      #(offset);
+      kind = trial % 6;
+      case (kind)
+        0: pulse(0, lengths[0]);
+        1: pulse(1, lengths[1]);
+        2: pulse(2, lengths[2]);
+        3: fork pulse(0, lengths[0]); pulse(1, lengths[1]); pulse(2, lengths[2]); join
+        4: fork pulse(1, lengths[1]); pulse(2, lengths[2]); join
+        default: fork
+            pulse(0, lengths[0]);
+            begin #(offset / 3.0); pulse(1, lengths[1]); end
+            begin #(offset / 2.0 + 3.1); pulse(2, lengths[2]); end
+          join
+      endcase
+      if (kind == 0 || kind == 3 || kind == 5) begin
+        logic [31:0] data;
+        bit          error;
+        ahb_transfer(0, channel_reg(REG_VERIFIED, trial % N), 0, 3'd2, 1, data, error);
+        if (kind == 0 && (error || data !== 32'h0000_FFFF))
+          fail($sformatf("VERIFIED in the first cycle after rst_fab_n: %h error %b", data, error));
+      end
+      wait_quiet(4000, $sformatf("minimum reset %0d", trial));
+      if (kind >= 3 || kind == 0)
+        rebaseline();
+    end
+    wait_done(80000, "end of the traffic");
+    final_checks(1);
+  endtask
+
+  task automatic stop_domain(int domain, bit on);
+    case (domain)
+      0: stop_fab_req = on;
+      1: stop_a_req   = on;
+      default: stop_b_req = on;
+    endcase
+  endtask
+
+  function automatic bit ack_of(int domain);
+    case (domain)
+      0: return stop_fab_ack;
+      1: return stop_a_ack;
+      default: return stop_b_ack;
+    endcase
+  endfunction
+
+  task automatic wait_ack(int domain, bit level, string what);
+    int count;
+    count = 0;
+    while (ack_of(domain) !== level) begin
+      #1;
+      if (++count > 3000) begin
+        fail($sformatf("stop acknowledge of domain %0d not %b after %s", domain, level, what));
+        dump_state();
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic source(int domain, bit on);
+    case (domain)
+      0: run_fab = on;
+      1: run_a   = on;
+      default: run_b = on;
+    endcase
+  endtask
+
+  // One stop of clk_a or clk_b; mode 0 plain, 1 reset with the request
+  // falling during it, 2 reset while stopped with the request falling after
+  // the release, 3 request falling just before a reset
+  task automatic stop_cycle(int domain, int mode);
+    real length;
+    length = domain == 1 ? 17.0 : 34.0;
+    stop_domain(domain, 1);
+    wait_ack(domain, 1, "the request");
+    #(3 * period_b);
+    source(domain, 0);
+    #(250.0 + 13.0 * mode);
+    case (mode)
+      0: begin
+        source(domain, 1);
+        #(2 * period_b);
+        stop_domain(domain, 0);
+        wait_ack(domain, 0, "the request fell");
+      end
+      1: begin
+        source(domain, 1);
+        #(2 * period_b);
+        fork
+          pulse(domain, length + 10.0);
+          begin #(length / 2.0); stop_domain(domain, 0); end
+        join
+        wait_ack(domain, 0, "the reset");
+      end
+      2: begin
+        pulse(domain, length);
+        #40;
+        source(domain, 1);
+        wait_ack(domain, 1, "the release with the request high");
+        #(4 * period_b);
+        stop_domain(domain, 0);
+        wait_ack(domain, 0, "the request fell");
+      end
+      default: begin
+        source(domain, 1);
+        #(2 * period_b);
+        stop_domain(domain, 0);
+        wait_ack(domain, 0, "the request fell");
+        #3.7;
+        pulse(domain, length);
+      end
+    endcase
+  endtask
+
+  task automatic test_clock_stop();
+    logic [31:0] data;
+    bit          error;
+    start_test("traffic", 60, 60, 60);
+    ready_percent = 85;
+    b_min = 1;
+    b_max = 16;
+    set_rates(80, 90);
+    set_all_limits(MAX_TASKS);
+    set_irq_enable(32'h0000_0005);
+
+    // fast and checker domains, alone and together
+    for (int mode = 0; mode < 8; mode++) begin
+      wait_fab(500);
+      stop_cycle(1, mode % 4);
+      wait_quiet(4000, "clk_a stop");
+      wait_fab(500);
+      stop_cycle(2, mode % 4);
+      wait_quiet(4000, "clk_b stop");
+    end
+    wait_fab(300);
+    fork
+      stop_cycle(1, 0);
+      stop_cycle(2, 0);
+    join
+    wait_quiet(4000, "clk_a and clk_b stop");
+
+    // fabric domain, with register accesses while it is stopped
+    for (int round = 0; round < 2; round++) begin
+      wait_fab(600);
+      if (round == 1) begin
+        stop_domain(1, 1);
+        stop_domain(2, 1);
+        wait_ack(1, 1, "the request");
+        wait_ack(2, 1, "the request");
+      end
+      stop_domain(0, 1);
+      ahb_transfer(0, REG_ID, 0, 3'd2, 0, data, error);
+      if (!error && data !== ID_VALUE)
+        fail($sformatf("ID read while clk_fab stops: %h", data));
+      wait_ack(0, 1, "the request");
+      ahb_transfer(0, REG_ID, 0, 3'd2, 0, data, error);
+      if (!error)
+        fail("AHB read while clk_fab is stopped: OKAY response");
+      ahb_transfer(1, REG_IRQ_ENABLE, 32'hFFFF, 3'd2, 0, data, error);
+      if (!error)
+        fail("AHB write while clk_fab is stopped: OKAY response");
+      @(negedge clk_fab);
+      run_fab = 0;
+      #400;
+      run_fab = 1;
+      ahb_transfer(0, channel_reg(REG_MATCHES, 0), 0, 3'd2, 0, data, error);
+      if (!error)
+        fail("AHB read while clk_fab is stopped after a restart: OKAY response");
+      stop_domain(0, 0);
+      wait_ack(0, 0, "the request fell");
+      if (round == 1) begin
+        stop_domain(1, 0);
+        stop_domain(2, 0);
+      end
+      expect_reg(REG_IRQ_ENABLE, 32'h0000_0005, "IRQ_ENABLE after a write while stopped");
+    end
+    wait_done(60000, "end of the traffic");
+    final_checks(1);
+  endtask
+
+  // DR-2: back-to-back records of n and n + 1 with the fast record of n
+  // corrupted; variant 0 holds the checker records back behind a stopped
+  // clk_fab, variant 1 the fast records, variant 2 lets them run
+  task automatic test_mismatch();
+    int n;
+    int variant;
+    int count;
+    start_test("dr2", 60, 60, 60);
+    set_irq_enable(32'h0000_000F);
+    b_min = 1;
+    b_max = 4;
+    for (int round = 0; round < 3; round++) begin
+      for (int c = 0; c < N; c++) begin
+        n = 6 * round + 4;
+        variant = (c + round) % 3;
+        set_limits(c, n, n);
+        wait_done(4000, "intervals before n");
+        if (variant == 2) begin
+          set_limits(c, n + 2, n + 2);
+        end else begin
+          if (variant == 0)
+            set_limits(c, n + 2, n);
+          else
+            set_limits(c, n, n + 2);
+          wait_fab(150);
+          stop_domain(0, 1);
+          wait_ack(0, 1, "the request");
+          @(negedge clk_fab);
+          run_fab = 0;
+          set_limits(c, n + 2, n + 2);
+          count = 0;
+          while ((f_task[c] < n + 2 || c_task[c] < n + 2) && count < 400) begin
+            #(period_a);
+            count++;
+          end
+          #(4 * period_b);
+          run_fab = 1;
+          stop_domain(0, 0);
+          wait_ack(0, 0, "the request fell");
+        end
+        wait_done(4000, "interval n + 1 after the rollback");
+        if (mismatches[c] != round + 1)
+          fail($sformatf("channel %0d: %0d mismatches after round %0d", c, mismatches[c], round));
+        check_irq();
+        pop_faults();
+        clear_irq();
+      end
+    end
+    for (int c = 0; c < N; c++)
+      set_limits(c, MAX_TASKS, MAX_TASKS);
+    wait_done(8000, "end of the program");
+    final_checks(1);
+  endtask
+
+  // DR-3: intervals that reach P external stores at odd and even offsets
+  task automatic test_autoclose();
+    start_test("dr3", 60, 60, 60);
+    b_min = 2;
+    b_max = 8;
+    set_limits(0, MAX_TASKS, MAX_TASKS);
+    set_limits(1, MAX_TASKS, MAX_TASKS);
+    wait_done(20000, "auto-closed intervals of channels 0 and 1");
+    ready_percent = 50;
+    set_rates(100, 70);
+    set_limits(2, MAX_TASKS, MAX_TASKS);
+    set_limits(3, MAX_TASKS, MAX_TASKS);
+    wait_done(30000, "auto-closed intervals of channels 2 and 3");
+    final_checks(1);
+  endtask
+
+  // DR-1: channels started near 65535 by RESTART, a mismatch on the first
+  // interval after the wrap, and the ring bound across the wrap
+  task automatic test_wrap();
+    logic [31:0] status;
+    logic [31:0] busy;
+    start_test("dr1", 60, 60, 60);
+    b_min = 1;
+    b_max = 6;
+
+    // restart with the checker domain stopped, so that the rollbacks stay open
+    stop_domain(2, 1);
+    wait_ack(2, 1, "the request");
+    source(2, 0);
+    busy = 0;
+    for (int c = 0; c < N; c++)
+      if (start_num[c] != 0) begin
+        restart_channel(c, start_num[c]);
+        busy |= (32'h101 << c);
+      end
+    reg_read(REG_STATUS, status);
+    if (status !== busy)
+      fail($sformatf("STATUS %h during the restarts, expected %h", status, busy));
+    reg_write(channel_reg(REG_RESTART, 0), 32'h1234);
+    source(2, 1);
+    #(2 * period_b);
+    stop_domain(2, 0);
+    wait_ack(2, 0, "the request fell");
+    wait_quiet(3000, "RESTART");
+    for (int c = 0; c < N; c++)
+      expect_reg(channel_reg(REG_VERIFIED, c), {16'd0, 16'(start_num[c] - 16'd1)}, "VERIFIED after RESTART");
+
+    // AWCACHE follows CTRL
+    reg_write(REG_CTRL, 32'hA);
+    awcache_expected = 4'hA;
+    expect_reg(REG_CTRL, 32'hA, "CTRL");
+
+    // fast sides of channels 1 and 2 run ahead to the ring bound
+    set_limits(0, MAX_TASKS, MAX_TASKS);
+    set_limits(1, MAX_TASKS, 0);
+    set_limits(2, MAX_TASKS, 0);
+    set_limits(3, MAX_TASKS, MAX_TASKS);
+    wait_fab(4000);
+    for (int c = 1; c <= 2; c++)
+      if (f_task[c] != R - 1)
+        fail($sformatf("channel %0d: fast side closed %0d intervals ahead of V %0d, expected %0d",
+                       c, f_task[c], v_num[c], R - 1));
+    set_limits(1, MAX_TASKS, MAX_TASKS);
+    set_limits(2, MAX_TASKS, MAX_TASKS);
+    wait_done(20000, "end of the program");
+    final_checks(1);
+  endtask
+
+  // DR-5: a rollback under AXI backpressure and a clk_a reset with a full
+  // partition; the occupancy must come back to P after each
+  task automatic test_backpressure();
+    start_test("dr5", 60, 60, 60);
+    b_min = 1;
+    b_max = 8;
+    for (int c = 1; c < N; c++)
+      set_limits(c, MAX_TASKS, MAX_TASKS);
+    set_rates(100, 100);
+
+    // mismatch of interval 2 while nothing is released
+    axi_stall = 1;
+    set_limits(0, marks[0][0], marks[0][0]);
+    wait_mismatches(1, 20000);
+    wait_quiet(4000, "the mismatch");
+    wait_fab(600);
+    if (f_occ[0] < P - 1)
+      fail($sformatf("channel 0: partition takes %0d writes after the rollback, expected %0d",
+                     f_occ[0], P - 1));
+    axi_stall = 0;
+    ready_percent = 50;
+    wait_done(30000, "release after the mismatch");
+
+    // clk_a reset with a full partition
+    axi_stall = 1;
+    set_limits(0, marks[0][1], marks[0][1]);
+    wait_fab(1200);
+    if (f_occ[0] < P - 1)
+      fail($sformatf("channel 0: partition holds %0d writes before the reset, expected %0d",
+                     f_occ[0], P - 1));
+    pulse(1, 40.0);
+    wait_quiet(4000, "rst_a_n");
+    wait_fab(800);
+    if (f_occ[0] < P - 1)
+      fail($sformatf("channel 0: partition takes %0d writes after rst_a_n, expected %0d",
+                     f_occ[0], P - 1));
+    axi_stall = 0;
+    wait_done(30000, "release after rst_a_n");
+
+    // rest under random backpressure and long responses
+    ready_percent = 60;
+    ready_coupled = 0;
+    b_min = 1;
+    b_max = 24;
+    set_limits(0, MAX_TASKS, MAX_TASKS);
+    wait_done(30000, "end of the program");
+    final_checks(1);
+  endtask
+
+  // DR-7: write responses after up to 24 cycles, with SLVERR and DECERR
+  task automatic test_axi_errors();
+    longint out_start;
+    longint cycle_start;
+    start_test("errors", 60, 60, 60);
+    set_irq_enable(32'h0000_0300);
+    ready_percent = 85;
+    ready_coupled = 0;
+    b_min = 1;
+    b_max = 24;
+    err_permille = 40;
+    exok_permille = 50;
+    for (int c = 0; c < N; c++)
+      set_limits(c, marks[c][0], marks[c][0]);
+    wait_done(40000, "mixed traffic");
+    if (axi_errors < 9)
+      fail($sformatf("only %0d error responses given", axi_errors));
+    expect_reg(REG_AXI_ERRORS, 32'(axi_errors), "AXI_ERRORS");
+    check_irq();
+    pop_faults();
+    clear_irq();
+
+    // release rate at the longest response time
+    err_permille = 0;
+    ready_percent = 100;
+    ready_coupled = 1;
+    b_min = 24;
+    b_max = 24;
+    set_all_limits(MAX_TASKS);
+    wait_fab(800);
+    out_start = aw_total;
+    cycle_start = fab_cycle;
+    wait_fab(1500);
+    $display("hold_out_permille at B latency 24: %0d", permille(aw_total - out_start, fab_cycle - cycle_start));
+    wait_done(20000, "end of the program");
+    final_checks(1);
+  endtask
+
+  // One interval of channel c with the fast record first; gives the time
+  // from the checker close to its verdict on the trace
+  task automatic pipeline_calibrate(int c, output real latency);
+    int k;
+    wait_done(4000, "the interval before calibration");
+    k = v_task[c];
+    set_limits(c, k + 1, k);
+    wait_fab(60);
+    c_close_time[c] = -1;
+    set_limits(c, k + 1, k + 1);
+    wait_done(4000, "the calibration interval");
+    latency = verdict_time[c] - c_close_time[c];
+  endtask
+
+  // clk_a reset swept against a checker record of V + 1 on its way to the
+  // compare stage, from 50 ns before its verdict to 15 ns after; a few clk_b
+  // resets against a fast record to close
+  task automatic test_reset_pipeline();
+    int      k;
+    real     delay;
+    real     latency;
+    int      seen;
+    int      cancelled;
+    realtime target;
+    int      side;
+    start_test("pipeline", 60, 60, 60);
+    b_min = 1;
+    b_max = 3;
+    seen = 0;
+    cancelled = 0;
+    pipeline_calibrate(0, latency);
+    $display("checker close to verdict: %0.3f ns", latency);
+    for (int trial = 0; trial < 36; trial++) begin
+      int c;
+      side = trial < 28 ? 1 : 2;
+      c = side == 1 ? 0 : 1;
+      wait_done(4000, "the rerun of the last trial");
+      k = v_task[c];
+      if (side == 1)
+        set_limits(c, k + 1, k);
+      else
+        set_limits(c, k, k + 1);
+      wait_fab(60);
+      if (trace)
+        $display("%0.3f ns: pipeline trial %0d, interval %0d", $realtime, trial, k);
+      if (side == 1)
+        c_close_time[c] = -1;
+      else
+        f_close_time[c] = -1;
+      set_limits(c, k + 1, k + 1);
+      while ((side == 1 ? c_close_time[c] : f_close_time[c]) < 0)
+        #0.5;
+      delay = side == 1 ? latency - 50.0 + 2.4 * trial : 6.1 * (trial - 28) + 10.0;
+      if (delay < 0.0)
+        delay = 0.0;
+      target = (side == 1 ? c_close_time[c] : f_close_time[c]) + delay;
+      if (trace)
+        $display("%0.3f ns: pipeline trial %0d, close at %0.3f, reset at %0.3f", $realtime, trial,
+                 side == 1 ? c_close_time[c] : f_close_time[c], target);
+      if (target > $realtime)
+        #(target - $realtime);
+      pulse(side, side == 1 ? 17.0 + (trial % 3) * 4.0 : 34.0);
+      wait_quiet(4000, $sformatf("pipeline reset %0d", trial));
+      if (trace)
+        $display("%0.3f ns: pipeline trial %0d quiet, V %0d", $realtime, trial, v_num[c]);
+      if (v_task[c] > k)
+        seen++;
+      else
+        cancelled++;
+      check_verified(c);
+    end
+    $display("pipeline resets: verdict shown in %0d, cancelled in %0d", seen, cancelled);
+    if (seen == 0 || cancelled == 0)
+      fail("the reset sweep did not cross the compare pipeline");
+    set_all_limits(MAX_TASKS);
+    wait_done(8000, "end of the program");
+    final_checks(1);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    string period;
+    real   limit_ns;
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    if ($value$plusargs("max_errors=%d", max_errors))
+      ;
+    if ($test$plusargs("trace"))
+      trace = 1;
+    if ($value$plusargs("period_ns=%s", period))
+      period_fab = period.atoreal();
+
+    rst_fab_n    = 1'b1;
+    rst_a_n      = 1'b1;
+    rst_b_n      = 1'b1;
+    stop_fab_req = 1'b0;
+    stop_a_req   = 1'b0;
+    stop_b_req   = 1'b0;
+    test_mode    = 1'b0;
+    scan_en      = 1'b0;
+    scan_in      = 8'h00;
+    fast_valid   = '0;
+    chk_valid    = '0;
+    fast_store_valid = '0;
+    fast_close   = '0;
+    fast_addr    = '0;
+    fast_data    = '0;
+    fast_strb    = '0;
+    fast_attr    = '0;
+    chk_store_valid = '0;
+    chk_close    = '0;
+    chk_addr     = '0;
+    chk_data     = '0;
+    chk_strb     = '0;
+    chk_attr     = '0;
+    axi_awready  = 1'b0;
+    axi_wready   = 1'b0;
+    axi_bvalid   = 1'b0;
+    axi_bid      = 4'h0;
+    axi_bresp    = 2'b00;
+    ahb_hsel     = 1'b0;
+    ahb_haddr    = '0;
+    ahb_htrans   = 2'b00;
+    ahb_hwrite   = 1'b0;
+    ahb_hsize    = 3'd2;
+    ahb_hwdata   = '0;
+    for (int c = 0; c < N; c++) begin
+      v_num[c]      = 16'hFFFF;
+      v_task[c]     = 0;
+      num_base[c]   = 0;
+      win_open[c]   = 0;
+      no_verdict[c] = 0;
+      rb_pending[c] = 0;
+      bound_ok[c]   = 0;
+      causes[c]     = 0;
+      merged[c]     = 0;
+      opened[c]     = 0;
+      windows[c]    = 0;
+      rb_base[c]    = 0;
+      f_task[c]     = 0;
+      f_beat[c]     = 0;
+      f_split[c]    = 0;
+      f_store[c]    = 0;
+      f_limit[c]    = 0;
+      f_rate[c]     = 100;
+      f_rb_now[c]   = 0;
+      f_reset_rb[c] = 0;
+      f_occ[c]      = 0;
+      c_task[c]     = 0;
+      c_beat[c]     = 0;
+      c_store[c]    = 0;
+      c_limit[c]    = 0;
+      c_rate[c]     = 100;
+      c_rb_now[c]   = 0;
+      c_reset_rb[c] = 0;
+      fault_due[c]  = 0;
+      fault_grace[c] = 0;
+      for (int k = 0; k < MAX_TASKS; k++)
+        corrupt_done[c][k] = 0;
+    end
+
+    // watchdog
+    limit_ns = 2.0e6;
+    fork
+      begin
+        #(limit_ns);
+        fail($sformatf("watchdog: %s still running after %0.0f ns", test_name, limit_ns));
+        dump_state();
+        finish_bench();
+      end
+    join_none
+
+    $display("test %s, clk_fab period %0.3f ns", test_name, period_fab);
+    #1;
+    case (test_name)
+      "workload":       test_workload();
+      "reset_fab":      test_reset_domain(0);
+      "reset_a":        test_reset_domain(1);
+      "reset_b":        test_reset_domain(2);
+      "reset_min":      test_reset_min();
+      "clock_stop":     test_clock_stop();
+      "mismatch":       test_mismatch();
+      "autoclose":      test_autoclose();
+      "wrap":           test_wrap();
+      "backpressure":   test_backpressure();
+      "axi_errors":     test_axi_errors();
+      "reset_pipeline": test_reset_pipeline();
+      default:          fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
