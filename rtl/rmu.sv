@@ -6,7 +6,7 @@
 module rmu
   import rmu_pkg::*;
 #(
-  parameter int unsigned NUM_CHANNELS = 4
+  parameter int unsigned NUM_CHANNELS = 3
 ) (
   // Clocks, resets and stop handshakes
   input  logic                          clk_fab,

@@ -132,7 +132,7 @@ module rmu_fast_intake
 
   logic [15:0]           interval;
   logic [15:0]           interval_plus1;
-  logic [15:0]           interval_plus2;
+  logic [7:0]            interval_high_plus1;
   logic [SEQ_BITS-1:0]   write_seq;
   logic [SEQ_BITS-1:0]   write_seq_plus1;
   logic [SEQ_BITS-1:0]   write_seq_plus2;
@@ -199,16 +199,10 @@ module rmu_fast_intake
   end
 
   // Counters with incremented copies
-  logic [15:0]         interval_step  [5];
   logic [SEQ_BITS-1:0] write_seq_step [5];
   logic [SEQ_BITS-1:0] open_start_next;
 
   always_comb begin
-    interval_step[0]  = interval;
-    interval_step[1]  = interval_plus1;
-    interval_step[2]  = interval_plus2;
-    interval_step[3]  = interval_plus2 + 16'd1;
-    interval_step[4]  = interval_plus2 + 16'd2;
     write_seq_step[0] = write_seq;
     write_seq_step[1] = write_seq_plus1;
     write_seq_step[2] = write_seq_plus2;
@@ -228,11 +222,42 @@ module rmu_fast_intake
     end
   end
 
+  // Interval number as a split counter. The low byte adds the closes, and
+  // its carry selects the high byte or the registered high byte plus one, so
+  // no 16-bit carry chain lies behind the close logic.
+  logic [8:0] interval_low_step [4];
+  logic [7:0] interval_high_step;
+  logic [8:0] interval_low_next;
+  logic [8:0] interval_low_next_plus1;
+  logic [8:0] restart_low_plus1;
+  logic [7:0] restart_high_plus1;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      interval_low_step[k] = 9'(interval[7:0]) + 9'(k);
+    end
+  end
+
+  assign interval_high_step      = interval_high_plus1 + 8'd1;
+  assign interval_low_next       = interval_low_step[beat_closes];
+  assign interval_low_next_plus1 = interval_low_step[beat_closes + 2'd1];
+  assign restart_low_plus1       = 9'(rb_interval[7:0]) + 9'd1;
+  assign restart_high_plus1      = rb_interval[15:8] + 8'd1;
+
   always_ff @(posedge clk) begin
     if (rb_start) begin
-      interval             <= rb_interval;
-      interval_plus1       <= rb_interval + 16'd1;
-      interval_plus2       <= rb_interval + 16'd2;
+      interval            <= rb_interval;
+      interval_plus1      <= {restart_low_plus1[8] ? restart_high_plus1 : rb_interval[15:8], restart_low_plus1[7:0]};
+      interval_high_plus1 <= restart_high_plus1;
+    end else if (beat_valid & running) begin
+      interval            <= {interval_low_next[8] ? interval_high_plus1 : interval[15:8], interval_low_next[7:0]};
+      interval_plus1      <= {interval_low_next_plus1[8] ? interval_high_plus1 : interval[15:8], interval_low_next_plus1[7:0]};
+      interval_high_plus1 <= interval_low_next[8] ? interval_high_step : interval_high_plus1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rb_start) begin
       write_seq            <= rb_wseq;
       write_seq_plus1      <= rb_wseq + SEQ_BITS'(1);
       write_seq_plus2      <= rb_wseq + SEQ_BITS'(2);
@@ -244,9 +269,6 @@ module rmu_fast_intake
       split_near           <= (PARTITION <= 5);
       split_ahead          <= (PARTITION <= 7);
     end else if (beat_valid & running) begin
-      interval             <= interval_step[3'(beat_closes)];
-      interval_plus1       <= interval_step[3'(beat_closes) + 3'd1];
-      interval_plus2       <= interval_step[3'(beat_closes) + 3'd2];
       write_seq            <= write_seq_step[3'(beat_writes)];
       write_seq_plus1      <= write_seq_step[3'(beat_writes) + 3'd1];
       write_seq_plus2      <= write_seq_step[3'(beat_writes) + 3'd2];
@@ -318,6 +340,7 @@ module rmu_fast_intake
   logic [15:0] store_count;
   logic [15:0] store_count_plus1;
   logic [15:0] store_count_plus2;
+  logic [7:0]  store_count_high_plus1;
   logic [63:0] state_single;
   logic [63:0] state_pair;
   logic [63:0] folded;
@@ -352,28 +375,58 @@ module rmu_fast_intake
   end
   assign interval_second  = fold_interval_plus1;
 
+  // Count copies as a split counter, as for the interval number
+  logic [1:0]  count_added;
+  logic [8:0]  count_low_step [5];
+  logic [15:0] count_step [3];
+  logic [7:0]  count_high_step;
+
+  always_comb begin
+    case (fold_mode)
+      MODE_SINGLE: count_added = 2'd1;
+      MODE_PAIR:   count_added = 2'd2;
+      default:     count_added = 2'd0;
+    endcase
+  end
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      count_low_step[k] = 9'(store_count[7:0]) + 9'(k);
+    end
+    for (int j = 0; j < 3; j++) begin
+      count_step[j][7:0]  = count_low_step[3'(count_added) + 3'(j)][7:0];
+      count_step[j][15:8] = count_low_step[3'(count_added) + 3'(j)][8] ? store_count_high_plus1 : store_count[15:8];
+    end
+  end
+
+  assign count_high_step = count_low_step[3'(count_added)][8] ? store_count_high_plus1 + 8'd1 : store_count_high_plus1;
+
   always_ff @(posedge clk) begin
     if (rb_start) begin
-      crc_state         <= CRC_INIT;
-      store_count       <= 16'd0;
-      store_count_plus1 <= 16'd1;
-      store_count_plus2 <= 16'd2;
+      crc_state              <= CRC_INIT;
+      store_count            <= 16'd0;
+      store_count_plus1      <= 16'd1;
+      store_count_plus2      <= 16'd2;
+      store_count_high_plus1 <= 8'd1;
     end else if (fold_valid) begin
       if (fold_split) begin
-        crc_state         <= fold_close_second ? CRC_INIT : second_signature;
-        store_count       <= fold_close_second ? 16'd0 : 16'd1;
-        store_count_plus1 <= fold_close_second ? 16'd1 : 16'd2;
-        store_count_plus2 <= fold_close_second ? 16'd2 : 16'd3;
+        crc_state              <= fold_close_second ? CRC_INIT : second_signature;
+        store_count            <= fold_close_second ? 16'd0 : 16'd1;
+        store_count_plus1      <= fold_close_second ? 16'd1 : 16'd2;
+        store_count_plus2      <= fold_close_second ? 16'd2 : 16'd3;
+        store_count_high_plus1 <= 8'd1;
       end else if (fold_close_first) begin
-        crc_state         <= CRC_INIT;
-        store_count       <= 16'd0;
-        store_count_plus1 <= 16'd1;
-        store_count_plus2 <= 16'd2;
+        crc_state              <= CRC_INIT;
+        store_count            <= 16'd0;
+        store_count_plus1      <= 16'd1;
+        store_count_plus2      <= 16'd2;
+        store_count_high_plus1 <= 8'd1;
       end else begin
-        crc_state         <= folded;
-        store_count       <= count_first;
-        store_count_plus1 <= count_first + 16'd1;
-        store_count_plus2 <= count_first + 16'd2;
+        crc_state              <= folded;
+        store_count            <= count_step[0];
+        store_count_plus1      <= count_step[1];
+        store_count_plus2      <= count_step[2];
+        store_count_high_plus1 <= count_high_step;
       end
     end
   end

@@ -72,6 +72,7 @@ module rmu_hold
   logic [8:0]   release_entry_q  [N];
   logic [8:0]   matched_q        [N];
   logic [511:0] last_q;
+  logic [N-1:0] boundary_last_q;
 
   logic [N-1:0] hold_select;
   logic [N-1:0] end_select;
@@ -79,6 +80,8 @@ module rmu_hold
   logic [N-1:0] release_select;
   logic [N-1:0] walk_step;
   logic [N-1:0] walk_last;
+  logic [N-1:0] ahead_last;
+  logic [N-1:0] boundary_last_next;
 
   always_comb begin
     for (int c = 0; c < N; c++) begin
@@ -87,11 +90,43 @@ module rmu_hold
       match_select[c]   = match_valid & (match_channel == 3'(c));
       release_select[c] = release_valid & (release_channel == 3'(c));
       walk_step[c]      = (matched_q[c] != '0) | match_select[c];
+      walk_last[c]      = boundary_last_q[c];
+    end
+  end
 
-      walk_last[c] = 1'b0;
+  // Boundary mark lookahead
+  //
+  // The mark of the boundary entry is kept in a register, so the walk never
+  // waits on the lookup of last_q. The lookup reads the entry after the
+  // boundary a cycle early, and this cycle's mark writes are forwarded into
+  // both candidates.
+  always_comb begin
+    for (int c = 0; c < N; c++) begin
+      logic [8:0] ahead_entry;
+
+      ahead_entry   = entry_next(boundary_entry_q[c], c);
+      ahead_last[c] = 1'b0;
       for (int e = 0; e < ENTRIES; e++) begin
         if (boundary_entry_q[c] == 9'(c * ENTRIES + e)) begin
-          walk_last[c] = last_q[c * ENTRIES + e];
+          ahead_last[c] = last_q[c * ENTRIES + (e + 1) % ENTRIES];
+        end
+      end
+
+      if (walk_step[c]) begin
+        boundary_last_next[c] = ahead_last[c];
+        if (hold_select[c] & (write_entry_q[c] == ahead_entry)) begin
+          boundary_last_next[c] = 1'b0;
+        end
+        if (end_select[c] & (last_entry_q[c] == ahead_entry)) begin
+          boundary_last_next[c] = 1'b1;
+        end
+      end else begin
+        boundary_last_next[c] = boundary_last_q[c];
+        if (hold_select[c] & (write_entry_q[c] == boundary_entry_q[c])) begin
+          boundary_last_next[c] = 1'b0;
+        end
+        if (end_select[c] & (last_entry_q[c] == boundary_entry_q[c])) begin
+          boundary_last_next[c] = 1'b1;
         end
       end
     end
@@ -143,8 +178,10 @@ module rmu_hold
   // Last-write marks: cleared when an entry is written, set by its record
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_q <= '0;
+      last_q          <= '0;
+      boundary_last_q <= '0;
     end else begin
+      boundary_last_q <= boundary_last_next;
       for (int c = 0; c < N; c++) begin
         if (hold_select[c]) begin
           last_q[write_entry_q[c]] <= 1'b0;
@@ -199,6 +236,18 @@ module rmu_hold
       .rd_addr (read_address),
       .rd_data (read_data[w*32 +: 32])
     );
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      for (int c = 0; c < N; c++) begin
+        assert (boundary_last_q[c] == last_q[boundary_entry_q[c]]);
+      end
+    end
   end
 
 endmodule
