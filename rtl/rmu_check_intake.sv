@@ -251,13 +251,23 @@ module rmu_check_intake
   assign entries_needed = 4'(backlog) + (ready ? 4'd1 : 4'd0) + 4'd1;
   assign entries_ok     = (entries_needed <= wr_free);
 
-  // The ring bound is formed for both outcomes of the beat in stage 1, which
-  // then only selects one
+  // The ring bound is registered for both outcomes of the beat in stage 1,
+  // which then only selects one. Formed a cycle early, it reserves one close
+  // for the interval that may have closed since and one for ready.
   assign distance        = interval - verified;
   assign distance_closed = interval_plus1 - verified;
-  assign ring_fit        = (17'(distance) + (ready ? 17'd1 : 17'd0) + 17'd1 <= 17'(PARTITION));
-  assign ring_fit_closed = (17'(distance_closed) + (ready ? 17'd1 : 17'd0) + 17'd1 <= 17'(PARTITION));
-  assign ring_ok         = (beat_valid & close_any) ? ring_fit_closed : ring_fit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_fit        <= 1'b0;
+      ring_fit_closed <= 1'b0;
+    end else begin
+      ring_fit        <= (17'(distance) + 17'd3 <= 17'(PARTITION));
+      ring_fit_closed <= (17'(distance_closed) + 17'd3 <= 17'(PARTITION));
+    end
+  end
+
+  assign ring_ok = (beat_valid & close_any) ? ring_fit_closed : ring_fit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

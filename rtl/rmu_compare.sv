@@ -178,6 +178,7 @@ module rmu_compare
   logic [1:0]      check_quiet_q [N];
   logic [N-1:0]    capture;
   logic [N-1:0]    rollback_event_q;
+  logic [N-1:0]    reset_request_q;
   rollback_state_t state_next [N];
 
   always_comb begin
@@ -239,12 +240,19 @@ module rmu_compare
       epoch_q           <= '0;
       rb_req_q          <= '0;
       rollback_event_q  <= '0;
+      reset_request_q   <= '1;
     end else begin
       for (int c = 0; c < N; c++) begin
         state_q[c]          <= state_next[c];
         failed_q[c]         <= state_next[c] != RUN;
         rb_req_q[c]         <= state_q[c] == REQUEST;
-        rollback_event_q[c] <= (state_q[c] == RUN) && (state_next[c] == FLUSH);
+        rollback_event_q[c] <= capture[c] & ~reset_request_q[c];
+
+        // ROLLBACKS counts every request that rises except the first one
+        // after rst_fab_n, so a reset under a raised request counts twice.
+        if (capture[c]) begin
+          reset_request_q[c] <= 1'b0;
+        end
 
         if (judge && is_match && pair_select[c]) begin
           verified_q[c] <= pair_record[95:80];

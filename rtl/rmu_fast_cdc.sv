@@ -176,13 +176,24 @@ module rmu_fast_cdc
     .q     (verified_gray_a)
   );
 
+  // The verified number is decoded in two registered bytes to avoid one
+  // 16-step XOR chain. The extra cycle of lag only makes the ring bound
+  // more conservative.
+  logic [7:0] verified_high_a;
+  logic [7:0] verified_low_gray_a;
+
   always_ff @(posedge clk_a or negedge rst_a_n) begin
     if (!rst_a_n) begin
-      rel_seq_a  <= '0;
-      verified_a <= 16'hFFFF;
+      rel_seq_a           <= '0;
+      verified_high_a     <= 8'hFF;
+      verified_low_gray_a <= 8'h00;
+      verified_a          <= 16'hFFFF;
     end else begin
-      rel_seq_a  <= SEQ_BITS'(gray_decode(16'(rel_gray_a)));
-      verified_a <= gray_decode(verified_gray_a);
+      rel_seq_a           <= SEQ_BITS'(gray_decode(16'(rel_gray_a)));
+      verified_high_a     <= 8'(gray_decode(16'(verified_gray_a[15:8])));
+      verified_low_gray_a <= verified_gray_a[7:0];
+      verified_a          <= {verified_high_a,
+                              8'(gray_decode(16'(verified_low_gray_a))) ^ {8{verified_high_a[0]}}};
     end
   end
 

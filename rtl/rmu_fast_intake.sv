@@ -64,6 +64,27 @@ module rmu_fast_intake
   assign rb_start = rb_req & ((rb_state == RB_WAIT) | (rb_state == RB_RUN));
   assign running  = (rb_state == RB_RUN) & ~rb_req;
 
+  // Copies of the RUN state and of the beat flag drive the wide counter
+  // enables, so that neither the state decode nor one flop carries them all.
+  logic [1:0] run_copy;
+  logic [1:0] startable_copy;
+  logic [1:0] beat_copy;
+  logic [1:0] advance;
+  logic [1:0] start_copy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_copy       <= '0;
+      startable_copy <= '1;
+    end else begin
+      run_copy       <= {2{~rb_req & ((rb_state == RB_RUN) | (rb_state == RB_ACKED))}};
+      startable_copy <= {2{~rb_req & ((rb_state == RB_WAIT) | (rb_state == RB_RUN) | (rb_state == RB_ACKED))}};
+    end
+  end
+
+  assign advance    = beat_copy & run_copy & {2{~rb_req}};
+  assign start_copy = startable_copy & {2{rb_req}};
+
   // The pipeline and staging are dropped when the request is seen, because
   // the clk_fab side discards every entry of the old epoch anyway. The
   // acknowledge then trails the last possible crossing write by two cycles.
@@ -114,8 +135,10 @@ module rmu_fast_intake
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
+      beat_copy  <= '0;
     end else begin
       beat_valid <= valid & ready;
+      beat_copy  <= {2{valid & ready}};
     end
   end
 
@@ -245,11 +268,11 @@ module rmu_fast_intake
   assign restart_high_plus1      = rb_interval[15:8] + 8'd1;
 
   always_ff @(posedge clk) begin
-    if (rb_start) begin
+    if (start_copy[0]) begin
       interval            <= rb_interval;
       interval_plus1      <= {restart_low_plus1[8] ? restart_high_plus1 : rb_interval[15:8], restart_low_plus1[7:0]};
       interval_high_plus1 <= restart_high_plus1;
-    end else if (beat_valid & running) begin
+    end else if (advance[0]) begin
       interval            <= {interval_low_next[8] ? interval_high_plus1 : interval[15:8], interval_low_next[7:0]};
       interval_plus1      <= {interval_low_next_plus1[8] ? interval_high_plus1 : interval[15:8], interval_low_next_plus1[7:0]};
       interval_high_plus1 <= interval_low_next[8] ? interval_high_step : interval_high_plus1;
@@ -257,7 +280,7 @@ module rmu_fast_intake
   end
 
   always_ff @(posedge clk) begin
-    if (rb_start) begin
+    if (start_copy[1]) begin
       write_seq            <= rb_wseq;
       write_seq_plus1      <= rb_wseq + SEQ_BITS'(1);
       write_seq_plus2      <= rb_wseq + SEQ_BITS'(2);
@@ -268,7 +291,7 @@ module rmu_fast_intake
       external_second_last <= (PARTITION == 2);
       split_near           <= (PARTITION <= 5);
       split_ahead          <= (PARTITION <= 7);
-    end else if (beat_valid & running) begin
+    end else if (advance[1]) begin
       write_seq            <= write_seq_step[3'(beat_writes)];
       write_seq_plus1      <= write_seq_step[3'(beat_writes) + 3'd1];
       write_seq_plus2      <= write_seq_step[3'(beat_writes) + 3'd2];
@@ -663,13 +686,18 @@ module rmu_fast_intake
   // --------------------------------------------------------------------------
 
   // The reservation in ready holds only while the staging is as deep as the
-  // crossing.
+  // crossing. The sequence and stage registers have no reset and are loaded
+  // by the first request, so they are checked only after it.
+  logic counters_loaded;
+
+  assign counters_loaded = (rb_state != RB_WAIT);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (rst_n) begin
       assert (wr_free <= 4'(STAGE_DEPTH));
       assert (!wr_valid || (wr_free != 4'd0));
-      assert (sent_outstanding <= SEQ_BITS'(PARTITION));
-      assert (claimed_entries == CLAIM_BITS'(stage_count) + CLAIM_BITS'(push_total));
+      assert (!counters_loaded || (sent_outstanding <= SEQ_BITS'(PARTITION)));
+      assert (!counters_loaded || (claimed_entries == CLAIM_BITS'(stage_count) + CLAIM_BITS'(push_total)));
     end
   end
 

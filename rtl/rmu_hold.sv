@@ -106,10 +106,11 @@ module rmu_hold
 
       ahead_entry   = entry_next(boundary_entry_q[c], c);
       ahead_last[c] = 1'b0;
+      // The entries match one at a time, so an OR of terms avoids a
+      // priority chain through the partition
       for (int e = 0; e < ENTRIES; e++) begin
-        if (boundary_entry_q[c] == 9'(c * ENTRIES + e)) begin
-          ahead_last[c] = last_q[c * ENTRIES + (e + 1) % ENTRIES];
-        end
+        ahead_last[c] = ahead_last[c]
+                      | ((boundary_entry_q[c] == 9'(c * ENTRIES + e)) & last_q[c * ENTRIES + (e + 1) % ENTRIES]);
       end
 
       if (walk_step[c]) begin

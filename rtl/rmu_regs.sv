@@ -331,28 +331,51 @@ module rmu_regs #(
   logic [31:0] release_count  [NUM_CHANNELS];
   logic [31:0] rollback_count [NUM_CHANNELS];
 
+  logic error_low_full;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       axi_error_count <= '0;
+      error_low_full  <= 1'b0;
     end else if (axi_error_event) begin
-      axi_error_count <= axi_error_count + 32'd1;
+      axi_error_count[15:0]  <= axi_error_count[15:0] + 16'd1;
+      axi_error_count[31:16] <= axi_error_count[31:16] + 16'(error_low_full);
+      error_low_full         <= (axi_error_count[15:0] == 16'hFFFE);
     end
   end
 
+  // Channel counters are split into halves. The upper half counts on a
+  // registered flag that the lower half is all ones, so no 32-bit carry
+  // chain is built.
+  localparam int COUNTERS = 4;
+
   for (genvar channel = 0; channel < NUM_CHANNELS; channel++) begin : g_counters
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        match_count[channel]    <= '0;
-        mismatch_count[channel] <= '0;
-        release_count[channel]  <= '0;
-        rollback_count[channel] <= '0;
-      end else begin
-        match_count[channel]    <= match_count[channel]    + 32'(match_event[channel]);
-        mismatch_count[channel] <= mismatch_count[channel] + 32'(mismatch_event[channel]);
-        release_count[channel]  <= release_count[channel]  + 32'(release_event[channel]);
-        rollback_count[channel] <= rollback_count[channel] + 32'(rollback_event[channel]);
+    logic [COUNTERS-1:0] count_event;
+    logic [15:0]         count_low  [COUNTERS];
+    logic [15:0]         count_high [COUNTERS];
+    logic [COUNTERS-1:0] low_full;
+
+    assign count_event = {rollback_event[channel], release_event[channel],
+                          mismatch_event[channel], match_event[channel]};
+
+    for (genvar kind = 0; kind < COUNTERS; kind++) begin : g_kind
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          count_low[kind]  <= '0;
+          count_high[kind] <= '0;
+          low_full[kind]   <= 1'b0;
+        end else if (count_event[kind]) begin
+          count_low[kind]  <= count_low[kind] + 16'd1;
+          count_high[kind] <= count_high[kind] + 16'(low_full[kind]);
+          low_full[kind]   <= (count_low[kind] == 16'hFFFE);
+        end
       end
     end
+
+    assign match_count[channel]    = {count_high[0], count_low[0]};
+    assign mismatch_count[channel] = {count_high[1], count_low[1]};
+    assign release_count[channel]  = {count_high[2], count_low[2]};
+    assign rollback_count[channel] = {count_high[3], count_low[3]};
   end
 
   // ==========================================================================

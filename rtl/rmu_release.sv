@@ -58,15 +58,17 @@ module rmu_release #(
   // ==========================================================================
 
   // pending counts writes read from the hold buffer and not yet popped from
-  // the queue, and is kept at or below the queue depth so a stalled output
-  // never loses one
+  // the queue. Together with the skid it is kept at or below the queue
+  // depth, so a stalled output never loses one and no more writes are out of
+  // the partition than before the skid.
   logic [2:0]   pending_q;
+  logic [1:0]   skid_count_q;
   logic [N-1:0] request;
   logic [N-1:0] above_q;
   logic [N-1:0] grant;
   logic [N-1:0] grant_above;
 
-  assign request = release_ready & {N{~stopping && pending_q < 3'(QUEUE_DEPTH)}};
+  assign request = release_ready & {N{~stopping && (pending_q + 3'(skid_count_q)) < 3'(QUEUE_DEPTH)}};
 
   always_comb begin
     logic [N-1:0] masked;
@@ -159,14 +161,13 @@ module rmu_release #(
   // ==========================================================================
 
   // Every write read from the hold buffer is pushed, also one that goes
-  // straight to the output registers. The load is seen a cycle later through
-  // loaded_q, which pops the entry and counts the write as outstanding, so
-  // that AWREADY and WREADY reach only the output registers.
+  // straight on. The take is seen a cycle later through taken_q, which pops
+  // the entry and counts the write as outstanding.
   write_t     queue_q [QUEUE_DEPTH];
   logic [1:0] queue_head_q;
   logic [1:0] queue_tail_q;
   logic [2:0] queue_count_q;
-  logic       loaded_q;
+  logic       taken_q;
   logic [5:0] outstanding_q;
   logic       awvalid_q;
   logic       wvalid_q;
@@ -175,22 +176,20 @@ module rmu_release #(
   logic       queue_waiting;
   logic       room;
   logic       have_next;
-  logic       output_free;
-  logic       load;
+  logic       take;
   write_t     next_write;
 
-  assign queue_front   = queue_head_q + 2'(loaded_q);
-  assign queue_waiting = queue_count_q != 3'(loaded_q);
+  assign queue_front   = queue_head_q + 2'(taken_q);
+  assign queue_waiting = queue_count_q != 3'(taken_q);
 
-  // The write loaded at the last edge is not yet in outstanding_q
-  assign room = loaded_q ? (outstanding_q < 6'(OUTSTANDING - 1)) : (outstanding_q < 6'(OUTSTANDING));
+  // The write taken at the last edge is not yet in outstanding_q
+  assign room = taken_q ? (outstanding_q < 6'(OUTSTANDING - 1)) : (outstanding_q < 6'(OUTSTANDING));
 
-  // AW and W of one write leave together, so the next write is loaded only
-  // once both channels are free
-  assign have_next   = (queue_waiting | data_valid_q) & room;
-  assign output_free = (~awvalid_q | axi_awready) & (~wvalid_q | axi_wready);
-  assign load        = have_next & output_free;
-  assign next_write  = queue_waiting ? queue_q[queue_front] : data_write;
+  // A write is taken only while the skid has room, which is known from
+  // registers, so AWREADY and WREADY stay out of the queue and arbiter.
+  assign have_next  = (queue_waiting | data_valid_q) & room;
+  assign take       = have_next & (skid_count_q != 2'd2);
+  assign next_write = queue_waiting ? queue_q[queue_front] : data_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -203,14 +202,56 @@ module rmu_release #(
         queue_tail_q <= queue_tail_q + 2'd1;
       end
       queue_head_q  <= queue_front;
-      queue_count_q <= queue_count_q + {2'd0, data_valid_q} - {2'd0, loaded_q};
-      pending_q     <= pending_q + {2'd0, release_valid} - {2'd0, loaded_q};
+      queue_count_q <= queue_count_q + {2'd0, data_valid_q} - {2'd0, taken_q};
+      pending_q     <= pending_q + {2'd0, release_valid} - {2'd0, taken_q};
     end
   end
 
   always_ff @(posedge clk) begin
     if (data_valid_q) begin
       queue_q[queue_tail_q] <= data_write;
+    end
+  end
+
+  // ==========================================================================
+  // Output skid
+  // ==========================================================================
+
+  // AW and W of one write leave together. A taken write goes straight to
+  // the output registers when they are free and the skid is empty, and
+  // otherwise waits in the two-entry skid.
+  write_t     skid_q [2];
+  logic       skid_head_q;
+  logic       skid_tail_q;
+  logic       skid_valid;
+  logic       output_free;
+  logic       output_load;
+  logic       skid_push;
+  logic       skid_pop;
+  write_t     output_next;
+
+  assign skid_valid  = skid_count_q != 2'd0;
+  assign output_free = (~awvalid_q | axi_awready) & (~wvalid_q | axi_wready);
+  assign output_load = output_free & (skid_valid | take);
+  assign skid_pop    = output_free & skid_valid;
+  assign skid_push   = take & (skid_valid | ~output_free);
+  assign output_next = skid_valid ? skid_q[skid_head_q] : next_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_head_q  <= 1'b0;
+      skid_tail_q  <= 1'b0;
+      skid_count_q <= '0;
+    end else begin
+      skid_head_q  <= skid_head_q ^ skid_pop;
+      skid_tail_q  <= skid_tail_q ^ skid_push;
+      skid_count_q <= skid_count_q + 2'(skid_push) - 2'(skid_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_push) begin
+      skid_q[skid_tail_q] <= next_write;
     end
   end
 
@@ -225,15 +266,15 @@ module rmu_release #(
     if (!rst_n) begin
       awvalid_q <= 1'b0;
       wvalid_q  <= 1'b0;
-      loaded_q  <= 1'b0;
+      taken_q   <= 1'b0;
       out_q     <= '0;
       awcache_q <= '0;
     end else begin
-      awvalid_q <= load | (awvalid_q & ~axi_awready);
-      wvalid_q  <= load | (wvalid_q & ~axi_wready);
-      loaded_q  <= load;
-      if (load) begin
-        out_q     <= next_write;
+      awvalid_q <= output_load | (awvalid_q & ~axi_awready);
+      wvalid_q  <= output_load | (wvalid_q & ~axi_wready);
+      taken_q   <= take;
+      if (output_load) begin
+        out_q     <= output_next;
         awcache_q <= awcache;
       end
     end
@@ -260,7 +301,7 @@ module rmu_release #(
   logic       response_counted;
   logic       quiet;
 
-  assign quiet = (pending_q == '0) & ~awvalid_q & ~wvalid_q;
+  assign quiet = (pending_q == '0) & ~skid_valid & ~awvalid_q & ~wvalid_q;
 
   // B is refused only once a stop has emptied the write channels
   always_ff @(posedge clk or negedge rst_n) begin
@@ -271,7 +312,7 @@ module rmu_release #(
     end else begin
       bready_q      <= ~(stopping & quiet);
       response_q    <= axi_bvalid & bready_q;
-      outstanding_q <= outstanding_q + {5'd0, loaded_q} - {5'd0, response_counted};
+      outstanding_q <= outstanding_q + {5'd0, taken_q} - {5'd0, response_counted};
     end
   end
 
@@ -281,7 +322,7 @@ module rmu_release #(
   end
 
   // A response with nothing outstanding belongs to a write from before reset.
-  // The earliest response to a write comes two cycles after loaded_q, so the
+  // The earliest response to a write comes two cycles after taken_q, so the
   // late count never takes one for such a response.
   assign response_counted = response_q & (outstanding_q != '0);
   assign axi_bready       = bready_q;
