@@ -13,7 +13,7 @@ import sys
 # Sizes
 # ============================================================================
 
-NUM_CHANNELS = 4
+NUM_CHANNELS = 3
 PARTITION = 512 // NUM_CHANNELS
 RING = 512 // NUM_CHANNELS
 
@@ -309,7 +309,7 @@ def set_errors(rng):
 
 def set_dr1(rng):
     programs = empty_programs(rng)
-    starts = [65530, 65500, 65535 - 64, 0]
+    starts = [65530, 65500, 65535 - 64]
     for program, start in zip(programs, starts):
         program.start = start
         wrap = (65536 - start) & 0xFFFF
@@ -382,8 +382,7 @@ def set_dr3(rng):
         program.beat([True, True])
     program.beat([True, True], close=True)
     program.interval(5, 0.5)
-    # 3: size close in slot 0 of a one-store beat with close, and long internal runs
-    program = programs[3]
+    # 2, continued: size close in slot 0 of a one-store beat with close, and long internal runs
     for _ in range(100):
         program.beat([False, False])
     for _ in range(PARTITION - 1):
@@ -416,9 +415,12 @@ def set_dr5(rng):
 
 def set_pipeline(rng):
     programs = empty_programs(rng)
-    for program in programs[:2]:
-        for _ in range(64):
-            program.interval(rng.randrange(1, 5), 0.6)
+    # channel 0 restarts below the wrap, with two external stores in every interval
+    programs[0].start = 65520
+    for _ in range(64):
+        programs[0].beat([True, True], close=True)
+    for _ in range(64):
+        programs[1].interval(rng.randrange(1, 5), 0.6)
     return programs
 
 

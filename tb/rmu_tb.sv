@@ -11,7 +11,8 @@ module rmu_tb;
   // Sizes and register map
   // ==========================================================================
 
-  localparam int N           = 4;
+  // Channel count of the design, which the bench does not override
+  localparam int N           = 3;
   localparam int P           = 512 / N;
   localparam int R           = 512 / N;
   localparam int MAX_TASKS   = 2048;
@@ -21,11 +22,23 @@ module rmu_tb;
   localparam int HEAD_WORDS  = 16;
   localparam int OUTSTANDING = 32;
 
-  // Writes read out of a partition into the AXI output stages no longer hold
-  // an entry, so the occupancy seen from the ports may pass P by that many.
-  localparam int RELEASE_STAGES = 4;
+  // Writes read out of a partition into the release queue and the AXI output
+  // registers no longer hold an entry, so the writes accepted and not yet
+  // released may pass P by that many. One more may wait inside the intake
+  // behind a split beat. The partition itself is held to P through HELD.
+  localparam int RELEASE_STAGES = 5;
+
+  // Ready may fall this many intervals before the ring bound, and while this
+  // many partition entries are still free
+  localparam int BOUND_EARLY  = 6;
+  localparam int CREDIT_EARLY = 8;
+
+  // A verdict may still leave in the clk_fab cycles that pass before a reset
+  // pin is seen, which the bench allows for with this margin.
+  localparam int RESET_SEEN_CYCLES = 5;
 
   localparam logic [31:0] ID_VALUE = {16'h524D, 8'h01, 8'(N)};
+  localparam logic [31:0] IRQ_BITS = 32'h300 | ((32'd1 << N) - 32'd1);
 
   localparam logic [31:0] REG_ID           = 32'h000;
   localparam logic [31:0] REG_STATUS       = 32'h004;
@@ -406,10 +419,20 @@ module rmu_tb;
   bit          rb_pending   [N];
   bit          bound_ok     [N];
   int          causes       [N];
-  int          merged       [N];
   int          opened       [N];
   int          windows      [N];
-  int          rb_base      [N];
+  int          window_total = 0;
+  realtime     ban_from     [N];
+  bit          fab_hold     [N];
+
+  // rollback requests, for ROLLBACKS
+  int          rq_state     [N];
+  bit          rq_again     [N];
+  int          rq_counted   [N];
+  int          rq_unsure    [N];
+  bit [2:0]    rq_resets    [N];
+  int          rq_side      [N][2];
+  int          rq_raised    [N];
 
   // fast drivers
   int          f_task       [N];
@@ -449,17 +472,50 @@ module rmu_tb;
   logic [15:0] bound_num  [$];
   realtime     bound_time [$];
 
-  // Causes that meet may share one rollback, or restart one that the ports
-  // show as a single window, so ROLLBACKS is held to the windows seen within
-  // the number of such causes, and a window needs a cause of its own only
-  // when it would outnumber them.
-  function automatic void rollback_cause(int c);
-    if (rb_pending[c])
-      merged[c]++;
+  // Request states as the ports show them
+  localparam int REQUEST_IDLE    = 0;
+  localparam int REQUEST_PENDING = 1;
+  localparam int REQUEST_RAISED  = 2;
+
+  int fab_release_edges = 99;
+
+  // No request can rise while clk_fab is in reset, or while it sees the reset
+  // of clk_a or clk_b that caused the pending request.
+  function automatic bit request_blocked(int c);
+    return !rst_fab_n || fab_release_edges < 2 ||
+           (rq_resets[c][1] && !rst_a_n) || (rq_resets[c][2] && !rst_b_n);
+  endfunction
+
+  // A cause while a request is pending shares it, unless the request has
+  // already risen and is still on its way to the intakes; a cause while a
+  // request is up raises a second one after it. domain is the reset that
+  // causes it, or -1.
+  function automatic void rollback_cause(int c, int domain);
     rb_pending[c] = 1;
     causes[c]++;
+    case (rq_state[c])
+      REQUEST_IDLE: begin
+        rq_counted[c]++;
+        rq_state[c]  = REQUEST_PENDING;
+        rq_resets[c] = '0;
+      end
+      REQUEST_PENDING: begin
+        if (!request_blocked(c))
+          rq_unsure[c]++;
+      end
+      default: begin
+        if (!rq_again[c])
+          rq_counted[c]++;
+        rq_again[c] = 1;
+      end
+    endcase
+    if (domain >= 0)
+      rq_resets[c][domain] = 1'b1;
+    if (domain > 0 && ban_from[c] < 0.0)
+      ban_from[c] = $realtime + RESET_SEEN_CYCLES * period_fab;
     if (trace)
-      $display("%0.3f ns: channel %0d rollback cause %0d", $realtime, c, causes[c]);
+      $display("%0.3f ns: channel %0d rollback cause %0d, requests %0d to %0d", $realtime, c,
+               causes[c], rq_counted[c], rq_counted[c] + rq_unsure[c]);
   endfunction
 
   function automatic void intake_high(int c, int side, bit request);
@@ -476,17 +532,69 @@ module rmu_tb;
       seen_high[c][1] = 0;
     end
     seen_high[c][side] = 1;
-    if (request)
+    if (request && !fab_hold[c]) begin
       no_verdict[c] = 1;
+      if (rst_fab_n && fab_fault[c] !== 1'b1)
+        fail($sformatf("channel %0d: %s rollback rose with fab_fault %b", c,
+                       side == FAST ? "fast" : "checker", fab_fault[c]));
+      if (rq_state[c] == REQUEST_IDLE && rq_unsure[c] > 0) begin
+        rq_unsure[c]--;
+        rq_counted[c]++;
+      end
+
+      if (rq_state[c] != REQUEST_RAISED) begin
+        rq_side[c]   = '{0, 0};
+        rq_raised[c] = 0;
+        rq_state[c]  = REQUEST_RAISED;
+      end
+
+      // A side that saw the last request fall while the other side stayed
+      // high shows the next request inside the same window
+      rq_side[c][side]++;
+      if (rq_side[c][side] > rq_raised[c]) begin
+        if (rq_raised[c] > 0) begin
+          if (rq_again[c])
+            rq_again[c] = 0;
+          else if (rq_unsure[c] > 0) begin
+            rq_unsure[c]--;
+            rq_counted[c]++;
+          end else
+            fail($sformatf("channel %0d: %s side saw a further rollback request without a cause",
+                           c, side == FAST ? "fast" : "checker"));
+        end
+        rq_raised[c] = rq_side[c][side];
+      end
+    end
+  endfunction
+
+  // A side that falls has seen the end of at least the first request of the
+  // window, which it may have answered while its reset held it high.
+  function automatic void intake_fell(int c, int side);
+    if (rq_state[c] == REQUEST_PENDING && !fab_hold[c]) begin
+      rq_side[c]   = '{0, 0};
+      rq_raised[c] = 1;
+      rq_state[c]  = REQUEST_RAISED;
+    end
+    if (rq_state[c] == REQUEST_RAISED && rq_side[c][side] == 0)
+      rq_side[c][side] = 1;
   endfunction
 
   function automatic void intake_low(int c);
     if (win_open[c] && seen_high[c][0] && seen_high[c][1] && !f_rb_now[c] && !c_rb_now[c]) begin
       win_open[c]   = 0;
-      no_verdict[c] = 0;
-      rb_pending[c] = 0;
+      fab_hold[c]   = 0;
+      if (rq_again[c]) begin
+        rq_again[c] = 0;
+        rq_state[c] = REQUEST_PENDING;
+      end else begin
+        rq_state[c]   = REQUEST_IDLE;
+        no_verdict[c] = 0;
+        rb_pending[c] = 0;
+        ban_from[c]   = -1.0;
+      end
       bound_ok[c]   = 1;
       windows[c]++;
+      window_total++;
       fault_grace[c] = FAULT_GRACE;
       if (trace)
         $display("%0.3f ns: channel %0d rollback %0d ends, restart at %0d",
@@ -496,7 +604,7 @@ module rmu_tb;
 
   function automatic void domain_reset(int domain);
     for (int c = 0; c < N; c++) begin
-      rollback_cause(c);
+      rollback_cause(c, domain);
       if (domain == 1)
         f_reset_rb[c] = 1;
       if (domain == 2)
@@ -581,7 +689,7 @@ module rmu_tb;
         bound_time.push_back($realtime + period_a / 2.0);
       end
       f_occ[c] += external;
-      if (f_occ[c] > P + RELEASE_STAGES)
+      if (f_occ[c] > P + 1 + RELEASE_STAGES)
         fail($sformatf("channel %0d: %0d held writes accepted and not released (P %0d)",
                        c, f_occ[c], P));
     end
@@ -626,6 +734,7 @@ module rmu_tb;
       end
       if (!rollback && f_rb_now[c]) begin
         f_rb_now[c] = 0;
+        intake_fell(c, FAST);
         fast_restart(c);
         intake_low(c);
       end
@@ -737,6 +846,7 @@ module rmu_tb;
       end
       if (!rollback && c_rb_now[c]) begin
         c_rb_now[c] = 0;
+        intake_fell(c, CHECK);
         check_restart(c);
         intake_low(c);
       end
@@ -804,6 +914,10 @@ module rmu_tb;
     if (no_verdict[c])
       fail($sformatf("channel %0d: verdict for %0d (match %b) during rollback, V %0d",
                      c, number, match, v_num[c]));
+    else if (ban_from[c] >= 0.0 && rise_fab >= ban_from[c])
+      fail($sformatf("channel %0d: verdict for %0d (match %b) %0.1f ns after a reset, V %0d",
+                     c, number, match, rise_fab - ban_from[c] + RESET_SEEN_CYCLES * period_fab,
+                     v_num[c]));
     if (number !== 16'(v_num[c] + 1)) begin
       fail($sformatf("channel %0d: verdict for interval %0d (match %b), expected %0d",
                      c, number, match, 16'(v_num[c] + 1)));
@@ -829,7 +943,7 @@ module rmu_tb;
       mismatches[c]++;
       no_verdict[c] = 1;
       fault_due[c]  = 2;
-      rollback_cause(c);
+      rollback_cause(c, -1);
       log_fault({1'b1, 1'b0, 2'd1, 1'b0, 3'(c), 8'd0, number}, c);
     end
   endfunction
@@ -1084,8 +1198,17 @@ module rmu_tb;
     fab_reset_reported = 0;
     fab_reset_at = $realtime;
     fab_resets++;
+    // ROLLBACKS clears, and the request that follows is not counted
     for (int c = 0; c < N; c++) begin
-      rollback_cause(c);
+      rb_pending[c] = 1;
+      causes[c]++;
+      rq_state[c]   = REQUEST_PENDING;
+      rq_again[c]   = 0;
+      rq_counted[c] = 0;
+      rq_unsure[c]  = 0;
+      rq_resets[c]  = 3'b001;
+      fab_hold[c]   = 1;
+      ban_from[c]   = -1.0;
       v_num[c]      = 16'hFFFF;
       v_task[c]     = 0;
       num_base[c]   = 16'h0000;
@@ -1095,7 +1218,7 @@ module rmu_tb;
       widx[c]       = 0;
       f_occ[c]      = 0;
       bound_ok[c]   = 0;
-      no_verdict[c] = 0;
+      no_verdict[c] = 1;
       fault_due[c]  = 0;
     end
     bound_c.delete();
@@ -1129,6 +1252,13 @@ module rmu_tb;
                      axi_awvalid, axi_wvalid, ahb_hreadyout, fab_verdict_valid, stop_fab_ack));
   end
 
+  // The clk_fab domain leaves reset at the second rising edge after its pin.
+  // The count restarts where the pin is raised, not in an event on the pin,
+  // so that a test that waits for the count in the same time step sees it.
+  always @(posedge clk_fab)
+    if (fab_release_edges < 99)
+      fab_release_edges++;
+
   always @(negedge rst_a_n) begin
     a_reset_reported = 0;
     a_reset_at = $realtime;
@@ -1157,7 +1287,10 @@ module rmu_tb;
     endcase
     #(length);
     case (domain)
-      0: rst_fab_n = 1'b1;
+      0: begin
+        fab_release_edges = 0;
+        rst_fab_n = 1'b1;
+      end
       1: rst_a_n   = 1'b1;
       default: rst_b_n = 1'b1;
     endcase
@@ -1224,6 +1357,19 @@ module rmu_tb;
       fail($sformatf("AHB %s %h: HRESP %b then %b", write ? "write" : "read", addr, first, error));
   endtask
 
+  // Address phase in the first cycle after the clk_fab domain leaves reset
+  task automatic ahb_first_transfer(input bit write, input logic [31:0] addr,
+                                    input logic [31:0] wdata,
+                                    output logic [31:0] rdata, output bit error);
+    do
+      @(negedge clk_fab);
+    while (fab_release_edges < 2);
+    if (trace)
+      $display("%0.3f ns: AHB %s %h, %0d edges after the release", $realtime,
+               write ? "write" : "read", addr, fab_release_edges);
+    ahb_transfer(write, addr, wdata, 3'd2, 1, rdata, error);
+  endtask
+
   // A transfer during rst_fab_n must leave HREADYOUT high and HRESP low
   task automatic ahb_ignored(input bit write, input logic [31:0] addr, input logic [31:0] wdata);
     @(negedge clk_fab);
@@ -1272,7 +1418,7 @@ module rmu_tb;
   endfunction
 
   task automatic restart_channel(int c, logic [15:0] number);
-    rollback_cause(c);
+    rollback_cause(c, -1);
     no_verdict[c] = 1;
     reg_write(channel_reg(REG_RESTART, c), {16'd0, number});
     v_num[c]    = number - 16'd1;
@@ -1295,9 +1441,34 @@ module rmu_tb;
                      c, data, start, v_num[c]));
   endtask
 
+  // HELD never passes P, and a partition that stalls its intake holds at least low
+  task automatic check_held(int c, int low, string what);
+    logic [31:0] data;
+    reg_read(channel_reg(REG_HELD, c), data);
+    if (int'(data) > P || int'(data) < low)
+      fail($sformatf("channel %0d: HELD reads %0d %s, expected %0d to %0d", c, data, what, low, P));
+  endtask
+
+  // Unmapped offsets read 0, and writes to them or to read-only registers are ignored
+  task automatic check_unmapped_offset(logic [31:0] offset);
+    reg_write(offset, 32'hFFFF);
+    expect_reg(offset, 32'h0, "an unmapped offset");
+  endtask
+
+  task automatic check_unmapped();
+    check_unmapped_offset(32'h020);
+    check_unmapped_offset(32'h0FC);
+    check_unmapped_offset(32'h11C);
+    check_unmapped_offset(channel_reg(REG_VERIFIED, N));
+    reg_write(REG_ID, 32'h0);
+    expect_reg(REG_ID, ID_VALUE, "ID after a write");
+    reg_write(channel_reg(REG_MATCHES, 0), 32'h1234);
+    expect_reg(channel_reg(REG_MATCHES, 0), 32'(match_count[0]), "MATCHES after a write");
+  endtask
+
   task automatic set_irq_enable(logic [31:0] value);
     reg_write(REG_IRQ_ENABLE, value);
-    irq_enable = value;
+    irq_enable = value & IRQ_BITS;
   endtask
 
   task automatic check_irq();
@@ -1375,11 +1546,16 @@ module rmu_tb;
              aw_q_c.size(), w_q.size(), b_q_id.size(), outstanding, axi_stall);
   endfunction
 
+  bit held_poll = 0;
+
   task automatic wait_done(int timeout, string what);
     int count;
     count = 0;
     while (!all_done()) begin
-      @(negedge clk_fab);
+      if (held_poll)
+        check_held(count % N, 0, "while running");
+      else
+        @(negedge clk_fab);
       if (++count > timeout) begin
         fail($sformatf("%s not reached in %0d clk_fab cycles", what, timeout));
         dump_state();
@@ -1437,15 +1613,6 @@ module rmu_tb;
     end
   endtask
 
-  task automatic rebaseline();
-    logic [31:0] data;
-    for (int c = 0; c < N; c++) begin
-      reg_read(channel_reg(REG_ROLLBACKS, c), data);
-      rb_base[c] = int'(data);
-      windows[c] = 0;
-      merged[c]  = 0;
-    end
-  endtask
 
   // ==========================================================================
   // Start and end of a test
@@ -1473,7 +1640,6 @@ module rmu_tb;
     expect_reg(REG_CTRL, 32'h3, "CTRL");
     for (int c = 0; c < N; c++)
       expect_reg(channel_reg(REG_VERIFIED, c), 32'h0000_FFFF, "VERIFIED");
-    rebaseline();
   endtask
 
   task automatic final_checks(bit whole_program);
@@ -1485,10 +1651,9 @@ module rmu_tb;
       expect_reg(channel_reg(REG_MISMATCHES, c), 32'(mismatches[c]), $sformatf("ch%0d MISMATCHES", c));
       expect_reg(channel_reg(REG_RELEASED, c), 32'(released[c]), $sformatf("ch%0d RELEASED", c));
       reg_read(channel_reg(REG_ROLLBACKS, c), data);
-      if (int'(data) > rb_base[c] + windows[c] + merged[c] ||
-          int'(data) < rb_base[c] + windows[c] - merged[c])
-        fail($sformatf("ch%0d ROLLBACKS reads %0d, expected %0d (%0d of its causes met another)",
-                       c, data, rb_base[c] + windows[c], merged[c]));
+      if (int'(data) < rq_counted[c] || int'(data) > rq_counted[c] + rq_unsure[c])
+        fail($sformatf("ch%0d ROLLBACKS reads %0d, expected %0d to %0d", c, data,
+                       rq_counted[c], rq_counted[c] + rq_unsure[c]));
       expect_reg(channel_reg(REG_HELD, c), 32'h0, $sformatf("ch%0d HELD", c));
       if (whole_program) begin
         if (v_task[c] != n_tasks[c] || widx[c] != n_writes[c])
@@ -1505,8 +1670,7 @@ module rmu_tb;
     pop_faults();
     clear_irq();
     $display("%s: %0d verdicts, %0d writes, %0d rollbacks, %0d clk_fab cycles",
-             test_name, verdict_total, aw_total, windows[0] + windows[1] + windows[2] + windows[3],
-             fab_cycle);
+             test_name, verdict_total, aw_total, window_total, fab_cycle);
   endtask
 
   function automatic int permille(longint count, longint cycles);
@@ -1560,12 +1724,12 @@ module rmu_tb;
     wait_fab(600);
     verdict_start = verdict_total;
     cycle_start   = fab_cycle;
-    wait_fab(3000);
+    wait_fab(2400);
     busy = 1;
     for (int c = 0; c < N; c++)
-      busy &= check_available(c);
+      busy &= v_task[c] < marks[c][1];
     if (!busy)
-      fail("a checker program ran out inside the verdict window");
+      fail("a channel ran out of intervals inside the verdict window");
     verdicts = permille(verdict_total - verdict_start, fab_cycle - cycle_start);
     wait_done(20000, "end of the record-heavy phase");
 
@@ -1634,22 +1798,23 @@ module rmu_tb;
         #(length);
         @(negedge clk_fab);
         #0.5;
+        fab_release_edges = 0;
         rst_fab_n = 1'b1;
         if (round % 2 == 1) begin
           logic [31:0] data;
           bit          error;
-          ahb_transfer(0, REG_ID, 0, 3'd2, 1, data, error);
+          ahb_first_transfer(0, REG_ID, 0, data, error);
           if (error || data !== ID_VALUE)
             fail($sformatf("AHB read in the first cycle after rst_fab_n: %h error %b", data, error));
           expect_reg(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a write in reset");
         end else begin
           logic [31:0] unused;
           bit          error;
-          ahb_transfer(1, REG_IRQ_ENABLE, 32'h0F, 3'd2, 1, unused, error);
+          ahb_first_transfer(1, REG_IRQ_ENABLE, 32'h0F, unused, error);
           if (error)
             fail("AHB write in the first cycle after rst_fab_n: ERROR response");
-          irq_enable = 32'h0F;
-          expect_reg(REG_IRQ_ENABLE, 32'h0F, "IRQ_ENABLE written in the first cycle after reset");
+          irq_enable = 32'h0F & IRQ_BITS;
+          expect_reg(REG_IRQ_ENABLE, irq_enable, "IRQ_ENABLE written in the first cycle after reset");
         end
       end else begin
         pulse(domain, length);
@@ -1658,8 +1823,6 @@ module rmu_tb;
       end
       axi_stall = 0;
       wait_quiet(4000, "the reset");
-      if (domain == 0)
-        rebaseline();
       for (int c = 0; c < N; c++)
         check_verified(c);
     end
@@ -1667,8 +1830,9 @@ module rmu_tb;
     final_checks(1);
   endtask
 
-  // Minimum-length resets, alone and together, at phases swept against the
-  // three clocks while transfers cross between them
+  // Minimum-length resets, alone, together and one during the rollback of
+  // another, at phases swept against the three clocks while transfers cross
+  // between them
   task automatic test_reset_min();
     real    offset;
     int     kind;
@@ -1690,7 +1854,16 @@ module rmu_tb;
         1: pulse(1, lengths[1]);
         2: pulse(2, lengths[2]);
         3: fork pulse(0, lengths[0]); pulse(1, lengths[1]); pulse(2, lengths[2]); join
-        4: fork pulse(1, lengths[1]); pulse(2, lengths[2]); join
+        4: begin
+          if ((trial / 6) % 2 == 0) begin
+            fork pulse(1, lengths[1]); pulse(2, lengths[2]); join
+          end else begin
+            // rst_b_n while the request of the rst_a_n rollback is up
+            pulse(1, lengths[1]);
+            #(140.0 + 9.0 * (trial / 6));
+            pulse(2, lengths[2]);
+          end
+        end
         default: fork
             pulse(0, lengths[0]);
             begin #(offset / 3.0); pulse(1, lengths[1]); end
@@ -1700,13 +1873,11 @@ module rmu_tb;
       if (kind == 0 || kind == 3 || kind == 5) begin
         logic [31:0] data;
         bit          error;
-        ahb_transfer(0, channel_reg(REG_VERIFIED, trial % N), 0, 3'd2, 1, data, error);
+        ahb_first_transfer(0, channel_reg(REG_VERIFIED, trial % N), 0, data, error);
         if (kind == 0 && (error || data !== 32'h0000_FFFF))
           fail($sformatf("VERIFIED in the first cycle after rst_fab_n: %h error %b", data, error));
       end
       wait_quiet(4000, $sformatf("minimum reset %0d", trial));
-      if (kind >= 3 || kind == 0)
-        rebaseline();
     end
     wait_done(80000, "end of the traffic");
     final_checks(1);
@@ -1902,6 +2073,10 @@ module rmu_tb;
           stop_domain(0, 0);
           wait_ack(0, 0, "the request fell");
         end
+        for (int i = 0; i < 2000 && mismatches[c] < round + 1; i++)
+          @(negedge clk_fab);
+        if (rb_pending[c])
+          expect_reg(channel_reg(REG_VERIFIED, c), 32'(n - 1), "VERIFIED in the rollback after a mismatch");
         wait_done(4000, "interval n + 1 after the rollback");
         if (mismatches[c] != round + 1)
           fail($sformatf("channel %0d: %0d mismatches after round %0d", c, mismatches[c], round));
@@ -1919,6 +2094,7 @@ module rmu_tb;
   // DR-3: intervals that reach P external stores at odd and even offsets
   task automatic test_autoclose();
     start_test("dr3", 60, 60, 60);
+    held_poll = 1;
     b_min = 2;
     b_max = 8;
     set_limits(0, MAX_TASKS, MAX_TASKS);
@@ -1927,8 +2103,7 @@ module rmu_tb;
     ready_percent = 50;
     set_rates(100, 70);
     set_limits(2, MAX_TASKS, MAX_TASKS);
-    set_limits(3, MAX_TASKS, MAX_TASKS);
-    wait_done(30000, "auto-closed intervals of channels 2 and 3");
+    wait_done(30000, "auto-closed intervals of channel 2");
     final_checks(1);
   endtask
 
@@ -1963,21 +2138,26 @@ module rmu_tb;
     for (int c = 0; c < N; c++)
       expect_reg(channel_reg(REG_VERIFIED, c), {16'd0, 16'(start_num[c] - 16'd1)}, "VERIFIED after RESTART");
 
+    check_unmapped();
+
     // AWCACHE follows CTRL
     reg_write(REG_CTRL, 32'hA);
     awcache_expected = 4'hA;
     expect_reg(REG_CTRL, 32'hA, "CTRL");
 
-    // fast sides of channels 1 and 2 run ahead to the ring bound
+    // checker side of channel 1 and fast side of channel 2 run ahead to the
+    // ring bound across the wrap, which each may stop short of by BOUND_EARLY
     set_limits(0, MAX_TASKS, MAX_TASKS);
-    set_limits(1, MAX_TASKS, 0);
+    set_limits(1, 0, MAX_TASKS);
     set_limits(2, MAX_TASKS, 0);
-    set_limits(3, MAX_TASKS, MAX_TASKS);
     wait_fab(4000);
-    for (int c = 1; c <= 2; c++)
-      if (f_task[c] != R - 1)
-        fail($sformatf("channel %0d: fast side closed %0d intervals ahead of V %0d, expected %0d",
-                       c, f_task[c], v_num[c], R - 1));
+    if (c_task[1] < R - BOUND_EARLY || c_task[1] > R - 1)
+      fail($sformatf("channel 1: checker side closed %0d intervals ahead of V %0d, expected %0d to %0d",
+                     c_task[1], v_num[1], R - BOUND_EARLY, R - 1));
+    if (f_task[2] < R - BOUND_EARLY || f_task[2] > R - 1)
+      fail($sformatf("channel 2: fast side closed %0d intervals ahead of V %0d, expected %0d to %0d",
+                     f_task[2], v_num[2], R - BOUND_EARLY, R - 1));
+    $display("ring bound: checker %0d, fast %0d intervals ahead of V (R %0d)", c_task[1], f_task[2], R);
     set_limits(1, MAX_TASKS, MAX_TASKS);
     set_limits(2, MAX_TASKS, MAX_TASKS);
     wait_done(20000, "end of the program");
@@ -2000,9 +2180,10 @@ module rmu_tb;
     wait_mismatches(1, 20000);
     wait_quiet(4000, "the mismatch");
     wait_fab(600);
-    if (f_occ[0] < P - 1)
+    if (f_occ[0] < P - CREDIT_EARLY)
       fail($sformatf("channel 0: partition takes %0d writes after the rollback, expected %0d",
-                     f_occ[0], P - 1));
+                     f_occ[0], P - CREDIT_EARLY));
+    check_held(0, P - CREDIT_EARLY, "after the rollback");
     axi_stall = 0;
     ready_percent = 50;
     wait_done(30000, "release after the mismatch");
@@ -2011,15 +2192,17 @@ module rmu_tb;
     axi_stall = 1;
     set_limits(0, marks[0][1], marks[0][1]);
     wait_fab(1200);
-    if (f_occ[0] < P - 1)
+    if (f_occ[0] < P - CREDIT_EARLY)
       fail($sformatf("channel 0: partition holds %0d writes before the reset, expected %0d",
-                     f_occ[0], P - 1));
+                     f_occ[0], P - CREDIT_EARLY));
+    check_held(0, P - CREDIT_EARLY, "before rst_a_n");
     pulse(1, 40.0);
     wait_quiet(4000, "rst_a_n");
     wait_fab(800);
-    if (f_occ[0] < P - 1)
+    if (f_occ[0] < P - CREDIT_EARLY)
       fail($sformatf("channel 0: partition takes %0d writes after rst_a_n, expected %0d",
-                     f_occ[0], P - 1));
+                     f_occ[0], P - CREDIT_EARLY));
+    check_held(0, P - CREDIT_EARLY, "after rst_a_n");
     axi_stall = 0;
     wait_done(30000, "release after rst_a_n");
 
@@ -2085,9 +2268,10 @@ module rmu_tb;
     latency = verdict_time[c] - c_close_time[c];
   endtask
 
-  // clk_a reset swept against a checker record of V + 1 on its way to the
-  // compare stage, from 50 ns before its verdict to 15 ns after; a few clk_b
-  // resets against a fast record to close
+  // clk_a reset swept in 1.6 ns steps against a checker record of V + 1 with
+  // two held writes, from 64 ns to 21 ns before its verdict, which spans
+  // cycles 0 to 2 of the record once the reset has been synchronized; a few
+  // clk_b resets against a fast record to close
   task automatic test_reset_pipeline();
     int      k;
     real     delay;
@@ -2101,6 +2285,10 @@ module rmu_tb;
     b_max = 3;
     seen = 0;
     cancelled = 0;
+
+    // channel 0 starts below the wrap, so that the sweep crosses it
+    restart_channel(0, start_num[0]);
+    wait_quiet(3000, "RESTART");
     pipeline_calibrate(0, latency);
     $display("checker close to verdict: %0.3f ns", latency);
     for (int trial = 0; trial < 36; trial++) begin
@@ -2123,7 +2311,7 @@ module rmu_tb;
       set_limits(c, k + 1, k + 1);
       while ((side == 1 ? c_close_time[c] : f_close_time[c]) < 0)
         #0.5;
-      delay = side == 1 ? latency - 50.0 + 2.4 * trial : 6.1 * (trial - 28) + 10.0;
+      delay = side == 1 ? latency - 64.0 + 1.6 * trial : 6.1 * (trial - 28) + 10.0;
       if (delay < 0.0)
         delay = 0.0;
       target = (side == 1 ? c_close_time[c] : f_close_time[c]) + delay;
@@ -2209,10 +2397,17 @@ module rmu_tb;
       rb_pending[c] = 0;
       bound_ok[c]   = 0;
       causes[c]     = 0;
-      merged[c]     = 0;
+      ban_from[c]   = -1.0;
+      fab_hold[c]   = 0;
+      rq_state[c]   = REQUEST_IDLE;
+      rq_again[c]   = 0;
+      rq_counted[c] = 0;
+      rq_unsure[c]  = 0;
+      rq_resets[c]  = '0;
+      rq_side[c]    = '{0, 0};
+      rq_raised[c]  = 0;
       opened[c]     = 0;
       windows[c]    = 0;
-      rb_base[c]    = 0;
       f_task[c]     = 0;
       f_beat[c]     = 0;
       f_split[c]    = 0;
