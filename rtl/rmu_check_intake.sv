@@ -290,7 +290,7 @@ module rmu_check_intake
   // Assertions
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       assert (!wr_valid || (wr_free != 4'd0));
     end

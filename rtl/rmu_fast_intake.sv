@@ -692,7 +692,7 @@ module rmu_fast_intake
 
   assign counters_loaded = (rb_state != RB_WAIT);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       assert (wr_free <= 4'(STAGE_DEPTH));
       assert (!wr_valid || (wr_free != 4'd0));

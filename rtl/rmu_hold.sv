@@ -243,7 +243,7 @@ module rmu_hold
   // Assertions
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       for (int c = 0; c < N; c++) begin
         assert (boundary_last_q[c] == last_q[boundary_entry_q[c]]);
