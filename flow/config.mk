@@ -1,0 +1,111 @@
+# ============================================================================
+# config.mk
+# Layout settings of the RMU by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+export DESIGN_NAME         = rmu
+export PLATFORM            = sky130hd
+export PLATFORM_DIR        = $(FLOW_HOME)/platforms/sky130hd
+export TECH_LEF            = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export SC_LEF              = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+export SRAM_NAME           = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_DIR                   = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_LIB_SOURCE            = $(SRAM_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
+export ADDITIONAL_LEFS     = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+CELL_LIB_DIR               = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export SLOW_LIB_FILES      = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(BUILD)/lib/$(SRAM_NAME).lib
+export DONT_USE_CELLS      = sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
+export SDC_FILE           ?= constraints/rmu_func.sdc
+export SYNTH_NETLIST_FILES ?= $(BUILD)/synth/$(DESIGN_NAME).v
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Bands and channels in um. The outline is derived from these and the SRAM
+# size, so every value here moves the die.
+export PLACE_SITE          = unithd
+export CORE_MARGIN_SITES   = 10
+export CORE_MARGIN_ROWS    = 2
+export FAST_BAND_WIDTH     = 560
+export CHECK_BAND_HEIGHT   = 150
+export COMPARE_GAP         = 150
+export MACRO_CHANNEL       = 40
+export MACRO_SPACING       = 60
+export RING_SPACING        = 120
+export RING_TOP_MARGIN     = 60
+export HOLD_MARGIN         = 60
+export RELEASE_STRIP_WIDTH = 150
+export CLKRST_REGION_SIZE  = 150
+
+# SRAM top edges sit this far above a multiple of the grid, which routed.
+export MACRO_TOP_GRID      = 6.9
+export MACRO_TOP_OFFSET    = 0.8
+export MACRO_PLACE_HALO    = 2 2
+
+export RING_FAST_MACROS    = *u_ring*fast*
+export RING_CHECK_MACROS   = *u_ring*check*
+export HOLD_MACROS         = *u_hold*
+export CLKRST_INSTANCES    = u_clkrst*
+export COMPARE_INSTANCES   = u_compare*
+export COMPARE_REGION_HEIGHT = 500
+export FAST_INTAKE_INSTANCES = g_channel*u_fast_intake*
+export FAST_CDC_INSTANCES  = g_channel*u_fast_cdc*
+export FAST_CLOCK          = clk_a
+export FAST_FENCE_GAP      = 120
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+export IO_PLACER_H         = met3
+export IO_PLACER_V         = met2
+export PIN_CORNER_SPACE    = 20
+export NOTCH_PIN_PITCH     = 5
+
+# ----------------------------------------------------------------------------
+# Power grid and taps
+# ----------------------------------------------------------------------------
+export TAP_CELL_NAME       = sky130_fd_sc_hd__tapvpwrvgnd_1
+export TAPCELL_DISTANCE    = 14
+export PDN_RAIL_WIDTH      = 0.48
+export PDN_MET4_WIDTH      = 1.6
+export PDN_MET4_PITCH      = 27.14
+export PDN_MET4_OFFSET     = 13.57
+export PDN_MET5_WIDTH      = 1.6
+export PDN_MET5_PITCH      = 27.2
+export PDN_MET5_OFFSET     = 13.6
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+export SCAN_ENABLE_PORT    = scan_en
+export TIELO_CELL_AND_PORT = sky130_fd_sc_hd__conb_1 LO
+export SCAN_TIE_BIN        = 60
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY       = 0.55
+export GPL_TIMING_DRIVEN   = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_REPAIR_TIMING = 1
+export SRAM_MAX_TRANSITION = 0.5
+export CELL_PAD_CONB       = 1
+export GRT_SKIP_FANOUT     = 1000
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER   = met1
+export MAX_ROUTING_LAYER   = met5
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+# The minimum keeps the outline from growing unnoticed. The goal of 55 is only
+# reported until the outline is frozen.
+export UTIL_MIN            = 35
+export UTIL_MAX            = 68
+export UTIL_GOAL           = 55

@@ -1,0 +1,182 @@
+# ============================================================================
+# macros.tcl
+# SRAM placement, placement regions and channel blockages
+# ============================================================================
+
+proc sram_list {pattern} {
+  set names {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(SRAM_NAME) && [string match $pattern [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc place_sram {name x y orient} {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  set inst [$::block findInst $name]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "macro: %-48s %-2s %9.2f %9.2f %9.2f %9.2f" $name $orient \
+    [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc channel_blockage {x0 y0 x1 y1} {
+  if {$x1 - $x0 > 0.5 && $y1 - $y0 > 0.5} {
+    create_blockage -region [list $x0 $y0 $x1 $y1] -soft
+  }
+}
+
+# ----------------------------------------------------------------------------
+# SRAM groups
+# ----------------------------------------------------------------------------
+set fast_rams  [sram_list $::env(RING_FAST_MACROS)]
+set check_rams [sram_list $::env(RING_CHECK_MACROS)]
+set hold_rams  [sram_list $::env(HOLD_MACROS)]
+set all_rams   [sram_list *]
+
+if {[llength $fast_rams] != 3 || [llength $check_rams] != 3 || [llength $hold_rams] != 4} {
+  error "SRAM groups: [llength $fast_rams] fast ring, [llength $check_rams] checker ring, [llength $hold_rams] hold (want 3, 3, 4)"
+}
+if {[llength $all_rams] != 10} {
+  error "[llength $all_rams] SRAMs in the netlist, want 10"
+}
+
+# ----------------------------------------------------------------------------
+# Ring columns
+# ----------------------------------------------------------------------------
+# Each ring is one column of three SRAMs. The compare gap lies between the
+# columns, and the short edges face the fast band, the gap and the notch.
+foreach name $fast_rams y $ring_y {
+  place_sram $name $fast_x $y R0
+}
+foreach name $check_rams y $ring_y {
+  place_sram $name $check_x $y R0
+}
+
+# ----------------------------------------------------------------------------
+# Hold block
+# ----------------------------------------------------------------------------
+# The lower row is mirrored, so write data of all four meet in the middle
+# gap, whose west mouth faces the crossings. Read data leave at the outer long
+# edges, next to their registers, toward the release strip on the east.
+set hold_x1 [snap_down [expr {$core_urx - $::env(RELEASE_STRIP_WIDTH) - $sram_width}] $site_width]
+set hold_x0 [snap_down [expr {$hold_x1 - $::env(MACRO_SPACING) - $sram_width}] $site_width]
+set crossing_width [expr {$hold_x0 - $check_x - $sram_width}]
+if {$crossing_width < 2 * $::env(MACRO_CHANNEL)} {
+  error [format "crossing area between checker ring and hold block is %.2f um" $crossing_width]
+}
+
+place_sram [lindex $hold_rams 0] $hold_x0 $hold_y0 MX
+place_sram [lindex $hold_rams 1] $hold_x1 $hold_y0 MX
+place_sram [lindex $hold_rams 2] $hold_x0 $hold_y1 R0
+place_sram [lindex $hold_rams 3] $hold_x1 $hold_y1 R0
+
+puts [format "bands: fast %.2f um, corridor under the rings %.2f um, compare gap %.2f um, crossing area %.2f um, release strip %.2f um" \
+  [expr {$fast_x - $margin_x}] [expr {[lindex $ring_y 0] - $margin_y}] [expr {$check_x - $fast_x - $sram_width}] \
+  $crossing_width [expr {$core_urx - $hold_x1 - $sram_width}]]
+
+# ----------------------------------------------------------------------------
+# Channel blockages
+# ----------------------------------------------------------------------------
+# Soft blockages keep global placement out of the gaps between SRAMs, where
+# cells would crowd the mouths and overflow the router. Buffers may still go
+# there when the design is legalized.
+foreach column [list $fast_x $check_x] {
+  foreach below [lrange $ring_y 0 end-1] above [lrange $ring_y 1 end] {
+    channel_blockage $column [expr {$below + $sram_height}] [expr {$column + $sram_width}] $above
+  }
+}
+set ring_bottom [lindex $ring_y 0]
+channel_blockage [expr {$check_x + $sram_width}] $ring_bottom $notch_core_x $ring_top
+channel_blockage $hold_x0 [expr {$hold_y0 + $sram_height}] [expr {$hold_x1 + $sram_width}] $hold_y1
+channel_blockage [expr {$hold_x0 + $sram_width}] $hold_y0 $hold_x1 [expr {$hold_y1 + $sram_height}]
+
+# ----------------------------------------------------------------------------
+# Placement regions
+# ----------------------------------------------------------------------------
+set channels [llength [get_ports fast_valid*]]
+
+# Port registers may be left out of a fence, so that they stay beside their
+# pins.
+proc port_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]] > 0 && [$net getSigType] eq "SIGNAL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc instance_region {name pattern free_ports x0 y0 x1 y1} {
+  set region [odb::dbRegion_create $::block $name]
+  odb::dbBox_create $region [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
+    [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {[string match $pattern [$inst getName]] && !($free_ports && [port_cell $inst])} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no instance matches $pattern"
+  }
+  puts [format "region: %-8s %6d instances in %.2f %.2f %.2f %.2f" $name $count $x0 $y0 $x1 $y1]
+}
+
+# The clock and reset controller is held in a square below the notch's
+# horizontal edge, next to the inner corner, where the clocks and resets
+# enter.
+set region_size $::env(CLKRST_REGION_SIZE)
+instance_region clkrst $::env(CLKRST_INSTANCES) 0 $notch_core_x [expr {$notch_core_y - $region_size}] \
+  [expr {$notch_core_x + $region_size}] $notch_core_y
+
+# The compare stage stays in the foot of the gap between the two rings,
+# which its outputs would otherwise pull toward the east edge. Its trace
+# registers drive the verdict pins there and are left free. The rest of the
+# gap is left to the ring logic.
+if {$::env(COMPARE_REGION_HEIGHT) > 0} {
+  instance_region compare $::env(COMPARE_INSTANCES) 1 [expr {$fast_x + $sram_width}] $ring_bottom \
+    $check_x [expr {$ring_bottom + $::env(COMPARE_REGION_HEIGHT)}]
+}
+
+# Each fast intake is held in the stretch of the fast band beside its own
+# pins, which are placed channel by channel along the west edge. Left free,
+# an intake can be pushed out of the band, far from its pins. The fence stops
+# short of the ring column, which leaves a routing strip beside the SRAMs.
+set pin_span [expr {($die_height - 2 * $::env(PIN_CORNER_SPACE)) / double($channels)}]
+set fast_groups {}
+for {set channel 0} {$channel < $channels} {incr channel} {
+  set low  [expr {max($margin_y, $::env(PIN_CORNER_SPACE) + $channel * $pin_span)}]
+  set high [expr {min($core_ury, $::env(PIN_CORNER_SPACE) + ($channel + 1) * $pin_span)}]
+  set low  [expr {$margin_y + [snap_down [expr {$low - $margin_y}] $row_height]}]
+  set high [expr {$margin_y + [snap_down [expr {$high - $margin_y}] $row_height]}]
+  set region [odb::dbRegion_create $block fast$channel]
+  odb::dbBox_create $region [expr {round($margin_x * $dbu)}] [expr {round($low * $dbu)}] \
+    [expr {round(($fast_x - $::env(FAST_FENCE_GAP)) * $dbu)}] [expr {round($high * $dbu)}]
+  lappend fast_groups [odb::dbGroup_create $region fast$channel]
+  puts [format "region: fast%-4d %.2f %.2f %.2f %.2f" $channel $margin_x $low [expr {$fast_x - $::env(FAST_FENCE_GAP)}] $high]
+}
+# The write side of each fast crossing, its registers on clk_a, joins the
+# fence of its intake. Its read side stays free to sit by the rings.
+set fast_side_registers [dict create]
+foreach cell [all_registers -clock $::env(FAST_CLOCK) -cells] {
+  dict set fast_side_registers [[sta::sta_to_db_inst $cell] getName] 1
+}
+set fast_count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set write_side [expr {[string match $::env(FAST_CDC_INSTANCES) $name] && [dict exists $fast_side_registers $name]}]
+  if {([string match $::env(FAST_INTAKE_INSTANCES) $name] || $write_side) && [regexp {g_channel\\?\[([0-9]+)\\?\]} $name -> channel]} {
+    [lindex $fast_groups $channel] addInst $inst
+    incr fast_count
+  }
+}
+if {$fast_count == 0} {
+  error "no instance matches $::env(FAST_INTAKE_INSTANCES)"
+}
+puts "region: $fast_count fast intake instances in $channels stretches of the band"

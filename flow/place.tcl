@@ -1,0 +1,154 @@
+# ============================================================================
+# place.tcl
+# Timing-driven global and detailed placement
+# ============================================================================
+
+set_thread_count $::env(NUM_CORES)
+
+# ----------------------------------------------------------------------------
+# Design and constraints
+# ----------------------------------------------------------------------------
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(ODB_FILE)
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# The root clock gates stay as instantiated.
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ *sdlclkp*"]
+if {[llength $clock_gates] == 0} {
+  error "no root clock gate in the netlist"
+}
+set_dont_touch $clock_gates
+puts "place: [llength $clock_gates] root clock gates kept"
+
+# conb_1 next to some cells breaks npc.2, so it keeps a site free on each side.
+set tie_master [lindex $::env(TIELO_CELL_AND_PORT) 0]
+set_placement_padding -masters $tie_master -left $::env(CELL_PAD_CONB) -right $::env(CELL_PAD_CONB)
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+set scan_tie [$block findNet scan_tie_lo]
+set_dont_touch [get_nets scan_tie_lo]
+
+set gpl_args [list -density $::env(PLACE_DENSITY)]
+if {$::env(GPL_TIMING_DRIVEN)} {
+  lappend gpl_args -timing_driven -virtual_cts
+}
+if {$::env(GPL_ROUTABILITY_DRIVEN)} {
+  lappend gpl_args -routability_driven
+}
+global_placement {*}$gpl_args
+
+# ----------------------------------------------------------------------------
+# Scan tie cells by location
+# ----------------------------------------------------------------------------
+# One tie cell serves the scan inputs of the flops in each bin, in place of
+# the single tie that the floorplan made.
+unset_dont_touch [get_nets scan_tie_lo]
+set bin [expr {round($::env(SCAN_TIE_BIN) * $dbu)}]
+set tie_port [lindex $::env(TIELO_CELL_AND_PORT) 1]
+set tie_lib_master [[ord::get_db] findMaster $tie_master]
+set bins [dict create]
+foreach iterm [$scan_tie getITerms] {
+  if {[[$iterm getMTerm] getName] ne "SCD"} {
+    continue
+  }
+  set location [[$iterm getInst] getLocation]
+  set key "[expr {[lindex $location 0] / $bin}]_[expr {[lindex $location 1] / $bin}]"
+  dict lappend bins $key $iterm
+}
+set old_tie [$block findInst scan_tie_lo]
+dict for {key iterms} $bins {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    set location [[$iterm getInst] getLocation]
+    incr sum_x [lindex $location 0]
+    incr sum_y [lindex $location 1]
+  }
+  set tie [odb::dbInst_create $block $tie_lib_master scan_tie_lo_$key]
+  set net [odb::dbNet_create $block scan_tie_lo_$key]
+  [$tie findITerm $tie_port] connect $net
+  $tie setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $tie setPlacementStatus PLACED
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+odb::dbInst_destroy $old_tie
+odb::dbNet_destroy $scan_tie
+puts "place: [dict size $bins] scan tie cells"
+global_connect
+
+# ----------------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+if {$::env(PLACE_REPAIR_TIMING)} {
+  repair_timing -setup
+}
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+file mkdir $::env(RESULTS_DIR)
+write_db  $::env(RESULTS_DIR)/$::env(DESIGN_NAME).odb
+write_def $::env(RESULTS_DIR)/$::env(DESIGN_NAME).def
+
+# ----------------------------------------------------------------------------
+# Timing by clock
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+set report [open $::env(RESULTS_DIR)/timing.rpt w]
+# Crossings bounded by set_max_delay and the reset recovery checks form
+# groups of their own beside the clocks.
+set groups {}
+foreach clock [lsort [all_clocks]] {
+  lappend groups [get_full_name $clock]
+}
+lappend groups "path delay" asynchronous
+foreach name $groups {
+  set paths [find_timing_paths -path_delay max -path_group [list $name] -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  set tns 0.0
+  foreach path $paths {
+    set tns [expr {$tns + [get_property $path slack]}]
+  }
+  set worst [lindex [find_timing_paths -path_delay max -path_group [list $name] -group_path_count 1] 0]
+  set wns [expr {$worst eq "" ? 0.0 : [get_property $worst slack]}]
+  set line [format "group %-12s setup wns %8.3f ns  tns %10.3f ns  failing %6d" $name $wns $tns [llength $paths]]
+  puts $line
+  puts $report $line
+}
+set hold [lindex [find_timing_paths -path_delay min -group_path_count 1] 0]
+set line [format "hold   worst %8.3f ns" [expr {$hold eq "" ? 0.0 : [get_property $hold slack]}]]
+puts $line
+puts $report $line
+close $report
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} > $::env(RESULTS_DIR)/paths.rpt
+report_design_area
+
+# ----------------------------------------------------------------------------
+# Congestion
+# ----------------------------------------------------------------------------
+# A trial global route after the database is written judges the floorplan.
+# The clock nets are left out, since their trees are not built yet.
+global_route -allow_congestion -verbose -skip_large_fanout_nets $::env(GRT_SKIP_FANOUT) -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt

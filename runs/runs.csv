@@ -1,0 +1,21 @@
+run,date,commit,netlist,stage,wns_clk_fab_ns,wns_clk_a_ns,wns_clk_b_ns,tns_ns,hold_ns,overflow,drc,area_mm2,utilization_pct
+place-01,2026-12-24,uncommitted,a237be8,place,-6.318,-2.677,0.274,-1315.6,0.178,34116,-,5.7226,62.8
+place-02,2026-12-24,uncommitted,a237be8,place,-4.593,-2.939,0.178,-2480.7,0.169,37660,-,5.7226,62.6
+place-03,2026-12-24,uncommitted,a237be8,place,-4.223,-4.910,0.349,-2351.5,0.132,19621,-,6.5599,50.3
+place-04,2026-12-24,uncommitted,a237be8,place,-2.499,-1.869,0.750,-888.1,0.167,4517,-,6.5599,49.2
+place-05,2026-12-24,uncommitted,a237be8,place,-3.989,-2.391,1.223,-1685.8,0.171,19615,-,6.7168,48.7
+place-06,2026-12-24,uncommitted,a237be8,place,-5.349,-7.211,1.272,-3076.7,0.219,4066,-,6.5599,49.9
+place-07,2026-12-24,uncommitted,a237be8,place,-3.038,-1.463,0.799,-625.7,0.177,1547,-,6.8708,44.5
+place-08,2026-12-24,uncommitted,464d692,place,-2.411,-1.662,0.882,-590.9,0.175,1834,-,6.8708,44.5
+place-09,2026-12-24,uncommitted,464d692,place,-1.125,-2.435,5.932,-155.9,0.172,1716,-,6.8708,43.5
+place-10,2026-12-24,uncommitted,464d692,place,-1.468,-5.892,5.919,-5042.1,0.174,21203,-,6.8708,44.1
+place-11,2026-12-24,uncommitted,464d692,place,-0.691,-2.622,5.616,-2022.1,0.168,28639,-,6.8708,44.5
+place-12,2026-12-24,uncommitted,464d692,place,-3.255,-4.004,6.471,-772.0,0.172,121135,-,6.8708,43.9
+place-13,2026-12-24,uncommitted,464d692,place,-1.028,-3.000,5.477,-934.4,0.179,25626,-,6.8708,44.1
+place-14,2026-12-24,uncommitted,464d692,place,-1.000,-4.586,2.141,-4603.5,0.176,1999,-,6.8708,43.7
+place-15,2026-12-24,uncommitted,464d692,place,-1.425,0.154,1.930,-7.8,0.166,31402,-,6.8708,43.1
+place-16,2026-12-24,uncommitted,464d692,place,-0.446,0.254,4.628,-4.8,0.168,38474,-,6.8708,43.8
+place-17,2026-12-24,uncommitted,464d692,place,-2.238,0.780,5.794,-433.4,0.199,4193,-,7.1190,42.0
+place-18,2026-12-24,uncommitted,464d692,place,-2.197,0.461,5.697,-374.4,0.179,2452,-,7.1190,40.9
+place-19,2026-12-24,uncommitted,d94a198,place,-1.494,-1.462,5.342,-143.1,0.105,10540,-,7.1190,33.0
+place-20,2026-12-24,uncommitted,d94a198,place,-0.670,-0.424,5.294,-2.2,0.171,15347,-,6.5927,37.4
