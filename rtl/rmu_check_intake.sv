@@ -290,10 +290,6 @@ module rmu_check_intake
   // Assertions
   // --------------------------------------------------------------------------
 
-  always @(posedge clk) begin
-    if (rst_n) begin
-      assert (!wr_valid || (wr_free != 4'd0));
-    end
-  end
+  assert property (@(posedge clk) disable iff (!rst_n) !wr_valid || (wr_free != 4'd0));
 
 endmodule

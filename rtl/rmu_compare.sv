@@ -103,11 +103,12 @@ module rmu_compare
   // ==========================================================================
 
   logic [15:0]     verified_q [N];
+  logic [15:0]     expected_q [N];
   rollback_state_t state_q    [N];
   logic [N-1:0]    failed_q;
 
   logic [N-1:0] pair_select;
-  logic [15:0]  expected;
+  logic [N-1:0] channel_in_order;
   logic         pair_cancelled;
   logic         judge;
   logic         same;
@@ -115,21 +116,24 @@ module rmu_compare
   logic         is_match;
   logic [15:0]  fast_number;
 
+  // Interval numbers are serial, so only equality with V + 1 is tested.
+  // V + 1 is held in its own register per channel and tested against every
+  // channel at once, so neither the increment nor the channel mux lies on
+  // the path to V. It moves with V, so a second record of the channel in the
+  // next cycle is judged against the V that the first one set.
   always_comb begin
-    expected       = '0;
     pair_cancelled = 1'b0;
     for (int c = 0; c < N; c++) begin
-      pair_select[c] = pair_channel == 3'(c);
+      pair_select[c]      = pair_channel == 3'(c);
+      channel_in_order[c] = pair_record[95:80] == expected_q[c];
       if (pair_select[c]) begin
-        expected       = verified_q[c] + 16'd1;
         pair_cancelled = failed_q[c];
       end
     end
   end
 
-  // Interval numbers are serial, so only equality with V + 1 is tested
   assign same        = pair_record == pair_partner;
-  assign in_order    = pair_record[95:80] == expected;
+  assign in_order    = |(pair_select & channel_in_order);
   assign is_match    = same & in_order;
   assign judge       = pair_valid & ~pair_cancelled & ~other_in_reset;
   assign fast_number = pair_side ? pair_partner[95:80] : pair_record[95:80];
@@ -228,6 +232,7 @@ module rmu_compare
       for (int c = 0; c < N; c++) begin
         state_q[c]         <= FLUSH;
         verified_q[c]      <= 16'hffff;
+        expected_q[c]      <= 16'h0000;
         rb_interval_q[c]   <= '0;
         rb_wseq_q[c]       <= '0;
         restart_value_q[c] <= '0;
@@ -254,8 +259,9 @@ module rmu_compare
           reset_request_q[c] <= 1'b0;
         end
 
-        if (judge && is_match && pair_select[c]) begin
-          verified_q[c] <= pair_record[95:80];
+        if (judge && same && pair_select[c] && channel_in_order[c]) begin
+          verified_q[c] <= expected_q[c];
+          expected_q[c] <= expected_q[c] + 16'd1;
         end
 
         if (restart_now[c]) begin
@@ -271,8 +277,9 @@ module rmu_compare
           if (restart_pending_q[c]) begin
             rb_interval_q[c] <= restart_value_q[c];
             verified_q[c]    <= restart_value_q[c] - 16'd1;
+            expected_q[c]    <= restart_value_q[c];
           end else begin
-            rb_interval_q[c] <= verified_q[c] + 16'd1;
+            rb_interval_q[c] <= expected_q[c];
           end
         end
 

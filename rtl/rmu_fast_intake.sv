@@ -692,13 +692,9 @@ module rmu_fast_intake
 
   assign counters_loaded = (rb_state != RB_WAIT);
 
-  always @(posedge clk) begin
-    if (rst_n) begin
-      assert (wr_free <= 4'(STAGE_DEPTH));
-      assert (!wr_valid || (wr_free != 4'd0));
-      assert (!counters_loaded || (sent_outstanding <= SEQ_BITS'(PARTITION)));
-      assert (!counters_loaded || (claimed_entries == CLAIM_BITS'(stage_count) + CLAIM_BITS'(push_total)));
-    end
-  end
+  assert property (@(posedge clk) disable iff (!rst_n) wr_free <= 4'(STAGE_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) !wr_valid || (wr_free != 4'd0));
+  assert property (@(posedge clk) disable iff (!rst_n) !counters_loaded || (sent_outstanding <= SEQ_BITS'(PARTITION)));
+  assert property (@(posedge clk) disable iff (!rst_n) !counters_loaded || (claimed_entries == CLAIM_BITS'(stage_count) + CLAIM_BITS'(push_total)));
 
 endmodule

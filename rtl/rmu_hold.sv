@@ -243,12 +243,8 @@ module rmu_hold
   // Assertions
   // ==========================================================================
 
-  always @(posedge clk) begin
-    if (rst_n) begin
-      for (int c = 0; c < N; c++) begin
-        assert (boundary_last_q[c] == last_q[boundary_entry_q[c]]);
-      end
-    end
+  for (genvar c = 0; c < N; c++) begin : g_mark_check
+    assert property (@(posedge clk) disable iff (!rst_n) boundary_last_q[c] == last_q[boundary_entry_q[c]]);
   end
 
 endmodule

@@ -153,22 +153,15 @@ module rmu_regs #(
 
   logic       read_access;
   logic       write_access;
-  logic [6:0] read_block;
   logic [6:0] write_block;
-  logic [6:0] read_channel;
   logic [6:0] write_channel;
-  logic       read_in_channels;
   logic       write_in_channels;
 
   assign read_access       = data_phase && !data_write && !data_error;
   assign write_access      = write_pending;
 
-  assign read_block        = data_word[9:3];
   assign write_block       = write_word[9:3];
-  assign read_channel      = read_block - CHANNEL_BASE;
   assign write_channel     = write_block - CHANNEL_BASE;
-  assign read_in_channels  = (read_block >= CHANNEL_BASE) &&
-                             (read_channel < 7'(NUM_CHANNELS));
   assign write_in_channels = (write_block >= CHANNEL_BASE) &&
                              (write_channel < 7'(NUM_CHANNELS));
 
@@ -382,55 +375,67 @@ module rmu_regs #(
   // Read data
   // ==========================================================================
 
-  logic [31:0] global_data;
-  logic [31:0] channel_data;
-  logic [31:0] read_data;
-  logic [2:0]  read_index;
-
-  assign read_index = read_channel[2:0];
-
-  always_comb begin
-    global_data = '0;
-    case (data_word[2:0])
-      WORD_ID[2:0]:           global_data = ID_VALUE;
-      WORD_STATUS[2:0]:       begin
-                                global_data[NUM_CHANNELS-1:0]   = failed;
-                                global_data[8+:NUM_CHANNELS]    = rollback_busy;
-                              end
-      WORD_IRQ_STATUS[2:0]:   global_data = irq_status;
-      WORD_IRQ_ENABLE[2:0]:   global_data = irq_enable;
-      WORD_CTRL[2:0]:         global_data[3:0] = awcache;
-      WORD_FAULT_STATUS[2:0]: global_data[3:0] = log_count;
-      WORD_FAULT_POP[2:0]:    global_data = (log_count != '0) ? log_entry[log_head] : '0;
-      WORD_AXI_ERRORS[2:0]:   global_data = axi_error_count;
-      default:                global_data = '0;
-    endcase
-  end
+  // The block and word are decoded into one-hot selects straight from the
+  // registered address, and the words are combined in a flat AND-OR tree.
+  // A subtract and compare on the block number in series with the word mux
+  // left too little of the data-phase cycle.
+  logic                    read_global;
+  logic [NUM_CHANNELS-1:0] read_channel_hit;
+  logic [7:0]              read_word_hit;
 
   always_comb begin
-    channel_data = '0;
+    read_global = read_access && (data_word[9:3] == 7'h00);
     for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
-      if (read_index == 3'(channel)) begin
-        case (data_word[2:0])
-          CH_VERIFIED:   channel_data[15:0] = verified[channel*16 +: 16];
-          CH_MATCHES:    channel_data       = match_count[channel];
-          CH_MISMATCHES: channel_data       = mismatch_count[channel];
-          CH_RELEASED:   channel_data       = release_count[channel];
-          CH_ROLLBACKS:  channel_data       = rollback_count[channel];
-          CH_HELD:       channel_data[9:0]  = held[channel*10 +: 10];
-          default:       channel_data       = '0;
-        endcase
-      end
+      read_channel_hit[channel] = read_access && (data_word[9:3] == CHANNEL_BASE + 7'(channel));
+    end
+    for (int word = 0; word < 8; word++) begin
+      read_word_hit[word] = data_word[2:0] == 3'(word);
     end
   end
 
+  // Register words
+  logic [31:0] global_word  [8];
+  logic [31:0] channel_word [NUM_CHANNELS][8];
+
   always_comb begin
-    if (data_word[9:3] == 7'h00) begin
-      read_data = global_data;
-    end else if (read_in_channels) begin
-      read_data = channel_data;
-    end else begin
-      read_data = '0;
+    for (int word = 0; word < 8; word++) begin
+      global_word[word] = '0;
+    end
+    global_word[WORD_ID[2:0]]                       = ID_VALUE;
+    global_word[WORD_STATUS[2:0]][NUM_CHANNELS-1:0] = failed;
+    global_word[WORD_STATUS[2:0]][8+:NUM_CHANNELS]  = rollback_busy;
+    global_word[WORD_IRQ_STATUS[2:0]]               = irq_status;
+    global_word[WORD_IRQ_ENABLE[2:0]]               = irq_enable;
+    global_word[WORD_CTRL[2:0]][3:0]                = awcache;
+    global_word[WORD_FAULT_STATUS[2:0]][3:0]        = log_count;
+    global_word[WORD_FAULT_POP[2:0]]                = (log_count != '0) ? log_entry[log_head] : '0;
+    global_word[WORD_AXI_ERRORS[2:0]]               = axi_error_count;
+
+    for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
+      for (int word = 0; word < 8; word++) begin
+        channel_word[channel][word] = '0;
+      end
+      channel_word[channel][CH_VERIFIED][15:0] = verified[channel*16 +: 16];
+      channel_word[channel][CH_MATCHES]        = match_count[channel];
+      channel_word[channel][CH_MISMATCHES]     = mismatch_count[channel];
+      channel_word[channel][CH_RELEASED]       = release_count[channel];
+      channel_word[channel][CH_ROLLBACKS]      = rollback_count[channel];
+      channel_word[channel][CH_HELD][9:0]      = held[channel*10 +: 10];
+    end
+  end
+
+  // Read mux
+  logic [31:0] read_data;
+
+  always_comb begin
+    read_data = '0;
+    for (int word = 0; word < 8; word++) begin
+      read_data = read_data | ({32{read_global && read_word_hit[word]}} & global_word[word]);
+      for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
+        read_data = read_data
+                  | ({32{read_channel_hit[channel] && read_word_hit[word]}}
+                     & channel_word[channel][word]);
+      end
     end
   end
 
@@ -438,7 +443,7 @@ module rmu_regs #(
     if (!rst_n) begin
       ahb_hrdata <= '0;
     end else if (data_phase) begin
-      ahb_hrdata <= read_access ? read_data : '0;
+      ahb_hrdata <= read_data;
     end
   end
 

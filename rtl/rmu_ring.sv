@@ -423,10 +423,8 @@ module rmu_ring
   logic        stage2_side_q;
   logic [95:0] stage2_record_q;
   logic        stage2_has_writes_q;
-  logic        stage2_bypass_q;
-  logic [95:0] stage2_bypass_record_q;
-  logic [95:0] fast_ring_q;
-  logic [95:0] check_ring_q;
+  logic [95:0] stage1_partner;
+  logic [95:0] stage2_partner_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -453,38 +451,35 @@ module rmu_ring
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage1_valid_q) begin
-      stage2_channel_q       <= stage1_channel_q;
-      stage2_side_q          <= stage1_side_q;
-      stage2_record_q        <= stage1_record_q;
-      stage2_has_writes_q    <= stage1_has_writes_q;
-      stage2_bypass_q        <= stage1_bypass_q;
-      stage2_bypass_record_q <= stage1_bypass_record_q;
+  // SRAM read data lands late in the cycle, so the partner is chosen with
+  // selects that stage 1 already holds in registers, leaving a single mux
+  // level between the macro outputs and the partner register.
+  always_comb begin
+    if (stage1_bypass_q) begin
+      stage1_partner = stage1_bypass_record_q;
+    end else if (stage1_side_q == SIDE_FAST) begin
+      stage1_partner = check_ring_data;
+    end else begin
+      stage1_partner = fast_ring_data;
     end
   end
 
-  // SRAM read data lands late in the cycle, so it is registered raw
   always_ff @(posedge clk) begin
-    fast_ring_q  <= fast_ring_data;
-    check_ring_q <= check_ring_data;
+    if (stage1_valid_q) begin
+      stage2_channel_q    <= stage1_channel_q;
+      stage2_side_q       <= stage1_side_q;
+      stage2_record_q     <= stage1_record_q;
+      stage2_has_writes_q <= stage1_has_writes_q;
+      stage2_partner_q    <= stage1_partner;
+    end
   end
 
   assign pair_valid      = stage2_valid_q;
   assign pair_channel    = stage2_channel_q;
   assign pair_side       = stage2_side_q;
   assign pair_record     = stage2_record_q;
+  assign pair_partner    = stage2_partner_q;
   assign pair_has_writes = stage2_has_writes_q;
-
-  always_comb begin
-    if (stage2_bypass_q) begin
-      pair_partner = stage2_bypass_record_q;
-    end else if (stage2_side_q == SIDE_FAST) begin
-      pair_partner = check_ring_q;
-    end else begin
-      pair_partner = fast_ring_q;
-    end
-  end
 
   // ==========================================================================
   // Held write stage
