@@ -7,16 +7,22 @@
 Amberjack-RMU Design Review
 ============================
 
-The findings below were found by working concrete cases through the
-requirements and the plan by reading, with nothing simulated or laid out, and
-the tests that cover them are listed with their current status in the runs
-records (runs/).
+Findings DR-1 to DR-11 were found before any design work, by working concrete
+cases through the requirements and the plan by reading, with nothing
+simulated or laid out. DR-12 to DR-15 were found later, during the work on
+the RTL, synthesis and placement. Section 2 gives the review of the two changes to
+the architecture that the RTL made. Run names refer to the testbench runs of
+specification section 9.2 and to the placement runs of runs/runs.csv, and
+their records are in runs/.
 
 1 Findings
 ==========
 
 Each finding is given with its failing case, its severity, the fix taken into
-the specification and the test or run that covers it.
+the specification and the test or run that covers it. All twelve testbench
+runs passed in both simulators at the last bench run, at ``NUM_CHANNELS`` = 3.
+``make model`` passes both protocol models, and the two broken-rule switches
+of the pipeline model reproduce the counterexamples of DR-2 and DR-11.
 
 .. list-table::
    :header-rows: 1
@@ -33,10 +39,13 @@ the specification and the test or run that covers it.
        compared. A ring bound written as n < V + 128 lets every wrapped n
        through once V exceeds 65407, and the other form deadlocks.
      - high
-     - Every interval comparison is serial, (a - b) mod 65536, in release, in
-       the ring bound and in the V update (specification 3.4).
-     - ``test=wrap`` (RESTART near 65535, mismatch on the first interval
-       after the wrap) and the release assertion in ``rmu_release``.
+     - Every interval comparison is serial, (a - b) mod 65536, in the ring
+       bound and the V update. Release compares no interval numbers at all
+       (specification 3.4, 3.5).
+     - ``wrap`` (RESTART near 65535, a mismatch on the first interval after
+       the wrap, the ring bound across the wrap) and ``reset_pipeline``,
+       which also crosses the wrap. Every protocol model run crosses the
+       wrap of its 3-bit numbers.
    * - DR-2
      - Checker records n and n + 1 of one channel are granted in cycles 0 and
        1. n mismatches in cycle 2 and n + 1 matches in cycle 3, so V passes n
@@ -47,9 +56,10 @@ the specification and the test or run that covers it.
        mismatch, cancels the channel's records in the pipeline and blocks its
        release until the rollback completes. V advances only on a match of
        V + 1 (specification 3.4).
-     - ``test=mismatch`` (back-to-back checker records, corrupted fast n),
-       ``model/rmu_pipeline.m`` with two compares in flight, and the bench's
-       check that no write leaves after its channel's mismatch.
+     - ``mismatch`` (records of n and n + 1 back to back with a corrupted
+       fast n, in three orders), the bench's check that no write leaves after
+       its channel's mismatch, and the pipeline model, which passes and
+       fails as expected with ``BROKEN_CANCEL``.
    * - DR-3
      - With P = 128, an interval of one-store and then two-store external
        beats reaches 127 held writes. The next two-store beat needs two
@@ -59,9 +69,8 @@ the specification and the test or run that covers it.
      - high
      - Both sides close right after the P-th external store, and the fast
        intake splits a beat whose slot 0 is that store (specification 3.2).
-     - ``test=autoclose`` with a watchdog on ready, repeated at
-       ``NUM_CHANNELS`` 3 and 5 by ``make regress`` because the sign-off
-       bench cannot override parameters.
+     - ``autoclose`` at P = 170. The bench cannot override parameters, so
+       the other channel counts are not simulated.
    * - DR-4
      - After one rollback every epoch is 1. rst_b_n alone resets the checker
        epoch to 0, the rollback toggles the others, and every later checker
@@ -74,10 +83,9 @@ the specification and the test or run that covers it.
        carries the epoch, the restart interval and the restart hold write
        sequence. A reset of any domain rolls back every channel
        (specification 3.3, 3.6).
-     - ``test=reset_a``, ``test=reset_b``, ``test=reset_fab`` (each reset
-       alone after an odd number of mismatches, a beat in the first cycle
-       after release), ``test=reset_sweep``, and ``model/rmu_messages.m``
-       with resets as events.
+     - ``reset_fab``, ``reset_a``, ``reset_b`` (each reset alone after an
+       odd number of mismatches, a beat or transfer in the first cycle after
+       release), ``reset_min``, and the message model with resets as events.
    * - DR-5
      - A Gray-coded freed count that jumps by 30 on a drop changes several
        bits at once and can be read as 19 credits that do not exist, which
@@ -88,28 +96,30 @@ the specification and the test or run that covers it.
      - Only the release sequence returns, moving by at most one a cycle. The
        restart write sequence travels with the rollback request, and the
        credit is P - ((wseq - rel_seq) mod 1024) (specification 3.3).
-     - ``test=mismatch`` under AXI4 backpressure, ``test=reset_a`` with a
-       full partition, ``test=reset_sweep``, the bench's checks that HELD
-       never exceeds P and returns to 0 when idle, and
-       ``model/rmu_messages.m``.
+     - ``backpressure`` (a mismatch while nothing is released, a clk_a reset
+       with a full partition), ``reset_a``, ``reset_min``, the bench's checks
+       that HELD never exceeds P and returns to 0 when idle, and the message
+       model.
    * - DR-6
      - Three entries of verified interval 7 are followed by one of unverified
        interval 8. The interval is only in the SRAM word, so release either
        goes out unverified, waits for each read (500 permille) or reads ahead
        and discards (667 permille).
      - medium
-     - A last-of-interval flip-flop per hold entry and a per-channel count of
-       matched intervals not yet released (specification 3.5).
-     - ``test=workload`` (hold_out_permille of 1000 with one channel
-       releasing) and the release assertion in ``rmu_release``.
+     - A last-of-interval flip-flop per hold entry, and a release boundary
+       that walks through matched intervals (specification 3.5, reviewed in
+       section 2).
+     - ``workload`` (hold_out_permille 1000) and the assertion in
+       ``rmu_hold`` on the boundary mark.
    * - DR-7
      - Each write holds an outstanding slot for the B latency and about four
        cycles more, so eight slots give 667 permille at a B latency of eight
        cycles, the hold buffer fills and the fast cores stall.
      - medium
-     - 32 outstanding writes, enough up to a B latency of 28 cycles, which the
-       integration notes state as an assumption (specification 3.5).
-     - ``test=workload`` with B latencies from 1 to 28 cycles.
+     - 32 outstanding writes. As built a write holds its slot for L + 2
+       cycles, enough for the full rate up to L = 29 (specification 3.5).
+     - ``workload`` (hold_out_permille 1000 at a B latency of 24 cycles) and
+       ``axi_errors``.
    * - DR-8
      - The lower-right quarter of a 2.80 by 2.35 mm box is 1400 by 1175 um,
        and a two-by-two hold block (1406 by 873 um) fits it neither way. The
@@ -117,11 +127,10 @@ the specification and the test or run that covers it.
        of at least about 5.2 mm2, which is 44% at 1.05 mm2 of cells.
      - high
      - The outline is computed by script as the smallest data-flow packing of
-       unrotated SRAMs (first outline 3,672.4 by 1,906.2 um, 5.250 mm2,
-       43.7%), and the 55% outline joins the limits as a goal at RTL freeze.
-       The target is not relaxed (specification 6.1).
-     - The first floorplan run with ``signoff run --early`` and the project's
-       utilization check, then the die-area goal.
+       unrotated SRAMs, and 55% stays the goal (specification 6.1).
+     - place-01 to place-21. The placed outline is 6.593 mm2 at 37.4%
+       (place-20) and 38.0% (place-21). The goal is not met and stands in
+       ``signoff/pending``.
    * - DR-9
      - The SRAM supplies are vertical met4 stripes at its short edges. At R90
        they run parallel to the horizontal met5 straps, so a supply pin no
@@ -129,10 +138,11 @@ the specification and the test or run that covers it.
        plan also put port 0 wholly on one long edge, while its clock,
        controls and most address pins are on a short edge.
      - high
-     - Every SRAM is placed in R0 or MX, with 40 um channels at its short
-       edges (specification 4, 6.2).
-     - The power grid run with ``signoff run --early`` and the project's
-       floorplan check of macro orientation.
+     - Every SRAM is placed in R0 or MX, with channels at its short edges
+       (specification 4, 6.2).
+     - ``make check-floorplan``, which holds every SRAM to R0 or MX on the
+       placed design and passes on place-20. The static IR drop waits for
+       routing.
    * - DR-10
      - The 216-bit CRC-64 update needs about 9,000 XOR2 before sharing, and
        one-store beats need a 108-bit matrix of about 5,500 more. The fast
@@ -140,8 +150,7 @@ the specification and the test or run that covers it.
      - medium
      - Estimates corrected, and ``NUM_CHANNELS`` set from the first synthesis
        (specification 2).
-     - The per-module cell report of the first synthesis, kept as a run
-       record.
+     - runs/synth_cells.rst, in which the fast intake came to 15,415 cells.
    * - DR-11
      - A rollback caused by a reset does not stop verdicts already in the
        pipeline. With V = 10, the fast record of 11 in its ring and the
@@ -154,16 +163,120 @@ the specification and the test or run that covers it.
      - Every rollback cause sets the failed flag, and the restart values are
        captured only once the pipeline holds no record of the channel
        (specification 3.6).
-     - ``model/rmu_pipeline.m`` with a reset report in every pipeline cycle,
-       and ``test=reset_race``, which times a clk_a reset against the compare
-       pipeline.
+     - ``reset_pipeline`` (a clk_a reset swept over cycles 0 to 2 of the
+       record), ``reset_min``, and the pipeline model, which passes and fails
+       as expected with ``BROKEN_ROLLBACK``.
+   * - DR-12
+     - With the credit rule as first written, ready needs room for the next
+       two beats. An interval whose stores are all external reaches P - 1 =
+       169 held writes, none of which can be released before the interval
+       closes. Ready stays low, the P-th external store that would close the
+       interval is never accepted, and the channel deadlocks. Found by the
+       intake's own smoke simulation.
+     - high
+     - While every held write of the partition belongs to the open interval,
+       beats are accepted whatever the credit. The slot 1 write of a split
+       that finds the partition full is parked in the intake until a release
+       frees a slot (specification 3.2, interface 3.3).
+     - ``autoclose`` (a partition full of its own open interval) and
+       ``backpressure``.
+   * - DR-13
+     - An AHB-Lite transfer in the first clk_fab cycle after ``rst_fab_n``
+       rises meets a slave that its reset synchronizer still holds in reset,
+       so the transfer is ignored.
+     - medium
+     - The interface states that the domain leaves reset at the second rising
+       edge after the pin rises, and that the AHB master waits for that edge
+       (interface 4.3).
+     - ``reset_fab`` (a transfer during the reset and one in the first cycle
+       after it) and ``reset_min``.
+   * - DR-14
+     - The first synthesis at four channels gave 112,938 cells against the
+       planned 82,000. The fast intakes took 61,660, and the ring and hold
+       buffer three times their estimates.
+     - medium
+     - ``NUM_CHANNELS`` = 3, the accepted value nearest 82,000 (84,952
+       cells). The latest netlist has 90,747 cells (specification 2).
+     - runs/synth_cells.rst.
+   * - DR-15
+     - The placed compare stage misses clk_fab. It selects the partner from
+       the bypass or the SRAM, compares the record and updates V and the
+       failed flag in one cycle. The worst path, ``u_ring.stage2_bypass_q``
+       to ``u_compare.failed_q[0]``, has -0.670 ns in place-20, and place-21
+       gives -0.677 ns, against the placed target of -0.50 ns.
+     - high
+     - The partner is now selected and registered in pipeline cycle 1, and V + 1
+       is held in a register per channel, so the compare starts from
+       registers. place-22 (commit c81ba5e) gives +0.589 ns.
+     - place-20, place-21, place-22.
 
-2 Budgets that closed
+2 Architecture Changes
+======================
+
+The RTL replaced two mechanisms of the plan. The ring's valid flip-flops gave
+way to a validity window, a per-channel count of fast records ahead of checker
+records read against the two slot counters. The per-channel count of matched
+intervals gave way to a release boundary that walks through the matched
+intervals by their last-write marks (specification 3.4 and 3.5). Both changes
+were reviewed by reading ``rmu_ring.sv``, ``rmu_compare.sv``, ``rmu_hold.sv``
+and ``rmu_release.sv`` against the plan, working the cases in the table below.
+Nothing was run for this review, and the protocol models still describe the
+plan's valid bits and matched count. No fault was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Change
+     - Cases worked
+     - Result and runs that exercise it
+   * - Ring validity window
+     - Rollback with records in flight: V = 10, fast records of 11 and 12 in
+       the ring (count 2), the checker record of 11 in cycle 1 when a clk_a
+       reset is seen. No compare is judged, capture waits for the ring stages
+       to empty, and the drop empties the window, so both sides restart at
+       11 from the partition base. A record popped in the last RUN cycle is
+       cancelled without a ring write, and the capture that always follows
+       undoes its count. Wrap: the window uses no interval numbers, and the
+       serial ring bound keeps the count at most R - 1 = 169 across the
+       wrap. Empty interval: its records pass the window like any other, with
+       the has-writes flag clear. Reset of each domain: rst_fab_n clears the
+       counters, the count, the flags and the bypass. rst_a_n and rst_b_n
+       roll back every channel as above. A stale bypass entry is never taken,
+       because a partner's ring write is always newer than any write before
+       the capture.
+     - No fault found. Exercised by ``mismatch``, ``wrap`` (ring bound run
+       to R - 1 across the wrap), ``reset_fab``, ``reset_a``, ``reset_b``,
+       ``reset_min``, ``reset_pipeline`` and ``workload``.
+   * - Walking release boundary
+     - Rollback with records in flight: interval n with 40 held writes
+       matches and n + 1 mismatches in the next compare. Release stops at the
+       mismatch edge, the walk goes on to the last write of n, and capture
+       waits for it, so the restart ``wseq`` is the boundary, the writes of n
+       leave after the rollback and those of n + 1 are dropped. Wrap: the
+       pointers count modulo 1024 and the boundary is never more than P
+       ahead of the release pointer, so their comparison is exact, and no
+       interval number is compared. Empty interval, or one with internal
+       stores only: no mark and no count, so the boundary stays at the end
+       of the last interval with writes while V moves. Reset of each domain:
+       rst_a_n or rst_b_n leaves the walk and the verified writes in clk_fab
+       untouched, and the intake loads the boundary as its ``wseq``. A stale
+       mark left above the boundary by a dropped interval is cleared when its
+       entry is rewritten, and the write is forwarded into the boundary's mark
+       register. rst_fab_n clears every pointer, mark and count, and every
+       held write is lost as the interface states.
+     - No fault found. The walk can delay a capture by up to P = 170 cycles.
+       Exercised by ``workload``, ``mismatch``, ``backpressure``,
+       ``autoclose``, ``reset_a``, ``reset_min`` and ``reset_pipeline``, with
+       the assertion in ``rmu_hold`` on the boundary mark.
+
+3 Budgets That Closed
 =====================
 
-The port budgets, the clk_a reset release (about 5.5 ns of 8.333), the SRAM
-half-cycle reads, the static IR drop at 3% and the pin counts of each edge
-closed when they were recomputed, and they are worked in the specification
-(sections 6.3, 7.3 and 7.5). The CRC tree came to about 7.4 ns of 8.333 at the
-slow corner before wires in one stage, so both folds take two stages
-(specification 3.1).
+The port budgets, the clk_a reset release (2.8 ns of margin in the 8.333 ns
+cycle), the SRAM half-cycle reads, the static IR drop at 3% and the pin counts
+of each edge closed when they were recomputed by reading, and they are worked
+in the specification (sections 6.3, 7.3 and 7.5). The CRC tree came to about
+7.4 ns of 8.333 at the slow corner before wires in one stage, so both folds
+take two stages (specification 3.1). None of these budgets has been measured
+on a routed block yet.

@@ -10,17 +10,17 @@ Amberjack-RMU Integration Notes
 1 Block
 =======
 
-The RMU is delivered as one hardened block, ``rmu``, on sky130hd with ten
-``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside it. Its outline is an L,
-the bounding box less its top-right quarter. The first outline is 3,672.4 by
-1,906.2 um with a notch of 1,836.2 by 953.1 um, and it will shrink toward the
-55% utilization goal at RTL freeze. The outline of the delivered LEF is the
-one to use. The ports and registers are specified in the Amberjack-RMU
-Interface (doc/interface.rst) and the design in the Amberjack-RMU
-Specification (doc/specification.rst).
+The RMU is delivered as one hardened block, ``rmu``, on sky130hd with three
+channels (``NUM_CHANNELS`` = 3) and ten ``sky130_sram_2kbyte_1rw1r_32x512_8``
+macros inside it. Its outline is an L, the bounding box less its top-right
+quarter. As placed, the box is 4,252.24 by 2,067.20 um with a notch of
+2,126.12 by 1,033.60 um, and the L covers 6.593 mm2. The outline may still
+shrink toward the 55% utilization goal, so the outline of the delivered LEF
+is the one to use. The ports and registers are specified in the
+Amberjack-RMU Interface and the design in the Amberjack-RMU Specification.
 
-No figure in these notes is measured yet. Power, timing margins and chain
-lengths will be added from the signed-off run.
+The outline and pins in these notes are those of the placed block. Power,
+timing margins and chain lengths will be added from the signed-off run.
 
 2 Clocks
 ========
@@ -41,7 +41,8 @@ Port         Frequency  Source                                            Insert
 The constraints take 3% of each period as setup uncertainty, and that must
 cover the jitter of each source. clk_fab must keep a duty cycle between 40%
 and 60%, because the SRAMs give their read data after its falling edge. The
-clock latency of each port register is in the block's Liberty views. Port
+clock latency of each port register will be given in the block's Liberty
+views. Port
 timing counts from the mean clock arrival at the port registers, as given in
 the specification, section 7.3.
 
@@ -67,9 +68,19 @@ must then rerun its task from the restart interval, which is one past the
 last verified interval (VERIFIED + 1). A reset of clk_fab loses every held
 write, verified or not.
 
-The AXI4 interconnect must be reset together with ``rst_fab_n``. A write
-response that arrives after that reset for a write issued before it is taken
-and ignored.
+A domain leaves reset at the second rising edge of its own clock after its
+reset pin rises, when the block's synchronizer releases (interface section
+4.3). The AHB-Lite master must not start a transfer before the second rising
+clk_fab edge after ``rst_fab_n`` rises, because the slave is still in reset and
+ignores it. A transfer whose address phase falls in the cycle after that edge
+is served normally.
+
+The AXI4 interconnect must be reset together with ``rst_fab_n``. The block
+holds ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` low until the clk_fab
+domain leaves reset at that edge, and its first write can only follow the
+first rollback of a channel and a matched interval. A write response that
+arrives after the reset for a write issued before it is taken and ignored,
+and no error is counted for it.
 
 4 Clock Stop
 ============
@@ -101,9 +112,11 @@ because the writes of one channel are issued in program order.
 
 Up to 32 writes are outstanding. The block keeps one write a clk_fab cycle
 while the B latency, counted from the AW handshake to the B handshake, is at
-most 28 clk_fab cycles. A longer latency only lowers the release rate, and
-the fast cores are then stalled by their hold partitions. ``axi_bready`` is
-high except in reset and while clk_fab is stopped. An error response (SLVERR
+most 29 clk_fab cycles (specification section 3.5), and the workload run
+measured the full rate at 24 cycles. A longer latency only lowers the release
+rate, and the fast cores are then stalled by their hold partitions.
+``axi_bready`` is high except in reset and while clk_fab is stopped, and it
+falls on a stop only after AW and W have completed their handshakes. An error response (SLVERR
 or DECERR) is counted and logged, and the write is not retried.
 
 Inputs and outputs of the AXI4 port take 5.0 ns of the clk_fab period outside
@@ -144,49 +157,55 @@ given with the stitched netlist.
 8 Pins
 ======
 
-The pins are grouped by interface on the edges below, which are those of the
-first outline with the origin at the bounding box's lower-left corner. The
-pin counts and pitches are given in the specification, section 6.3.
+The pins are grouped by interface on the edges below, as placed, with the
+origin at the bounding box's lower-left corner. Each group is spread evenly
+over its stretch in channel-major order.
 
-==========================  ===============================  =========================================
-Edge                        Place (um)                       Ports
-==========================  ===============================  =========================================
-west                        x = 0, y 0 to 1,906.2            ``fast_*``, channel 0 at the south
-south                       y = 0, x 350 to 1,836.2          ``chk_*``, channel 0 at the west
-east of the lower leg       x = 3,672.4, y 0 to 953.1        ``axi_*``, ``ahb_*``, ``fab_*``
-vertical notch edge         x = 1,836.2, y 953.1 to 1,906.2  clk_a, rst_a_n and stop_a pins near the
-                                                             corner, scan and test pins
-horizontal notch edge       y = 953.1, x 1,836.2 to 3,672.4  clk_fab, clk_b, their resets and stop
-                                                             pins near the corner, scan and test pins
-north of the west leg       y = 1,906.2                      none
-==========================  ===============================  =========================================
+=====================  ==================================  =====  =====  ==========================================
+Edge                   Stretch (um)                        Layer  Pins   Ports
+=====================  ==================================  =====  =====  ==========================================
+west                   x = 0, y 20 to 2,047.20             met3   666    ``fast_*``, channel 0 at the south
+south                  y = 0, x 564.88 to 2,670.76         met2   339    ``chk_*``, channel 0 at the west
+east of the lower leg  x = 4,252.24, y 20 to 1,013.60      met3   272    ``axi_*``, ``ahb_*``, ``fab_*``
+horizontal notch edge  y = 1,033.60, x 2,146.12 to         met2   12     ``clk_*``, ``rst_*``, ``stop_*``
+                       2,206.12
+vertical notch edge    x = 2,126.12, y 1,053.60 to         met3   18     ``scan_*``, ``test_mode``
+                       1,143.60
+north of the west leg  y = 2,067.20                        --     0      none
+=====================  ==================================  =====  =====  ==========================================
 
-Every port is registered inside the block, and no combinational path runs
-from an input to an output.
+Each fast channel has 222 pins and each checker channel 113. Every port is
+registered inside the block, and no combinational path runs from an input to
+an output. The block places and routes nothing in the notch.
 
 9 Hand-off Views
 ================
 
-The views are built from a clean checkout by ``make views`` and are written to
-``build/views/``. None of them is kept in the repository. They are listed
-below.
+The block has been placed but not routed. Of the layout views only the placed
+DEF exists now, and the views that depend on routing will be built after it.
+The views will be built from a clean checkout into ``build/views/``, and none
+of them is kept in the repository. Their state is given below.
 
-=========  ======================================  ===============================================
-View       File                                    Content
-=========  ======================================  ===============================================
-GDS        ``rmu.gds``                             routed block merged with the SRAM layouts
-LEF        ``rmu.lef``                             outline, pins, met1 to met5 obstructions,
-                                                   vccd1 and vssd1 on met5
-Liberty    ``rmu_<corner>.lib``                    timing model at ss_100C_1v60, tt_025C_1v80
-                                                   and ff_n40C_1v95
-Netlist    ``rmu.v``                               final netlist with scan chains and SRAM
-                                                   instances
-SPEF       ``rmu_<corner>.spef``                   parasitics with maximum, nominal and minimum RC
-SDC        ``rmu_func.sdc``, ``rmu_shift.sdc``     constraints of the two modes, as signed off
-=========  ======================================  ===============================================
+=========  ======================================  ====================================  ================
+View       File                                    Content                               State
+=========  ======================================  ====================================  ================
+DEF        ``rmu.def``                             placed block with scan flops, pins,   placed
+                                                   SRAMs and power grid
+GDS        ``rmu.gds``                             routed block merged with the SRAM     after routing
+                                                   layouts
+LEF        ``rmu.lef``                             outline, pins, met1 to met5           after routing
+                                                   obstructions, supplies on met5
+Liberty    ``rmu_<corner>.lib``                    timing model at ss_100C_1v60,         after routing
+                                                   tt_025C_1v80 and ff_n40C_1v95
+SPEF       ``rmu_<corner>.spef``                   parasitics with maximum, nominal and  after routing
+                                                   minimum RC
+Netlist    ``rmu.v``                               final netlist with scan chains and    after stitching
+                                                   SRAM instances
+SDC        ``rmu_func.sdc``, ``rmu_shift.sdc``     constraints of the two modes          in constraints/
+=========  ======================================  ====================================  ================
 
 The SRAM kit has a typical Liberty view only, so the SRAMs are timed with a
-10% derate at every corner, and the SRAM part of every Liberty view is an
+10% derate at every corner, and the SRAM part of every Liberty view will be an
 estimate.
 
 10 Power

@@ -11,7 +11,7 @@ Amberjack-RMU Interface
 ==========
 
 The RMU has one fast intake and one checker intake for each of its
-``NUM_CHANNELS`` channels (N below, 4 unless stated), an AXI4 write master, an
+``NUM_CHANNELS`` channels (N below, 3 unless stated), an AXI4 write master, an
 AHB-Lite slave and a verdict trace. Three clocks drive it, and they are
 mutually asynchronous.
 
@@ -28,11 +28,11 @@ two-slot fast port occupies element ``2c + s``. For example, ``fast_addr`` is
 The derived sizes in this document use the following symbols.
 
 ============  ==========================  =============================
-Symbol        Value                       At N = 4
+Symbol        Value                       At N = 3
 ============  ==========================  =============================
-N             ``NUM_CHANNELS``, 2 to 5    4
-P             floor(512 / N)              128 hold entries a channel
-R             floor(512 / N)              128 ring slots a channel
+N             ``NUM_CHANNELS``, 2 to 5    3
+P             floor(512 / N)              170 hold entries a channel
+R             floor(512 / N)              170 ring slots a channel
 ============  ==========================  =============================
 
 2 Ports
@@ -323,7 +323,7 @@ Reset          Effect
                the rollback state, with ready low and rollback high, and wait
                for a request. Verified held writes are kept and released.
 ``rst_b_n``    The same for the checker intakes and their crossings.
-``rst_fab_n``  Rings, valid bits, hold buffer, release and register state are
+``rst_fab_n``  Rings, their validity state, hold buffer, release and register state are
                cleared, so every held write, verified or not, is lost. V is
                set to 65535 and the epoch register to 0, so every channel
                restarts at interval 0, with epoch 1 and an empty partition. Counters and the fault log

@@ -23,62 +23,82 @@ unverified writes and rolls the channel back. An AHB-Lite slave gives setup,
 counters and a fault log.
 
 The ports, registers, resets and clock stop as seen from outside are
-specified in the Amberjack-RMU Interface (doc/interface.rst), and this
-document does not repeat them. The symbols N, P and R are used as there.
+specified in the Amberjack-RMU Interface, and this document does not repeat
+them. The symbols N, P and R are used as there.
 
 The block is one hardened level named ``rmu`` and is implemented flat. Its
-main figures are given in the following table. Cell counts and areas are
-estimates until the first synthesis.
+main figures are given in the following table, with the run that measured
+each. Figures that rest on the SRAM's typical-only model are estimates.
 
-==============================  ==============================================
-Item                            Value
-==============================  ==============================================
-Channels                        ``NUM_CHANNELS`` = 4, accepted 2 to 5
-Clocks                          clk_fab 100 MHz, clk_a 120 MHz, clk_b 60 MHz,
-                                mutually asynchronous
-Memories                        10 x ``sky130_sram_2kbyte_1rw1r_32x512_8``
-Cells (estimate)                92,500 at N = 4, set to about 82,000 by N
-Held writes in and out          one each a clk_fab cycle
-Verdicts                        one every two clk_fab cycles
-Release latency                 5 clk_fab cycles, limit 8
-Outstanding AXI4 writes         32
-Outline                         L shape, first outline 5.250 mm2
-==============================  ==============================================
+==============================  ============================================  ====================
+Item                            Value                                         Source
+==============================  ============================================  ====================
+Channels                        ``NUM_CHANNELS`` = 3 (P = R = 170),           first synthesis
+                                accepted 2 to 5
+Clocks                          clk_fab 100 MHz, clk_a 120 MHz, clk_b 60      --
+                                MHz, mutually asynchronous
+Memories                        10 x ``sky130_sram_2kbyte_1rw1r_32x512_8``    --
+Cells                           84,952 at the first synthesis, 90,747 in      synthesis
+                                the latest netlist (commit f26bd43)
+Held writes in and out          1000 and 1000 per 1,000 clk_fab cycles        testbench, workload
+Verdicts                        500 per 1,000 clk_fab cycles                  testbench, workload
+Release latency                 5 cycles, limit 8                             testbench, workload
+Outstanding AXI4 writes         32                                            --
+Outline                         L, box 4,252.24 x 2,067.20 um, 6.593 mm2      place-20, place-21
+Utilization                     37.4% (place-20), 38.0% (place-21), goal 55%  placement
+==============================  ============================================  ====================
 
 2 Units
 =======
 
-The design consists of the units below. Estimates are synthesized cells on
-sky130hd. Per-channel units are instantiated N times in generate loops by
-the top module ``rmu``.
+The design consists of the units below. Per-channel units are instantiated N
+times in generate loops by the top module ``rmu``. The following table gives
+the plan's estimate of each unit against the count of the first synthesis,
+which was run at N = 4 (runs/synth_cells.rst). Both are synthesized cells per
+instance on sky130hd, and the SRAMs are counted inside the ring and the hold
+buffer.
 
-====================  ==================  ===========  ========  ==================================================
-Unit                  Clock               Per channel  Estimate  Function
-====================  ==================  ===========  ========  ==================================================
-``rmu_fast_intake``   clk_a               yes          11,000    two stores a beat, 216-bit and 108-bit folds,
-                                                                 interval close, beat split, held-write copy
-``rmu_check_intake``  clk_b               yes          4,500     one store a beat, 108-bit fold, interval close
-``rmu_fast_cdc``      clk_a to clk_fab    yes          2,500     ordered crossing of held writes and fast records
-``rmu_check_cdc``     clk_b to clk_fab    yes          1,000     crossing of checker records
-``rmu_ring``          clk_fab             no           3,000     record arbitration, two signature rings,
-                                                                 valid bits, bypass
-``rmu_compare``       clk_fab             no           1,500     verdict pipeline, failed flags, rollback
-                                                                 sequencing
-``rmu_hold``          clk_fab             no           3,000     hold partitions, write arbitration, drop on
-                                                                 rollback
-``rmu_release``       clk_fab             no           2,500     release of verified writes, AXI4 write master
-``rmu_regs``          ungated clk_fab     no           4,000     AHB-Lite slave, counters, fault log, interrupt
-``rmu_clkrst``        all                 no           500       root clock gates, reset synchronizers, stop
-                                                                 handshakes
-====================  ==================  ===========  ========  ==================================================
+====================  ==================  =======  ========  ==========  ==================================================
+Unit                  Clock               Per      Plan      First       Function
+                                          channel  estimate  synthesis
+====================  ==================  =======  ========  ==========  ==================================================
+``rmu_fast_intake``   clk_a               yes      11,000    15,415      two stores a beat, 216-bit and 108-bit folds,
+                                                                         interval close, beat split, held-write copy
+``rmu_check_intake``  clk_b               yes      4,500     4,023       one store a beat, 108-bit fold, interval close
+``rmu_fast_cdc``      clk_a to clk_fab    yes      2,500     1,330       ordered crossing of held writes and fast records
+``rmu_check_cdc``     clk_b to clk_fab    yes      1,000     554         crossing of checker records
+``rmu_ring``          clk_fab             no       3,000     10,523      record arbitration, two signature rings,
+                                                                         validity windows, bypass
+``rmu_compare``       clk_fab             no       1,500     1,785       verdict pipeline, failed flags, rollback
+                                                                         sequencing
+``rmu_hold``          clk_fab             no       3,000     9,516       hold partitions, release boundary, drop on
+                                                                         rollback
+``rmu_release``       clk_fab             no       2,500     1,138       release arbiter, AXI4 write master
+``rmu_regs``          ungated clk_fab     no       4,000     3,611       AHB-Lite slave, counters, fault log, interrupt
+``rmu_clkrst``        all                 no       500       163         root clock gates, reset synchronizers, stop
+                                                                         handshakes
+``rmu``               --                  no       --        915         own logic of the top module
+====================  ==================  =======  ========  ==========  ==================================================
 
-The fab side also keeps about 500 cells of state a channel (partition
-pointers, counters, epochs). A channel thus comes to about 19,500 cells and
-the shared logic to about 14,500, so N channels give 19,500 N + 14,500
-cells, 92,500 at N = 4 against the 82,000 planned. The first synthesis counts
-the cells per module, and ``NUM_CHANNELS`` is then set, within its range, to
-the value nearest 82,000. Note that on these estimates alone the rule would
-choose N = 3 (73,000 cells), so the measured counts decide.
+At N = 4 the first synthesis gave 112,938 cells against the 92,500 estimated
+and the 82,000 planned. The fast intake is 40% over its estimate, and the ring
+and the hold buffer are about three times theirs. ``NUM_CHANNELS`` is set to
+the accepted value whose total comes nearest 82,000. The totals of the same
+RTL and script at each value are given below.
+
+=================  ===========  ===========
+``NUM_CHANNELS``   Cells        Registers
+=================  ===========  ===========
+2                  61,408       11,710
+3                  84,952       15,903
+4                  112,938      20,092
+5                  139,551      24,283
+=================  ===========  ===========
+
+Three channels give P = R = floor(512 / 3) = 170, which leaves two slots of
+each 512-entry SRAM group unused. The timing changes made to the RTL since then
+have brought the latest netlist at three channels (commit f26bd43) to 90,747
+cells. No per-module count of that netlist is recorded.
 
 SRAMs, clock gates and synchronizers are reached only through the wrappers
 ``rmu_sram``, ``rmu_clock_gate``, ``rmu_sync`` and ``rmu_reset_sync``.
@@ -147,10 +167,15 @@ margin against 8.333        0.93          1.87      2.29
 ==========================  ============  ========  ========
 
 A single stage would leave less than 1 ns for the wires of a tree that spans
-a 350 um band, so both folds use the two stages.
+the fast band, so both folds use the two stages.
 
-3.2 Close, auto-close and beat split
-------------------------------------
+3.2 Intake pipeline, close and beat split
+-----------------------------------------
+
+An accepted beat reaches its crossing three cycles of its own clock later,
+through the two fold stages and a staging FIFO (8 entries on the fast side).
+The staging FIFO holds the entries of a beat in program order: slot 0 write,
+record of a split, slot 1 write, record.
 
 An interval closes on a beat's close flag or by itself right after its P-th
 external store (interface section 3.2). Both intakes count external stores
@@ -158,29 +183,40 @@ and close on exactly the same store, so the two records of an interval always
 hold the same stores.
 
 When the P-th external store is in slot 0 of a fast beat whose slot 1 also
-holds a store, the intake splits the beat. Slot 0 is folded alone (108 bits)
-and closes the interval, and slot 1 is folded alone one cycle later as the
-first store of the next interval, which also takes the beat's close flag.
-Slot 1 is moved into slot 0 of the beat register for that cycle, so only
-slot 0 feeds the 108-bit term, and the intake holds ready low for the cycle. An interval therefore never needs more
-than its whole partition, and a fast core whose partition is nearly full
-cannot deadlock waiting for room for a two-store beat.
+holds a store, the intake splits the beat in the same cycle. Slot 0 is folded
+alone (108 bits) and closes the interval. Slot 1 becomes the first store of
+the next interval, which also takes the beat's close flag. Its signature is
+formed from the start value with the 216-bit message term in which slot 0 is
+zeroed, which equals the 108-bit term of slot 1, so no extra cycle or matrix
+is needed. An interval therefore never needs more than its whole partition.
 
-An intake enters a beat only when its crossing has room for all the entries
-that the beat can produce. A split beat with its close flag set produces the
-most, two held writes and two records, so ready is high only when the crossing
-and the intake's own queue have room for four entries, the credit is at least
-two and the ring bound allows two closes.
+Ready is a register decided a cycle ahead, so it reserves room for two beats,
+the one that may be taken at this edge and the next. Crossing room is counted
+exactly. Hold credit and the ring bound are registered from the counters of
+the cycle before, so they reserve one beat more. This is why ready may fall
+early, by the margins that interface sections 3.2 and 3.3 give.
+
+The credit rule has one exception. While every write that the partition holds
+belongs to the open interval (``rel_seq`` equals the sequence at which that
+interval opened), beats are accepted whatever the credit, because the interval
+will close at its P-th external store. Without the exception an open interval
+with P - 1 writes could never close. A write beyond the partition can then
+only be the slot 1 write of a split beat. It is parked at the head of the
+staging FIFO, behind the record that closed the previous interval, until a
+release frees a slot. A parked write waits on a release and never on the
+crossing, so it does not hold off a clock stop.
 
 3.3 Crossings
 -------------
 
 Every crossing into clk_fab is an asynchronous FIFO with Gray-coded pointers
 and two-flop synchronizers (``rmu_sync``). The write side updates its Gray
-pointer in the same edge as it writes the entry. The fast side of each channel
-has one FIFO that carries held writes and records in program order, so a
-record reaches the ring only after every held write of its interval is in the
-hold buffer. The checker side has one record FIFO a channel.
+pointer in the same edge as it writes the entry. The read side holds its head
+entry in a register, so the arbiters behind it start from flops, and a slot is
+freed when its entry moves into the head. The fast side of each channel has
+one FIFO that carries held writes and records in program order, so a record
+reaches the ring only after every held write of its interval is in the hold
+buffer. The checker side has one record FIFO a channel.
 
 The fast crossing entry is 130 bits wide, as shown in the following table.
 
@@ -208,16 +244,20 @@ Held write   Field                     Record       Field
 
 The fast FIFO has 8 entries and the checker FIFO 4. A pointer takes about
 three cycles of the reading clock to cross and three of the writing clock to
-return. For the fast FIFO this round trip is 3 x 10 + 3 x 8.333 = 55 ns, in
-which clk_fab can take 5.5 entries, so 8 entries sustain one entry a clk_fab
-cycle from a single channel. For the checker FIFO the round trip is
-3 x 10 + 3 x 16.667 = 80 ns, so 4 entries carry one record every 20 ns a
-channel, which is the whole verdict rate of one record every second clk_fab
-cycle.
+return, and the head register adds one clk_fab cycle. For the fast FIFO the
+round trip is 4 x 10 + 3 x 8.333 = 65 ns, in which clk_fab can take 6.5
+entries, so 8 entries sustain one entry a clk_fab cycle from a single
+channel. For the checker FIFO it is 4 x 10 + 3 x 16.667 = 90 ns, so 4 entries
+carry one record every 22.5 ns a channel. The verdict rate needs one checker
+record every 20 ns over all channels, which three channels cover. The
+workload run measured the full rates (section 9.2).
 
 The paths back from clk_fab are listed below. Each is a Gray-coded count that
 moves by at most one a clk_fab cycle, a four-phase level, or a payload held
-stable while a level is high.
+stable while a level is high. The Gray registers of ``verified`` reset to the
+code of 0xFFFF, the reset value of V. The clk_a side decodes ``verified`` in
+two registered bytes, and the extra cycle of lag only makes the ring bound
+more conservative.
 
 ==================  =====  ===============  ==========================================
 Signal              Bits   Kind             Use
@@ -243,152 +283,182 @@ Each channel counts its held writes modulo 1024. The intake's write sequence
     credit = P - ((wseq - rel_seq) mod 1024)
 
 The modulus 1024 is at least 2P for every N (2P = 512 at N = 2), so the
-occupancy is never ambiguous. For example, at P = 128 with ``wseq`` = 20 and
+occupancy is never ambiguous. For example, at P = 170 with ``wseq`` = 20 and
 ``rel_seq`` = 1000 the occupancy is (20 - 1000) mod 1024 = 44 and the credit
-84. The intake sees ``rel_seq`` two or three clk_a cycles late, which only
+126. The intake sees ``rel_seq`` two or three clk_a cycles late, which only
 understates the credit. A drop on rollback never moves ``rel_seq``. The
 restart ``wseq`` travels with the request instead, and the intake loads it.
 
-3.4 Rings, compare and release
-------------------------------
+3.4 Rings and compare
+---------------------
 
-Each side has a ring of three SRAMs (96 bits by 512), split into N
-partitions of R slots. A slot counter per channel and side wraps at R, and
-the rollback sets both counters of the channel to the slot after that of the
-last verified interval, so the two records of an interval meet at one slot.
-Valid bits are flip-flops (1,024 in all). Interval numbers are compared only
-as ``(a - b) mod 65536``. An intake may close interval n only while
-``(n - V) mod 65536`` is less than R, so no more than R - 1 unverified
-intervals of a channel are in a ring.
+Each side has a ring of three SRAMs (96 bits by 512), split into N partitions
+of R slots. Each channel keeps a fast and a checker slot counter, which wrap
+at R, and a signed count of the fast records ahead of the checker records.
+There are no valid bits. A record whose side is behind, by the sign of the
+count, is the second of its interval, and reads its partner from the other
+ring at its own slot counter. Any other record is the first and is written to
+its own ring at its slot counter. The valid slots of a partition are therefore
+the window that starts at the lagging side's counter and is as long as the
+count, in the leading side's ring.
 
-The arbiter takes one record a cycle from the eight FIFOs by round robin and,
-in the same cycle, one held write from another fast FIFO. The first record of
-an interval is written to its ring on port 0. The second reads its partner
-from the other ring on port 1 and is compared with it. The SRAM gives read
-data after the falling edge, and the data is registered at the next rising
-edge. A bypass of the last two records written covers a partner written in one
-of the two previous cycles. Two records make one verdict, so the rate is one
-verdict every two cycles.
+The counters and the count move at the edge that pops the record from its
+crossing. A rollback empties the window by setting both counters to the base
+of the partition and the count to 0, since every record left in the ring then
+belongs to a verified or a dropped interval. One flip-flop per fast slot (512
+in all) records whether the interval had held writes, because the 96-bit ring
+word is full.
 
-The pipeline of an interval whose second record is granted in cycle 0 is given
-in the following table. Each row is the work of its cycle, and what it
-registers is loaded at the rising edge that ends the cycle.
+Interval numbers are compared only as ``(a - b) mod 65536``. An intake may
+close interval n only while ``(n - V) mod 65536`` is less than R, so at most
+R - 1 intervals of a channel are closed and unverified. The count therefore
+never exceeds R - 1, and the leading side never writes the slot that the
+lagging side will read next.
+
+The arbiter takes one record a cycle from the six crossing heads by round
+robin and, in the same cycle, one held write from another fast crossing.
+Entries of a channel in rollback are popped and discarded in parallel,
+outside the arbiters. The SRAM gives read data after the falling edge. A
+bypass of the last two ring writes covers a partner written in one of the two
+previous cycles. Two records make one verdict, so the rate is one verdict
+every two cycles.
+
+The pipeline of an interval whose second record is popped at edge E is given
+in the following table. Cycle 0 is the cycle after E, and what a cycle
+registers is loaded at the rising edge that ends it.
 
 =====  =================================================================
 Cycle  Stage
 =====  =================================================================
-0      second record granted into the ring stage, partner address on
-       port 1
-1      partner data registered, or taken from the bypass
-2      compare registered, verdict and V updated, failed flag set on a
-       mismatch
-3      verdict trace registered, release arbiter selects the channel,
-       hold read issued on port 1
-4      hold data registered into the AXI4 output registers
-5      ``axi_awvalid`` and ``axi_wvalid`` high at the ports
+0      ring stage: partner address on port 1 and bypass compare (a first
+       record is written on port 0 instead), fast record marks the last
+       held write of its interval
+1      partner data from the SRAM or the bypass registered
+2      compare, verdict, V and failed flag registered
+3      release arbiter selects the channel and issues the hold read on
+       port 1, verdict trace registered
+4      hold data registered
+5      write taken into the AW and W output registers
 =====  =================================================================
 
-The release latency without contention is therefore 5 cycles against the
-limit of 8, a margin of 3 cycles. The verdict trace shows the verdict in
-cycle 4 (one cycle after the compare registers). The testbench takes the
-latency as the cycle of the first ``axi_awvalid`` of the interval's writes
-less the cycle of its verdict on the trace, plus 4.
+``axi_awvalid`` and ``axi_wvalid`` thus rise at the sixth edge after E. The
+ring takes the second record at the first of these edges, the one that ends
+cycle 0, so the latency from the record entering its ring to AWVALID is five
+cycles, against the limit of 8. The testbench measures this latency at the
+ports, as the cycle of the interval's first AW handshake less the cycle of
+its verdict on the trace, plus 3. The trace verdict is registered at the
+fourth edge after E, and both events are seen one edge after they rise. The
+workload run gave ``release_latency_cycles`` 5.
 
 A verdict is a match when both records agree and the number is V + 1, and a
 match sets V. A mismatch sets the channel's failed flag in the edge that
 registers the compare. While the flag is set every record of the channel in
-cycles 0 to 2 is cancelled (no ring write, valid bit, verdict or V update),
-and the release arbiter does not select the channel. The flag is loaded by
-the same edge as the verdict, so no release selection ever acts on a
-mismatched interval, and release of the channel is blocked from the cycle in
+cycles 0 to 2 is cancelled (no ring write, mark, verdict or V update), and the
+release arbiter does not select the channel. The flag is loaded by the same
+edge as the verdict, so release of the channel is blocked from the cycle in
 which its compare registers. Writes already selected before that edge belong
 to earlier matched intervals and complete.
 
-3.5 Hold buffer and AXI4
-------------------------
+3.5 Hold buffer and release
+---------------------------
 
 The hold buffer is four SRAMs (128 bits by 512) split into N partitions of P
 entries. Held writes enter on port 0 and leave on port 1, one each a cycle.
-The partition sizes are given in the following table.
+Each partition has a write, a boundary and a release pointer, each a
+sequence number modulo 1024 with its entry address.
 
-===  =========  =========  ==============  ================
-N    P = R      Unused     2P (at most     Cells, estimate
-                slots      1024)
-===  =========  =========  ==============  ================
-2    256        0          512             53,500
-3    170        2          340             73,000
-4    128        0          256             92,500
-5    102        2          204             112,000
-===  =========  =========  ==============  ================
+The release logic never reads an SRAM word to learn an entry's interval, and
+it compares no interval numbers. A flip-flop per hold entry (512 in all) marks
+the last held write of its interval. It is cleared when the entry is written
+and set when the interval's fast record passes cycle 0. A match of an
+interval with held writes adds one to the channel's matched count. While the
+count is nonzero, or a match arrives, the boundary walks one entry a cycle,
+and the count falls by one as it passes each marked entry. The boundary thus
+stops just after the last held write of V. The mark of the entry at the
+boundary is kept in a register, looked up one entry ahead with the cycle's
+mark writes forwarded, so the walk never waits on the lookup. An assertion in
+``rmu_hold`` holds that register to the mark it copies.
 
-The release logic never reads an SRAM word to learn an entry's interval. A
-flip-flop per hold entry (512 in all) marks the last held write of its
-interval and is set when the fast record arrives behind it. Each channel
-counts its matched intervals whose writes are not yet all released, and it
-releases while that count is nonzero, so an unverified write is never read.
-Writes of a channel leave in order. Writes of different channels are chosen
-by round robin.
+A channel may release while its failed flag is clear and either its release
+pointer differs from the boundary or a walk is under way, in which case the
+entry at the boundary belongs to a matched interval. Writes of a channel leave
+in order, and writes of different channels are chosen by round robin. An
+interval without held writes sets no mark and is not counted.
 
-Each released write is one single-beat INCR burst with AW and W presented
-together and ``axi_awid`` set to the channel. A write takes an outstanding
-slot when it is selected in cycle 3. With the B latency L counted in clk_fab
-cycles from the AW handshake (cycle 5 without backpressure) to the B handshake,
-the response is registered at the port in cycle 5 + L and frees the slot at
-the end of cycle 6 + L, so a slot is held for L + 4 cycles. One write a cycle
-therefore needs L + 4 slots, and 32 slots keep the full rate up to L = 28
-cycles. A longer latency lowers the rate and is not an error. The assumption
-is stated in the integration notes.
+The released writes pass a four-entry output queue and a two-entry skid in
+front of the AW and W output registers. A write is taken only while the skid
+has room, which is known from registers, so ``axi_awready`` and
+``axi_wready`` reach only the output registers and the skid. Each released
+write is one single-beat INCR burst with AW and W loaded together,
+``axi_awid`` set to the channel and ``axi_awcache`` captured with the write.
+A write counts as outstanding from its take in cycle 5 to the cycle after its
+registered B response. With the B latency L counted in clk_fab cycles from the
+AW handshake to the B handshake, a slot is held for L + 2 cycles after the
+take. A write is taken only while fewer than 32 slots are held, so one write a
+cycle is kept up to L = 29. A longer latency lowers the rate and is
+not an error. A B response with nothing outstanding belongs to a write issued
+before a reset and is ignored without counting an error. ``axi_bready`` falls
+only after a clock stop has emptied AW and W.
 
-A rollback drops every entry of the channel above the verified interval. The
-hold write pointer of the channel is set back to the restart sequence, and
-entries still in the crossing arrive with the old epoch and are discarded.
-Verified entries stay and are released after the rollback.
+A rollback moves the channel's write pointer back to the boundary, which drops
+every entry above V. Entries still in the crossing carry the old epoch and are
+discarded. Verified entries between the release pointer and the boundary stay
+and are released after the rollback.
 
 3.6 Rollback
 ------------
 
 A rollback of a channel has one of three causes: a mismatch, a RESTART write,
-or a reset of any one domain, which rolls back every channel. It runs in the
-following steps.
+or a reset of any one domain, which rolls back every channel. Each channel's
+sequencer has the states RUN, FLUSH, REQUEST and RELEASE, and the failed flag
+is set in every state but RUN (it equals STATUS bit 8 + c). A rollback runs in
+the following steps.
 
-1. The cause sets the channel's failed flag. A mismatch sets it in the edge
-   that registers the compare, a RESTART write when the write is taken, and a
-   clk_a or clk_b reset in each cycle in which clk_fab sees
-   ``a_rst_in_fab_n`` or ``b_rst_in_fab_n`` low. The flag cancels
-   every record of the channel in the pipeline and stops its release. After
-   ``rst_fab_n`` every failed flag is set from the first cycle after release.
-2. Once the pipeline holds no record of the channel (at most three cycles, and
-   for a reset cause not before the report has risen), the restart values are
-   captured: the epoch is toggled, the restart interval is V + 1 or the
-   RESTART value, and the restart ``wseq`` is the sequence just after the last
-   held write of interval V. A RESTART value X sets V to X - 1, so the next
-   match is X. Because no record remains, V cannot move after the capture.
-3. The channel's ring entries and hold entries above V are invalidated, and
-   its slot counters and hold write pointer are set to the restart values.
-4. ``rb_req`` rises with the captured values held stable.
+1. The cause moves the channel from RUN to FLUSH and sets the failed flag. A
+   mismatch does so in the edge that registers the compare and a RESTART write
+   when the write is taken. A clk_a or clk_b reset report is resampled by an
+   ``rmu_sync`` in clk_fab. While it is seen every channel leaves RUN, and no
+   compare is judged. The flag cancels every record of the channel in the
+   pipeline and stops its release. Entries of the channel at the crossing
+   heads are popped and discarded in FLUSH and REQUEST.
+2. FLUSH captures the restart values once no record or held write of the
+   channel is in the ring stages, the boundary walk has stopped, no intake
+   reset report is seen and both acknowledges are low. Capture toggles the
+   epoch and takes the restart interval (V + 1, or the RESTART value X, which
+   sets V to X - 1) and the restart ``wseq``, which is the boundary. Because
+   no record remains, V cannot move after the capture. The walk can delay the
+   capture by up to P cycles after a large matched interval.
+3. In the edge of the capture the ring window is emptied and the hold write
+   pointer is set to the boundary.
+4. ``rb_req`` rises one cycle after the capture with the captured values held
+   stable (REQUEST).
 5. Each intake clears its signature and count, loads the values, writes its
-   last entry and raises ``rb_ack``. The fab side keeps popping the channel's
-   crossings and discards every entry while the flag is set.
-6. When both acknowledgements are high and each crossing has shown no entry for
-   two cycles after its acknowledge rose, ``rb_req`` falls and the failed flag
-   clears. The intakes lower their rollback outputs and resume at the restart
-   interval.
+   last entry and raises ``rb_ack``.
+6. When both acknowledges are high and each crossing has shown no entry for
+   three cycles after its acknowledge rose, the channel moves to RELEASE and
+   ``rb_req`` falls. The third cycle covers the head register, which shows a
+   late entry one cycle after its pointer arrives. Between the fall of the
+   request and the fall of both acknowledges the channel's crossings are
+   neither popped nor discarded.
+7. When both acknowledges are low the channel returns to RUN, the failed flag
+   clears and the intakes resume at the restart interval.
 
-A reset cause that arrives during a rollback joins it. The side of the
-crossing that was reset lowers its acknowledge, and step 6 waits for a new one.
-An intake leaves its own reset in the rollback state and waits for a request,
-so its interval number and epoch always come from clk_fab. After
-``rst_fab_n`` the epoch is 0 and V is 65535, so the first rollback loads epoch
-1 and interval 0.
+A reset report seen in REQUEST or RELEASE lets the handshake complete and then
+sends the channel from RELEASE back to FLUSH for a further round. An intake
+leaves its own reset in the rollback state and waits for a request, so its
+interval number and epoch always come from clk_fab. After ``rst_fab_n`` every
+sequencer starts in FLUSH with epoch 0 and V = 65535, and the failed flag is
+set from the first edge after release, so the first rollback loads epoch 1
+and interval 0.
 
 Every cause must set the failed flag, a reset as much as a mismatch. Suppose
-V = 10, the fast
-record of 11 is in its ring and the checker record of 11 is in cycle 1 when
-clk_fab sees a clk_a reset. If the reset did not set the failed flag, 11 would
-match in cycle 2, V would become 11 and its writes would be released, while the
-captured restart interval 11 makes both cores rerun 11. Interval 11 would get a
-second verdict, and the restart ``wseq`` would lie behind ``rel_seq``. The
-pipeline model checks this ordering (section 9.3).
+V = 10, the fast record of 11 is in its ring and the checker record of 11 is
+in cycle 1 when clk_fab sees a clk_a reset. If the reset did not set the
+failed flag, 11 would match in cycle 2, V would become 11 and its writes would
+be released, while the captured restart interval 11 makes both cores rerun
+11. Interval 11 would get a second verdict, and the restart ``wseq`` would lie
+behind ``rel_seq``. The pipeline model checks this ordering, and the
+reset_pipeline run sweeps the reset over the record's cycles (section 9).
 
 4 Memories
 ==========
@@ -431,7 +501,7 @@ both long edges, and met1 to met4 are obstructed over the whole macro. Every
 SRAM is therefore placed unrotated, in R0 or MX, where the horizontal met5
 straps cross its met4 stripes. A rotated SRAM would have its stripes parallel
 to met5 and lose its supply connection. MX swaps the two long edges, which lets
-the read ports of two rows face one logic row.
+the write ports of the two hold rows face one channel (section 6.2).
 
 5 Clocking, Reset and Clock Stop
 ================================
@@ -498,27 +568,34 @@ release of its synchronizer, which is all that must run after assertion.
 5.3 Clock stop
 --------------
 
-Each domain runs a stop handshake on its ungated clock. The synchronized
-request moves the domain from run to drain. While draining the domain accepts
-no new transfer and finishes what it has accepted, and when it is idle the
-gate closes and the acknowledge rises. When the request falls the gate opens,
-the acknowledge falls and the domain runs. A reset returns the stop logic to
-run with the gate open at once. The idle conditions are given in the
-following table.
+Each domain runs a stop handshake on its ungated clock with the states RUN,
+DRAIN, CLOSING, STOPPED and OPENING. The synchronized request moves the domain
+to DRAIN and raises its ``stopping`` signal, after which the domain accepts no
+new transfer and finishes what it has accepted. The gate stays open for at
+least three cycles in DRAIN, which covers a beat or a RESTART pulse that was
+already under way, and then closes once the domain is idle. The acknowledge
+rises one edge after the gate enable falls, so the gate latch holds the
+closed state before the source clock may stop. When the request falls the
+gate opens, and one edge later the acknowledge and ``stopping`` fall together.
+A reset returns the stop logic to RUN with the gate open at once. The idle
+conditions are given in the following table.
 
 ==========  ================================================================
 Domain      Idle when
 ==========  ================================================================
 clk_a       no accepted store, write or record is still to be written to the
-            crossing, and no rollback request is seen but not acknowledged
+            crossing, except a parked write (section 3.2), and no rollback
+            request is seen but not acknowledged
 clk_b       the same for the checker intakes
-clk_fab     no record, write or release is in a pipeline and no AW or W is
-            valid on AXI4
+clk_fab     no record, write or release is in a pipeline, the output queue
+            and skid are empty and no AW or W is valid on AXI4
 ==========  ================================================================
 
 Draining never waits on another clock, because an intake accepts a beat only
-when its crossing has room for all of it. Any combination of stopped domains
-is therefore legal. The port behaviour is given in interface section 5.
+when its crossing has room for all of it, and a parked write waits on a
+release only. Any combination of stopped domains is therefore legal. While
+clk_fab is stopped, the AHB-Lite front end decides an ERROR response at the
+address phase. The port behaviour is given in interface section 5.
 
 5.4 Scan
 --------
@@ -537,120 +614,124 @@ and holds every synchronized reset inactive, and all three clock ports run at
 
 The outline is an L, the bounding box less its top-right quarter, where the
 clock and reset controller sits at the inner corner. The origin is the
-bounding box's lower-left corner. Utilization is the standard-cell area (taps,
-fill and decap aside) over the L's core area less the macro area, and the
-target is 55%.
+bounding box's lower-left corner. Utilization is the standard-cell area
+(taps, fill and decap aside) over the L's core area less the macro area, and
+the goal is 55%.
 
-With 1.05 mm2 of final cells (estimate, 92,500 cells at about 11.4 um2
-including buffers and clock trees), 55% gives
+The floorplan script computes the outline from the SRAM LEF and the band
+settings, as the smallest data-flow packing of unrotated SRAMs. The plan
+expected 1.05 mm2 of final cells in a first outline of 5.250 mm2 (43.7%). The
+three-channel netlist was placed with wider bands than planned, because the
+planned bands congested and missed timing at placement (runs/place_first_outline.rst
+to runs/place_three_channels.rst). The following table sets the plan against
+the outline as placed.
 
-    L = 1.05 / 0.55 + 2.845 = 1.909 + 2.845 = 4.754 mm2,
+===========================  =====================  ==============================
+Item                         Plan (estimate)        As placed
+===========================  =====================  ==============================
+bounding box                 3,672.4 x 1,906.2 um   4,252.24 x 2,067.20 um
+notch corner                 1,836.2, 953.1 um      2,126.12, 1,033.60 um
+L die area                   5.250 mm2              6.593 mm2 (core 6.528 mm2)
+cell area                    1.05 mm2               1.376 mm2 (place-20)
+utilization                  43.7%                  37.4% (place-20), 38.0%
+                                                    (place-21)
+===========================  =====================  ==============================
 
-in which the SRAMs take 60% of the core.
+At 55% the measured cell area of place-20 needs a core of
 
-The first outline is the smallest data-flow packing below of unrotated SRAMs
-with 40 um channels (w = 683.1 um, h = 416.54 um, c = 40 um). The floorplan
-script computes it from the SRAM LEF and these settings, and the figures below
-follow.
+    1.376 / 0.55 + 2.845 = 2.502 + 2.845 = 5.347 mm2,
 
-=====================  ===================================  ===========
-Size                   Arithmetic                           Value
-=====================  ===================================  ===========
-fast band              setting                              350.0 um
-checker band           setting                              150.0 um
-ring block width       2w + 3c                              1,486.2 um
-ring block height      3h + 4c                              1,409.6 um
-hold block width       2w + 3c                              1,486.2 um
-hold block height      2h + 3c                              953.1 um
-west leg width         350 + 1,486.2                        1,836.2 um
-lower leg height       hold block height                    953.1 um
-bounding box           2 x 1,836.2 by 2 x 953.1             3,672.4 x 1,906.2 um
-bounding box area      3.6724 x 1.9062                      7.000 mm2
-L area                 0.75 x 7.000                         5.250 mm2
-core less macros       5.250 - 2.845                        2.405 mm2
-utilization            1.05 / 2.405                         43.7%
-=====================  ===================================  ===========
-
-The west leg is 1,836.2 um wide and 1,906.2 um tall, and the lower leg
-3,672.4 um wide and 953.1 um tall. The first outline misses 55%. An L of
-4.754 mm2 with the same proportions would have legs 1,747 um wide, less than
-the 1,836.2 um that the fast band and two ring columns need. The 55% outline
-for the measured cell area becomes a goal at RTL freeze, and closure works
-toward it with denser arrangements (logic in wide channels, narrower bands,
-macro blocks shared between legs). This is the floorplan's main risk.
+1.18 mm2 less than the present core. The placed outline misses the goal, and
+it remains the floorplan's main risk. The fast band fences are dense while the
+crossing area of the lower leg is nearly empty, and the quarter notch ties the
+width of the lower leg to that of the west leg, so that space cannot be traded
+for band width.
 
 6.2 Bands and macro groups
 --------------------------
 
-The floorplan follows the data flow. The regions of the first outline and
-the cells planned for them are given in the following table.
+The floorplan follows the data flow. The bands and spacings of the placed
+outline are given in the following table.
 
-=========================  ===================================  ==========  ===========
-Region                     Place (um)                           Free area   Cells,
-                                                                (mm2)       estimate
-=========================  ===================================  ==========  ===========
-fast band                  x 0 to 350, full height              0.667       54,000
-checker band               x 350 to 1,836.2, y 0 to 150         0.223       22,000
-ring block rows            x 350 to 1,836.2, y 150 to 1,906.2   0.903       7,000
-hold block channels        x 1,836.2 to 3,322.4, lower leg      0.278       3,000
-east band                  x 3,322.4 to 3,672.4, lower leg      0.334       6,500
-=========================  ===================================  ==========  ===========
+=============================  ============  ==============================================
+Region                         Size          Place
+=============================  ============  ==============================================
+fast band                      560 um        along the west edge, with one fence a channel
+                                             (440 um wide) beside that channel's pins
+corridor under the rings       490 um        west leg, below the ring columns
+compare gap                    150 um        between the ring columns, with the compare
+                                             region (500 um high)
+crossing area                  589 um        between the checker ring column and the hold
+                                             block
+release strip                  150 um        between the hold block and the east edge
+ring and hold spacing          120, 60 um    between SRAMs of a column and of the hold block
+=============================  ============  ==============================================
 
-The six ring SRAMs form two columns of three in the west leg, the fast ring
-next to the fast band and the checker ring next to the notch edge. The rows
-alternate R0, MX and R0 from the south, so the first two rows share one read
-row and the third reads into the row at the top edge. The 346.5 um of height
-that the block leaves in the leg goes to the two read rows, which hold the
-arbiter, the bypass and the compare stage between the two rings.
+Each fast fence holds the intake and the clk_a registers of its crossing.
 
-The hold block is two by two next to the AXI4 edge, with its lower row in R0
-and its upper row in MX. The two read ports face the middle channel toward
-the release logic in the east band, and the write ports face the outer
-channels.
+The six ring SRAMs form two columns of three that hang from the top of the
+west leg, the fast ring next to the fast band and the checker ring beyond the
+compare gap. The hold block is two by two next to the release strip, with its
+lower row in MX and its upper row in R0, so the write ports of all four meet
+in the middle channel, whose west mouth faces the crossings. The read data
+leave at the outer long edges. The SRAMs are placed as the following table
+shows (lower-left corners in um).
 
-Note that the bands are narrower than their logic. At 55% the fast band holds
-about 0.37 mm2 of cells against about 0.62 mm2 for the fast intakes and the
-write sides of their crossings, and the checker band about 0.12 mm2 against
-0.25 mm2. The rest of both is placed in the ring block rows next to them,
-which at 55% hold 0.50 mm2 against about 0.45 mm2 planned there in all.
+==========================  ======  ========  ========
+Instance                    Orient  x         y
+==========================  ======  ========  ========
+u_ring.g_ring[0].u_fast     R0      564.88    495.06
+u_ring.g_ring[1].u_fast     R0      564.88    1033.26
+u_ring.g_ring[2].u_fast     R0      564.88    1571.46
+u_ring.g_ring[0].u_check    R0      1398.40   495.06
+u_ring.g_ring[1].u_check    R0      1398.40   1033.26
+u_ring.g_ring[2].u_check    R0      1398.40   1571.46
+u_hold.g_bank[0].u_bank     MX      2670.76   67.26
+u_hold.g_bank[1].u_bank     MX      3414.12   67.26
+u_hold.g_bank[2].u_bank     R0      2670.76   550.26
+u_hold.g_bank[3].u_bank     R0      3414.12   550.26
+==========================  ======  ========  ========
+
+Soft blockages keep global placement out of the gaps between SRAMs, and a
+routing obstruction covers the notch on every layer. The clock and reset
+controller is held in a 150 um square below the horizontal notch edge, next
+to the inner corner.
 
 6.3 Pins
 --------
 
 Port names begin with the prefix of their interface, and the locked limits
-match these prefixes. The pins of each edge at N = 4 are shown below. Pins on
-the west and east edges are on met3, and pins on the south edge on met4.
+match these prefixes. The pins of each edge as placed at N = 3 are shown
+below. Each group is spread evenly over its stretch, in channel-major order.
 
-=====================  =====================  =======  ===========  ===========
-Prefix                 Edge                   Pins     Edge length  Mean pitch
-=====================  =====================  =======  ===========  ===========
-``fast_``              west                   888      1,906.2 um   2.15 um
-``chk_``               south, x 350 to        452      1,486.2 um   3.29 um
-                       1,836.2
-``axi_``, ``ahb_``,    east of the lower leg  273      953.1 um     3.49 um
-``fab_``
-``clk_``, ``rst_``,    notch edges, within    12       --           --
-``stop_``              100 um of the corner
-``scan_``,             notch edges            18       --           --
-``test_mode``
-=====================  =====================  =======  ===========  ===========
+=====================  ===================================  =====  =====  =======
+Prefix                 Edge and stretch (um)                Layer  Pins   Pitch
+=====================  ===================================  =====  =====  =======
+``fast_``              west, y 20 to 2,047.20               met3   666    3.04 um
+``chk_``               south, x 564.88 to 2,670.76          met2   339    6.21 um
+``axi_``, ``ahb_``,    east of the lower leg, y 20 to       met3   272    3.65 um
+``fab_``               1,013.60
+``clk_``, ``rst_``,    horizontal notch edge, x 2,146.12    met2   12     5.00 um
+``stop_``              to 2,206.12
+``scan_``,             vertical notch edge, y 1,053.60      met3   18     5.00 um
+``test_mode``          to 1,143.60
+=====================  ===================================  =====  =====  =======
 
-Each fast channel has 222 pins and takes one quarter of the west edge, with
+Each fast channel has 222 pins and takes one third of the west edge, with
 channel 0 at the south, and each checker channel 113 pins of the south edge,
-with channel 0 at the west. The clk_a group enters on the vertical notch edge
-and the clk_fab and clk_b groups on the horizontal one.
+with channel 0 at the west.
 
 6.4 Clock and reset trunks
 --------------------------
 
-Every clock and reset root starts at the inner corner (1,836.2, 953.1). The
-far corners of both legs are 1,836.2 + 953.1 = 2,789 um away in Manhattan
-distance, the fast band 2,614 um and the checker band 2,364 um. Each domain
-therefore gets a designed trunk of placed buffers on met4 and met5 with a
-non-default rule (double width and spacing), running along the centre line of
-each leg that it serves, and the tree builder works below the trunk taps. The
-clk_a reset tree shares the west band with the fold trees and follows the clk_a
-trunk. The insertion estimates are given in section 7.5.
+Every clock and reset root starts at the inner corner (2,126.12, 1,033.60).
+The far corners of both legs are 2,126.12 + 1,033.60 = 3,160 um away in
+Manhattan distance. Each domain is planned to get a designed trunk of placed
+buffers on met4 and met5 with a non-default rule (double width and spacing),
+running along the centre line of each leg that it serves, with the tree
+builder working below the trunk taps. The clk_a reset tree shares the west
+band with the fold trees and follows the clk_a trunk. The trunks and trees
+are not built yet, and the insertion estimates are given in section 7.5.
 
 7 Timing
 ========
@@ -721,7 +802,8 @@ exception has its reason written beside it.
 --------------------
 
 The internal budgets that the design rests on are worked below at the slow
-corner. All are estimates until placed and routed timing gives them.
+corner. They are estimates until routed timing with the clock trees gives
+them.
 
 The SRAM read data is due 0.53 ns after the falling edge in the typical view,
 0.58 ns with the 10% derate, so it arrives about 5.6 ns into the 10 ns cycle
@@ -745,11 +827,39 @@ margin                              2.8
 ==================================  =========
 
 The clock insertion is estimated as the gate (0.35 ns), the trunk at about
-0.25 ns a stage every 400 um, and four levels below the taps at 0.25 ns. For
-clk_a this gives 0.35 + 7 x 0.25 + 1.0 = 3.1 ns against 4.0, and for clk_fab,
-with the SRAM clock pins and the longer legs, about 3.4 ns against 4.5. The
-project measures the insertion and skew of each domain after clock tree
-synthesis.
+0.25 ns a stage every 400 um, and four levels below the taps at 0.25 ns. Over
+the 3,160 um of the placed outline this gives clk_a 0.35 + 8 x 0.25 + 1.0 =
+3.35 ns against 4.0, and clk_fab, with the SRAM clock pins, about 3.7 ns
+against 4.5. Insertion and skew of each domain are measured after clock tree
+synthesis, which has not been run.
+
+7.6 Placed timing
+-----------------
+
+Timing at placement uses ideal clocks, scan flops, the root clock gates, 5%
+OCV and the uncertainty of section 7.2 at ss_100C_1v60. The placed targets
+are those of the locked limits. The two runs of the present floorplan gave the
+following worst slacks in ns.
+
+=========  ========  ===========  ===========  ===========  ==========================================
+Clock      Target    place-20     place-21     place-22     Worst path in place-22
+                     (d94a198)    (f26bd43)    (c81ba5e)
+=========  ========  ===========  ===========  ===========  ==========================================
+clk_fab    -0.50     -0.670       -0.677       +0.589       ``u_ring.stage2_record_q`` to
+                                                            ``u_compare.failed_q[1]``
+clk_a      -0.42     -0.424       -0.412       +0.144       ``u_fast_intake.beat_valid`` to the clk_a
+                                                            clock gate enable
+clk_b      -0.83     +5.294       +5.828       +5.615       checker intake to ready
+hold       0         +0.171       +0.175       +0.166       --
+=========  ========  ===========  ===========  ===========  ==========================================
+
+In place-20 and place-21 clk_fab missed its placed target in the compare
+stage, which selected the partner from the bypass or the SRAM, compared the
+record and updated V and the failed flag in one cycle. The partner is now
+selected and registered in cycle 1, and V + 1 is kept in a register per
+channel, so place-22 meets every placed target. The worst clk_a path ends at
+the clock gate enable of the stop logic, not in a fold tree. Routing, the
+clock trees and hold at the fast corner have not been run.
 
 8 Power
 =======
@@ -776,13 +886,12 @@ logic power and the drop are planned figures of the first routed run.
 
 The top-level testbench (``tb/rmu_tb.sv``, top ``rmu_tb``) is self-checking
 and is written from this specification and the interface, independently of
-the RTL. The reference model ``model/rmu_model.py`` is written
-from the same documents and gives the expected signatures, verdicts and
-released writes of the generated cases, which are kept in ``tests/cases``.
-The bench checks at the ports only, with a watchdog in every run, and every
-run ends with ``BENCH PASS`` or ``BENCH FAIL``. The whole set of runs stays
-under 40 seconds. The testbench judges no output before reset has acted,
-because gate-level runs start from random and all-ones states.
+the RTL. The reference model ``model/rmu_model.py`` is written from the same
+documents and gives the expected signatures, verdicts and released writes of
+the generated cases, which are kept in ``tests/cases``. The bench checks at
+the ports only, with a watchdog in every run, and every run ends with ``BENCH
+PASS`` or ``BENCH FAIL``. The testbench judges no output before reset has
+acted, because gate-level runs start from random and all-ones states.
 
 The bench checks these rules in every run:
 
@@ -796,8 +905,10 @@ The bench checks these rules in every run:
 9.2 Test plan
 -------------
 
-The runs of the testbench and the findings of the design review that each
-covers are listed below.
+The runs of the testbench and the review findings that each covers are
+listed below. All twelve passed in both simulators at the last bench run, at
+``NUM_CHANNELS`` = 3. The bench cannot override parameters, so no other
+channel count is simulated.
 
 .. list-table::
    :header-rows: 1
@@ -806,81 +917,84 @@ covers are listed below.
    * - Run
      - What it does
      - Covers
-   * - ``test=workload``
-     - Sustained traffic on every channel with B latencies from 1 to 28
-       cycles, including a phase in which one channel releases alone. Prints
-       ``FIGURE hold_in_permille``, ``hold_out_permille``,
-       ``verdict_permille`` and ``release_latency_cycles``, and gives the
-       activity for power.
+   * - ``workload``
+     - A write-heavy phase at a B latency of 24 cycles, a record-heavy phase
+       and a quiet phase of one interval at a time. Prints ``FIGURE
+       hold_in_permille``, ``hold_out_permille``, ``verdict_permille`` and
+       ``release_latency_cycles``, and gives the activity for power.
      - DR-6, DR-7
-   * - ``test=mismatch``
-     - Back-to-back checker records n and n + 1 with a corrupted fast n,
-       mismatches under AXI4 backpressure, the fault log and its interrupt.
-     - DR-2, DR-5
-   * - ``test=wrap``
-     - A RESTART near 65535 and intervals that cross the wrap, with a
-       mismatch on the first interval after it.
-     - DR-1
-   * - ``test=autoclose``
-     - Intervals that cross P at odd offsets with internal and external
-       slot 1 stores, split beats with and without close, a watchdog on
-       ready.
-     - DR-3
-   * - ``test=reset_a``
-     - rst_a_n alone in mid-traffic after an odd number of mismatches, with
-       a full partition, and a beat offered in the first cycle after release.
+   * - ``reset_fab``
+     - rst_fab_n alone in mid-traffic after an odd number of mismatches, an
+       AHB-Lite transfer during the reset and one in the first cycle after
+       it.
+     - DR-4, DR-13
+   * - ``reset_a``, ``reset_b``
+     - rst_a_n or rst_b_n alone in mid-traffic after an odd number of
+       mismatches, some under AXI4 backpressure, with beats offered in the
+       first cycle after release.
      - DR-4, DR-5
-   * - ``test=reset_b``
-     - rst_b_n alone in mid-traffic after an odd number of mismatches, a beat
-       in the first cycle after release.
-     - DR-4
-   * - ``test=reset_fab``
-     - rst_fab_n alone in mid-traffic, an AHB-Lite access in the first cycle
-       after release, restart of every channel at interval 0.
-     - DR-4
-   * - ``test=reset_race``
-     - A clk_a reset, and then a clk_b reset, timed against each cycle of the
-       compare pipeline of interval V + 1, the records in every order.
-     - DR-11
-   * - ``test=reset_sweep``
-     - Each reset at its minimum length, alone and together, from a random
-       start, stepped through every cycle of a transfer between clocks.
-     - DR-4, DR-5
-   * - ``test=stop``
-     - Stop and restart of clk_a and clk_b mid-workload, with and without
-       reset, every combination of stopped domains, and AHB-Lite ERROR
-       responses while clk_fab is stopped.
+   * - ``reset_min``
+     - Resets at their minimum length, alone, together and one during the
+       rollback of another, at phases swept against the three clocks while
+       transfers cross between them.
+     - DR-4, DR-5, DR-13
+   * - ``clock_stop``
+     - Stop and restart of clk_a and clk_b alone and together, with and
+       without reset, then of clk_fab, with AHB-Lite transfers while it
+       stops and while it is stopped.
      - stop and restart result
-   * - ``test=registers``
-     - The register map, the requests that meet on one register
-       (interface section 6.3), RESTART during a rollback, and AXI4 error
-       responses.
-     - registers
+   * - ``mismatch``
+     - Back-to-back records of n and n + 1 with a corrupted fast n, in three
+       orders, the fault log and its interrupt.
+     - DR-2
+   * - ``autoclose``
+     - Intervals that reach P external stores at odd and even offsets, split
+       beats, and a partition full of its own open interval.
+     - DR-3, DR-12
+   * - ``wrap``
+     - RESTART near 65535, a mismatch on the first interval after the wrap,
+       the ring bound across the wrap, the register map and AWCACHE.
+     - DR-1
+   * - ``backpressure``
+     - A mismatch while nothing is released and a clk_a reset with a full
+       partition, each followed by a check of the partition's occupancy,
+       then random backpressure with B latencies up to 24 cycles.
+     - DR-5, DR-12
+   * - ``axi_errors``
+     - SLVERR and DECERR responses among B latencies up to 24 cycles,
+       AXI_ERRORS, the fault log and the interrupt.
+     - DR-7
+   * - ``reset_pipeline``
+     - A clk_a reset swept in 1.6 ns steps over cycles 0 to 2 of a checker
+       record of V + 1 with two held writes, across the wrap, and clk_b
+       resets against a fast record.
+     - DR-11
 
-The bench cannot override parameters, so the project's own regression
-(``make regress``) repeats ``test=autoclose``, ``test=mismatch`` and
-``test=workload`` at ``NUM_CHANNELS`` 3 and 5 (DR-3). The release rule is
-also held by an assertion in ``rmu_release`` that no released write belongs
-to an interval past V in serial order (DR-1, DR-6).
+The release rule is also held by the assertion in ``rmu_hold`` on the
+boundary mark (section 3.5).
 
 9.3 Protocol models
 -------------------
 
-The crossing and rollback protocol is model-checked before its RTL is written,
-in two Murphi models that ``make model`` runs outside CI:
+The crossing and rollback protocol was model-checked before its RTL was
+written, in two Murphi models that ``make model`` runs outside CI:
 
 * ``model/rmu_messages.m`` holds the intakes, crossings, the rollback request
   and acknowledge, and resets and stops as events. A message that a state does
   not expect is an error. It covers DR-4 and DR-5.
 * ``model/rmu_pipeline.m`` follows the ring, bypass, compare and release
-  pipeline of section 3.4 cycle by cycle, with its tables and only the stalls
-  and bypasses stated here, and a reset report or RESTART as an event in any
-  cycle. It covers DR-2 and DR-11.
+  pipeline cycle by cycle, with a reset report as an event in any cycle. It
+  covers DR-2 and DR-11.
 
-Both check ownership, data, order and deadlock at the smallest size at which
-requests collide. Their sizes, what they leave out, what their writer had to
-decide and what they find are given in the Amberjack-RMU Protocol Models
-(doc/protocol_models.rst). Each counterexample becomes a testbench case.
+Both pass. Two switches of the pipeline model restore the broken rules, and
+each reproduces its counterexample (DR-11 with ``BROKEN_ROLLBACK`` and DR-2
+with ``BROKEN_CANCEL``). The models check one channel each, because two
+channels did not finish in five minutes, with a ring of 2 in the message model
+and 3 in the pipeline model. Their sizes, what they leave out, what their
+writer had to decide and their results are given in the Amberjack-RMU Protocol
+Models. The models follow the plan's rings with valid bits and a matched
+count, and the walking boundary and ring window of sections 3.4 and 3.5 were
+reviewed against them by reading (Amberjack-RMU Design Review, section 2).
 
 9.4 Mutants and coverage
 ------------------------
@@ -892,18 +1006,18 @@ from RTL freeze on. Both are measured by the sign-off command.
 9.5 Checks of the project
 -------------------------
 
-The project's own scripts cover what the sign-off command does not measure:
-
-* a scan shift simulation through every chain,
-* a four-state simulation in which no control output is unknown after reset,
-* utilization, skew and insertion delay of each domain,
-* the placed-design rules (pin sides, macro orientation R0 or MX, keep-outs,
-  chains and routing layers met1 to met5).
+The project's own scripts cover what the sign-off command does not measure.
+The utilization and the placed-design rules (pin sides, macro orientation R0
+or MX, keep-outs and routing layers met1 to met5) are checked on every
+placement by ``make utilization`` and ``make check-floorplan``, and the check
+is seen to fail on the bad cases in ``tests/cases``. The scan shift
+simulation through every chain, the four-state simulation in which no control
+output is unknown after reset, and the skew and insertion delay of each
+domain need the stitched chains and the clock trees, which are not built yet.
 
 Recovery and removal at every reset pin, which give the reset release
 result, are checked by the sign-off timing. The design is flat, so no timing
-across a hierarchy is needed. The covering runs of each finding and their
-status are kept in the runs records.
+across a hierarchy is needed.
 
 10 Sign-off
 ===========
@@ -916,10 +1030,10 @@ workload goals, and which the project does not edit. The modes are ``func``
 and the corners ss_100C_1v60 (slow), tt_025C_1v80 (typical) and ff_n40C_1v95
 (fast).
 
-CI runs ``signoff run signoff/rmu.toml --only lock,design,bench`` on every
-landing, with mutants from the first landing whose testbench passes and
-coverage from RTL freeze, and ``signoff run signoff/rmu.toml --early`` on the
-placed database. ``make signoff`` rebuilds the block from a clean checkout to
-GDS and runs the whole command and the checks of section 9.5. The design is
-signed off when that run gives SIGNOFF PASS and those checks pass. Until then
-each miss stands in ``signoff/pending`` with its figure.
+CI (``make ci``) runs ``signoff run signoff/rmu.toml --only
+lock,design,bench,mutants``, the flow at full size through placement, ``signoff
+run --early`` on the placed DEF, and the floorplan check with its self-test
+and the utilization script. The design is signed off when a run from a clean
+checkout to GDS gives SIGNOFF PASS with the whole command and the checks of
+section 9.5 pass. That run needs the routed block and has not been made. Until
+then each miss stands in ``signoff/pending`` with its figure.

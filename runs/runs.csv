@@ -19,3 +19,5 @@ place-17,2026-12-24,uncommitted,464d692,place,-2.238,0.780,5.794,-433.4,0.199,41
 place-18,2026-12-24,uncommitted,464d692,place,-2.197,0.461,5.697,-374.4,0.179,2452,-,7.1190,40.9
 place-19,2026-12-24,uncommitted,d94a198,place,-1.494,-1.462,5.342,-143.1,0.105,10540,-,7.1190,33.0
 place-20,2026-12-24,uncommitted,d94a198,place,-0.670,-0.424,5.294,-2.2,0.171,15347,-,6.5927,37.4
+place-21,2026-12-24,f26bd43,f26bd43,place,-0.677,-0.412,5.828,-14.0,0.175,15255,-,6.5927,38.0
+place-22,2026-12-24,c81ba5e,c81ba5e,place,0.589,0.144,5.615,0.0,0.166,13601,-,6.5927,37.5

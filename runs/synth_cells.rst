@@ -105,3 +105,36 @@ have 6.5 ns of slack or more.
 Hold was not judged, since clocks were ideal. Placed timing, the clock tree
 and wire delays were not run. A synthesis at high effort was tried once and
 did not help (clk_fab then missed by 1.78 ns in the estimate).
+
+5 Three Channels After the Timing Changes
+=========================================
+
+After ``NUM_CHANNELS`` was set to 3 and the long paths of section 3 were cut
+in the RTL, synthesis of commit c81ba5e (``make synth``, eight threads, the
+netlist that place-22 placed) gave the counts below. Counts are over all
+instances of a module.
+
+====================  =========  ======
+Module                Instances  Cells
+====================  =========  ======
+``rmu_fast_intake``   3          46,048
+``rmu_check_intake``  3          12,038
+``rmu_fast_cdc``      3           8,715
+``rmu_check_cdc``     3           2,645
+``rmu_hold``          1           7,426
+``rmu_ring``          1           6,245
+``rmu_regs``          1           3,288
+``rmu_release``       1           1,637
+``rmu_compare``       1           1,443
+``rmu_clkrst``        1             175
+synchronizers         47            390
+SRAMs, clock gates    13             13
+top's own logic       1             231
+**Total**                        90,294
+====================  =========  ======
+
+The crossings grew by their registered head entries, and the ring shrank
+when its arbitration started from registered requests. The layout estimate of
+this synthesis still reports clk_fab and clk_a as missed, but placement met
+both (runs/place_compare_fix.rst), so the estimate is not used to judge
+timing.
