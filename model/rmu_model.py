@@ -26,8 +26,8 @@ CORRUPT_MASK = 0x0000_0100_0000_0001
 
 # Region sizes of one channel in the vector files (the testbench uses the same)
 MAX_TASKS = 2048
-MAX_STORES = 8192
-MAX_BEATS = 8192
+MAX_STORES = 16384
+MAX_BEATS = 16384
 MAX_WRITES = 8192
 HEAD_WORDS = 16
 
@@ -392,6 +392,12 @@ def set_dr3(rng):
     program.beat([True, True], close=True)
     program.beat([True, False], close=True)
     program.interval(6, 0.5)
+
+    # Every channel ends with an internal run past 8191 stores, so that the
+    # store count sets its bit 13
+    for program in programs:
+        for beat in range(4100):
+            program.beat([False, False], close=beat == 4099)
     return programs
 
 

@@ -16,8 +16,8 @@ module rmu_tb;
   localparam int P           = 512 / N;
   localparam int R           = 512 / N;
   localparam int MAX_TASKS   = 2048;
-  localparam int MAX_STORES  = 8192;
-  localparam int MAX_BEATS   = 8192;
+  localparam int MAX_STORES  = 16384;
+  localparam int MAX_BEATS   = 16384;
   localparam int MAX_WRITES  = 8192;
   localparam int HEAD_WORDS  = 16;
   localparam int OUTSTANDING = 32;
@@ -2091,7 +2091,8 @@ module rmu_tb;
     final_checks(1);
   endtask
 
-  // DR-3: intervals that reach P external stores at odd and even offsets
+  // DR-3: intervals that reach P external stores at odd and even offsets, then
+  // on every channel an internal interval of 8,200 stores
   task automatic test_autoclose();
     start_test("dr3", 60, 60, 60);
     held_poll = 1;
