@@ -86,7 +86,7 @@ $(BUILD)/floorplan/$(DESIGN_NAME).odb: $(BUILD)/floorplan/inputs.sha
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-PLACE_INPUTS = $(BUILD)/floorplan/$(DESIGN_NAME).odb flow/place.tcl flow/config.mk \
+PLACE_INPUTS = $(BUILD)/floorplan/$(DESIGN_NAME).odb flow/place.tcl flow/scan_stitch.tcl flow/config.mk \
                $(SLOW_LIB_FILES) $(SDC_FILE) $(SDC_FILES)
 
 place: $(BUILD)/place/$(DESIGN_NAME).odb

@@ -27,11 +27,15 @@ source $constraints_dir/clocks.sdc
 # Test inputs
 # ----------------------------------------------------------------------------
 
-# Functional use holds test_mode low, which leaves the root clock gates and
-# reset synchronizers in their normal function.
-set_case_analysis 0 [get_ports test_mode]
-# Functional use holds scan_en low, so every flop loads its functional input.
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow reads this file with both test inputs left free, so that
+# the shift paths between chain neighbours get hold repair too.
+if {![info exists test_inputs_free] || !$test_inputs_free} {
+  # Functional use holds test_mode low, which leaves the root clock gates and
+  # reset synchronizers in their normal function.
+  set_case_analysis 0 [get_ports test_mode]
+  # Functional use holds scan_en low, so every flop loads its functional input.
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 source $constraints_dir/derates.sdc
 source $constraints_dir/srams.sdc

@@ -18,7 +18,7 @@ export ADDITIONAL_LEFS     = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
 CELL_LIB_DIR               = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export SLOW_LIB_FILES      = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(BUILD)/lib/$(SRAM_NAME).lib
 export DONT_USE_CELLS      = sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
-export SDC_FILE           ?= constraints/rmu_func.sdc
+export SDC_FILE           ?= constraints/rmu_flow.sdc
 export SYNTH_NETLIST_FILES ?= $(BUILD)/synth/$(DESIGN_NAME).v
 
 # ----------------------------------------------------------------------------
@@ -29,9 +29,9 @@ export SYNTH_NETLIST_FILES ?= $(BUILD)/synth/$(DESIGN_NAME).v
 export PLACE_SITE          = unithd
 export CORE_MARGIN_SITES   = 10
 export CORE_MARGIN_ROWS    = 2
-export FAST_BAND_WIDTH     = 560
+export FAST_BAND_WIDTH     = 700
 export CHECK_BAND_HEIGHT   = 150
-export COMPARE_GAP         = 150
+export COMPARE_GAP         = 120
 export MACRO_CHANNEL       = 40
 export MACRO_SPACING       = 60
 export RING_SPACING        = 120
@@ -50,11 +50,10 @@ export RING_CHECK_MACROS   = *u_ring*check*
 export HOLD_MACROS         = *u_hold*
 export CLKRST_INSTANCES    = u_clkrst*
 export COMPARE_INSTANCES   = u_compare*
-export COMPARE_REGION_HEIGHT = 500
+export COMPARE_REGION_HEIGHT = 900
 export FAST_INTAKE_INSTANCES = g_channel*u_fast_intake*
-export FAST_CDC_INSTANCES  = g_channel*u_fast_cdc*
 export FAST_CLOCK          = clk_a
-export FAST_FENCE_GAP      = 120
+export FAST_FENCE_GAP      = 140
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -82,7 +81,7 @@ export PDN_MET5_OFFSET     = 13.6
 # ----------------------------------------------------------------------------
 export SCAN_ENABLE_PORT    = scan_en
 export TIELO_CELL_AND_PORT = sky130_fd_sc_hd__conb_1 LO
-export SCAN_TIE_BIN        = 60
+export SCAN_OUT_BUFFER     = sky130_fd_sc_hd__buf_2
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -161,17 +161,13 @@ for {set channel 0} {$channel < $channels} {incr channel} {
   lappend fast_groups [odb::dbGroup_create $region fast$channel]
   puts [format "region: fast%-4d %.2f %.2f %.2f %.2f" $channel $margin_x $low [expr {$fast_x - $::env(FAST_FENCE_GAP)}] $high]
 }
-# The write side of each fast crossing, its registers on clk_a, joins the
-# fence of its intake. Its read side stays free to sit by the rings.
-set fast_side_registers [dict create]
-foreach cell [all_registers -clock $::env(FAST_CLOCK) -cells] {
-  dict set fast_side_registers [[sta::sta_to_db_inst $cell] getName] 1
-}
+# The crossings stay out of the fences. With their entry registers inside,
+# every entry bit left the band on its own wire to the read multiplexer, and
+# the band's edge overflowed.
 set fast_count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set write_side [expr {[string match $::env(FAST_CDC_INSTANCES) $name] && [dict exists $fast_side_registers $name]}]
-  if {([string match $::env(FAST_INTAKE_INSTANCES) $name] || $write_side) && [regexp {g_channel\\?\[([0-9]+)\\?\]} $name -> channel]} {
+  if {[string match $::env(FAST_INTAKE_INSTANCES) $name] && [regexp {g_channel\\?\[([0-9]+)\\?\]} $name -> channel]} {
     [lindex $fast_groups $channel] addInst $inst
     incr fast_count
   }

@@ -20,6 +20,7 @@ read_db $::env(ODB_FILE)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -41,7 +42,6 @@ set_placement_padding -masters $tie_master -left $::env(CELL_PAD_CONB) -right $:
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-set scan_tie [$block findNet scan_tie_lo]
 set_dont_touch [get_nets scan_tie_lo]
 
 set gpl_args [list -density $::env(PLACE_DENSITY)]
@@ -54,46 +54,10 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 global_placement {*}$gpl_args
 
 # ----------------------------------------------------------------------------
-# Scan tie cells by location
+# Scan chains
 # ----------------------------------------------------------------------------
-# One tie cell serves the scan inputs of the flops in each bin, in place of
-# the single tie that the floorplan made.
 unset_dont_touch [get_nets scan_tie_lo]
-set bin [expr {round($::env(SCAN_TIE_BIN) * $dbu)}]
-set tie_port [lindex $::env(TIELO_CELL_AND_PORT) 1]
-set tie_lib_master [[ord::get_db] findMaster $tie_master]
-set bins [dict create]
-foreach iterm [$scan_tie getITerms] {
-  if {[[$iterm getMTerm] getName] ne "SCD"} {
-    continue
-  }
-  set location [[$iterm getInst] getLocation]
-  set key "[expr {[lindex $location 0] / $bin}]_[expr {[lindex $location 1] / $bin}]"
-  dict lappend bins $key $iterm
-}
-set old_tie [$block findInst scan_tie_lo]
-dict for {key iterms} $bins {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    set location [[$iterm getInst] getLocation]
-    incr sum_x [lindex $location 0]
-    incr sum_y [lindex $location 1]
-  }
-  set tie [odb::dbInst_create $block $tie_lib_master scan_tie_lo_$key]
-  set net [odb::dbNet_create $block scan_tie_lo_$key]
-  [$tie findITerm $tie_port] connect $net
-  $tie setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
-  $tie setPlacementStatus PLACED
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-odb::dbInst_destroy $old_tie
-odb::dbNet_destroy $scan_tie
-puts "place: [dict size $bins] scan tie cells"
-global_connect
+source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # ----------------------------------------------------------------------------
 # Repair and legalization
@@ -113,6 +77,7 @@ check_placement -verbose
 file mkdir $::env(RESULTS_DIR)
 write_db  $::env(RESULTS_DIR)/$::env(DESIGN_NAME).odb
 write_def $::env(RESULTS_DIR)/$::env(DESIGN_NAME).def
+write_verilog $::env(RESULTS_DIR)/$::env(DESIGN_NAME).v
 
 # ----------------------------------------------------------------------------
 # Timing by clock
