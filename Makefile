@@ -9,6 +9,7 @@ SHELL       := bash
 
 BUILD  ?= build
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 
 # ----------------------------------------------------------------------------
 # Tool commands and settings
@@ -18,6 +19,7 @@ ifeq ($(wildcard tools/tools.mk),)
 -include build/pd/tools.mk
 endif
 -include tools/sim.mk
+-include tools/gatesim.mk
 -include model/model.mk
 
 include flow/config.mk
@@ -28,7 +30,7 @@ RTL_FILES    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 SDC_FILES    := $(wildcard constraints/*.sdc)
 LEF_FILES     = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
-.PHONY: ci synth floorplan place early check-floorplan check-floorplan-selftest \
+.PHONY: ci synth floorplan place cts route final flow-gate flow-gate-selftest early check-floorplan check-floorplan-selftest \
         picture utilization FORCE
 .DEFAULT_GOAL := place
 
@@ -53,6 +55,11 @@ FORCE:
 $(BUILD)/lib/$(SRAM_NAME).lib: $(SRAM_LIB_SOURCE) flow/config.mk
 	@mkdir -p $(@D)
 	sed -e 's/max_transition *: *0\.04 *;/max_transition : $(SRAM_MAX_TRANSITION) ;/' $< > $@
+
+# The SRAM LEF has no antenna gate area on its inputs, so antenna repair would
+# not see the nets into the SRAMs. The run-time copy adds it.
+$(BUILD)/sram/$(SRAM_NAME).lef: scripts/sram_lef.py
+	$(PYTHON) scripts/sram_lef.py $(BUILD)/sram
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -86,7 +93,7 @@ $(BUILD)/floorplan/$(DESIGN_NAME).odb: $(BUILD)/floorplan/inputs.sha
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-PLACE_INPUTS = $(BUILD)/floorplan/$(DESIGN_NAME).odb flow/place.tcl flow/scan_stitch.tcl flow/config.mk \
+PLACE_INPUTS = $(BUILD)/floorplan/$(DESIGN_NAME).odb flow/place.tcl flow/scan_stitch.tcl flow/timing_report.tcl flow/config.mk \
                $(SLOW_LIB_FILES) $(SDC_FILE) $(SDC_FILES)
 
 place: $(BUILD)/place/$(DESIGN_NAME).odb
@@ -97,6 +104,59 @@ $(BUILD)/place/inputs.sha: $(PLACE_INPUTS) FORCE
 $(BUILD)/place/$(DESIGN_NAME).odb: $(BUILD)/place/inputs.sha
 	RESULTS_DIR=$(BUILD)/place ODB_FILE=$(BUILD)/floorplan/$(DESIGN_NAME).odb \
 	  $(PNR) flow/place.tcl 2>&1 | tee $(BUILD)/place/place.log
+
+# ----------------------------------------------------------------------------
+# Reset trees, clock trees and repair
+# ----------------------------------------------------------------------------
+CTS_INPUTS = $(BUILD)/place/$(DESIGN_NAME).odb flow/cts.tcl flow/trees.tcl flow/timing_report.tcl \
+             flow/config.mk $(SLOW_LIB_FILES) $(SDC_FILE) $(SDC_FILES)
+
+cts: $(BUILD)/cts/$(DESIGN_NAME).odb
+
+$(BUILD)/cts/inputs.sha: $(CTS_INPUTS) FORCE
+	$(call stamp,$(CTS_INPUTS),$(PNR))
+
+$(BUILD)/cts/$(DESIGN_NAME).odb: $(BUILD)/cts/inputs.sha
+	RESULTS_DIR=$(BUILD)/cts ODB_FILE=$(BUILD)/place/$(DESIGN_NAME).odb \
+	  $(PNR) flow/cts.tcl 2>&1 | tee $(BUILD)/cts/cts.log
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+ROUTE_INPUTS = $(BUILD)/cts/$(DESIGN_NAME).odb flow/route.tcl flow/timing_report.tcl \
+               flow/config.mk $(SLOW_LIB_FILES) $(SDC_FILE) $(SDC_FILES)
+
+route: $(BUILD)/route/$(DESIGN_NAME).odb
+
+$(BUILD)/route/inputs.sha: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(ROUTE_INPUTS),$(PNR))
+
+$(BUILD)/route/$(DESIGN_NAME).odb: $(BUILD)/route/inputs.sha
+	RESULTS_DIR=$(BUILD)/route ODB_FILE=$(BUILD)/cts/$(DESIGN_NAME).odb \
+	  TRUNK_NETS_FILE=$(BUILD)/cts/trunk_nets.txt \
+	  $(PNR) flow/route.tcl 2>&1 | tee $(BUILD)/route/route.log
+
+# ----------------------------------------------------------------------------
+# Fill, checks, parasitics and GDS
+# ----------------------------------------------------------------------------
+# The layout's own GDS has its pin shapes on the pin datatype only, and the
+# kit's DRC reads metal from the drawing datatype, so the pins are copied.
+GDS_FILES = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export GDS_FILES
+
+FINAL_INPUTS = $(BUILD)/route/$(DESIGN_NAME).odb flow/final.tcl flow/timing_report.tcl \
+               flow/config.mk scripts/gds_pins.py $(SLOW_LIB_FILES) $(SDC_FILE) $(SDC_FILES)
+
+final: $(BUILD)/final/$(DESIGN_NAME).gds
+
+$(BUILD)/final/inputs.sha: $(FINAL_INPUTS) FORCE
+	$(call stamp,$(FINAL_INPUTS),$(PNR))
+
+$(BUILD)/final/$(DESIGN_NAME).gds: $(BUILD)/final/inputs.sha
+	RESULTS_DIR=$(BUILD)/final ODB_FILE=$(BUILD)/route/$(DESIGN_NAME).odb \
+	  SCAN_LIST_FILE=$(BUILD)/place/$(DESIGN_NAME)_scan.txt \
+	  $(PNR) flow/final.tcl 2>&1 | tee $(BUILD)/final/final.log
+	$(PYTHON_EXE) scripts/gds_pins.py $(BUILD)/final/$(DESIGN_NAME)_stream.gds $@
 
 # ----------------------------------------------------------------------------
 # Checks and views of the placed design
@@ -128,6 +188,38 @@ check-floorplan-selftest:
 	    echo "REJECTED FOR ANOTHER REASON  $$case (expected $$expect)"; status=1; \
 	  else \
 	    echo "rejected  $$case: $$(grep -m1 "^$$expect" $$log)"; \
+	  fi; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Checks of the routed layout
+# ----------------------------------------------------------------------------
+FLOW_GATE = $(PYTHON) scripts/flow_gate.py --pending signoff/pending
+
+flow-gate: $(BUILD)/final/$(DESIGN_NAME).gds
+	$(FLOW_GATE) --checks $(BUILD)/final/checks.rpt --drc $(BUILD)/route/drc.rpt \
+	  --setup $(BUILD)/final/check_setup.rpt --log $(BUILD)/final/final.log \
+	  --timing $(BUILD)/final/timing.rpt
+
+# Each case swaps one good input for a bad one, which must be rejected.
+GATE_GOOD = --checks tests/cases/flow_gate_checks.rpt --drc tests/cases/flow_gate_drc.rpt \
+            --setup tests/cases/flow_gate_setup.rpt --log tests/cases/flow_gate_log.txt \
+            --timing tests/cases/flow_gate_timing.rpt
+
+flow-gate-selftest:
+	@$(FLOW_GATE) $(GATE_GOOD) > /dev/null || { echo "good case rejected"; exit 1; }
+	@status=0; \
+	for case in "checks flow_gate_bad_antennas.rpt" "checks flow_gate_bad_missing.rpt" \
+	            "drc flow_gate_bad_drc.rpt" "setup flow_gate_bad_setup.rpt" \
+	            "log flow_gate_bad_log.txt" "timing flow_gate_bad_timing.rpt" \
+	            "timing flow_gate_bad_unparsed.rpt" "timing missing.rpt"; do \
+	  set -- $$case; \
+	  args=$$(echo "$(GATE_GOOD)" | sed "s#--$$1 [^ ]*#--$$1 tests/cases/$$2#"); \
+	  if $(FLOW_GATE) $$args > $(BUILD)/flow_gate_selftest.log 2>&1; then \
+	    echo "PASSED, NOT REJECTED  $$2"; status=1; \
+	  else \
+	    echo "rejected  $$2: $$(head -n 1 $(BUILD)/flow_gate_selftest.log)"; \
 	  fi; \
 	done; \
 	exit $$status

@@ -14,7 +14,7 @@ export SC_LEF              = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 export SRAM_NAME           = sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_DIR                   = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_LIB_SOURCE            = $(SRAM_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
-export ADDITIONAL_LEFS     = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_LEFS     = $(BUILD)/sram/$(SRAM_NAME).lef
 CELL_LIB_DIR               = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export SLOW_LIB_FILES      = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(BUILD)/lib/$(SRAM_NAME).lib
 export DONT_USE_CELLS      = sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
@@ -95,10 +95,37 @@ export CELL_PAD_CONB       = 1
 export GRT_SKIP_FANOUT     = 1000
 
 # ----------------------------------------------------------------------------
+# Reset and clock trees
+# ----------------------------------------------------------------------------
+# Reset loads in clusters of at most this span (um) and count, buffered every
+# step (um) on the way from the synchronizer.
+export RESET_TREE_MIN_LOADS = 32
+export RESET_TREE_SPAN     = 150
+export RESET_TREE_FANOUT   = 32
+export RESET_TREE_STEP     = 500
+export RESET_TREE_BUFFER   = sky130_fd_sc_hd__buf_12
+export RESET_TREE_LAYERS   = met3-met5
+
+# Trunk taps serve clusters of at most this span (um) and count.
+export CTS_DESIGNED_TRUNK  ?= 0
+export CTS_TAP_SPAN        = 700
+export CTS_TAP_SINKS       = 1200
+export CTS_TRUNK_STEP      = 1500
+export CTS_TRUNK_BUFFER    = sky130_fd_sc_hd__clkbuf_16
+export CTS_TRUNK_LAYERS    = met4-met5
+export CTS_BUF_LIST        = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_MAX_SKEW        = 0.25
+export CTS_BUF_DISTANCE    = 700
+export CTS_CLUSTER_SIZE    = 24
+export HOLD_SLACK_MARGIN   = 0.10
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER   = met1
 export MAX_ROUTING_LAYER   = met5
+export DIODE_CELL          = sky130_fd_sc_hd__diode_2
+export ANTENNA_RATIO_MARGIN = 30
 
 # ----------------------------------------------------------------------------
 # Floorplan check

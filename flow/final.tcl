@@ -1,0 +1,94 @@
+# ============================================================================
+# final.tcl
+# Fill, checks, parasitics, netlist and GDS
+# ============================================================================
+
+set_thread_count $::env(NUM_CORES)
+
+# ----------------------------------------------------------------------------
+# Design and constraints
+# ----------------------------------------------------------------------------
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(ODB_FILE)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Fill and supplies
+# ----------------------------------------------------------------------------
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+file mkdir $::env(RESULTS_DIR)
+# Each count below must be zero for the layout to be handed on.
+set faults [dict create]
+dict set faults wiring [check_wiring]
+dict set faults antennas [check_antennas]
+
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      puts "final: supply pin [$inst getName]/[[$iterm getMTerm] getName] unconnected"
+      incr unconnected
+    }
+  }
+}
+dict set faults supplies $unconnected
+
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    puts "final: net [$net getName] unrouted"
+    incr unrouted
+  }
+}
+dict set faults unrouted $unrouted
+
+# Unconstrained endpoints
+sta::redirect_file_begin $::env(RESULTS_DIR)/check_setup.rpt
+check_setup -verbose -unconstrained_endpoints
+puts "check_setup done"
+sta::redirect_file_end
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+file mkdir $::env(RESULTS_DIR)
+write_db      $::env(RESULTS_DIR)/$::env(DESIGN_NAME).odb
+write_def     $::env(RESULTS_DIR)/$::env(DESIGN_NAME).def
+write_verilog $::env(RESULTS_DIR)/$::env(DESIGN_NAME).v
+file copy -force $::env(SCAN_LIST_FILE) $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_scan.txt
+
+write_gds -tech $::env(PLATFORM_DIR)/sky130hd.lyt -cells $::env(GDS_FILES) \
+  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_stream.gds
+
+extract_parasitics
+write_spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).spef
+source [file join [file dirname [info script]] timing_report.tcl]
+report_clock_skew
+
+set report [open $::env(RESULTS_DIR)/checks.rpt w]
+dict for {name count} $faults {
+  puts $report [format "%-10s %d" $name $count]
+  puts [format "final: %-10s %d" $name $count]
+}
+close $report

@@ -1,0 +1,117 @@
+#!/usr/bin/env python3
+# ============================================================================
+# flow_gate.py
+# Pass or fail of the routed layout's own checks
+# ============================================================================
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+COUNTS = ("wiring", "antennas", "supplies", "unrouted")
+
+
+def read(path):
+    try:
+        return Path(path).read_text()
+    except OSError as error:
+        raise SystemExit(f"ERROR cannot read {path}: {error.strerror}")
+
+
+def pending_rows(path):
+    rows = set()
+    for line in read(path).splitlines():
+        if line.strip():
+            rows.add(line.split()[0])
+    return rows
+
+
+def layout_counts(path):
+    faults = []
+    seen = {}
+    for number, line in enumerate(read(path).splitlines(), 1):
+        match = re.fullmatch(r"(\w+)\s+(-?\d+)", line.strip())
+        if not match:
+            raise SystemExit(f"ERROR {path}:{number}: line not understood: {line}")
+        seen[match.group(1)] = int(match.group(2))
+    for name in COUNTS:
+        if name not in seen:
+            faults.append(f"ERROR no {name} count in {path}")
+        elif seen[name] != 0:
+            faults.append(f"FAIL {name}: {seen[name]}")
+    return faults
+
+
+def router_markers(path):
+    text = read(path)
+    count = len(re.findall(r"^\s*violation type:", text, re.M))
+    return [f"FAIL router DRC markers: {count}"] if count else []
+
+
+def unconstrained(path):
+    text = read(path)
+    if "check_setup done" not in text:
+        return [f"ERROR {path} is cut short"]
+    match = re.search(r"There (?:are|is) (\d+) unconstrained endpoints?", text)
+    if match and int(match.group(1)):
+        return [f"FAIL unconstrained endpoints: {match.group(1)}"]
+    return []
+
+
+def unmatched(path):
+    faults = []
+    for line in read(path).splitlines():
+        if re.search(r"\[WARNING STA-\d+\].*(not found|matches nothing|no \S+ matched)", line):
+            faults.append(f"FAIL constraint matches nothing: {line.strip()}")
+    return faults
+
+
+def slack(path, rows):
+    faults = []
+    groups = 0
+    for line in read(path).splitlines():
+        setup = re.match(r"group (.+?)\s+setup wns\s+(-?[\d.]+) ns", line)
+        hold = re.match(r"hold\s+worst\s+(-?[\d.]+) ns", line)
+        if setup:
+            groups += 1
+            name = "flow_setup_" + setup.group(1).strip().replace(" ", "_")
+            if float(setup.group(2)) < 0 and name not in rows:
+                faults.append(f"FAIL setup slack {setup.group(2)} ns in {setup.group(1)}, no pending row {name}")
+        elif hold:
+            groups += 1
+            if float(hold.group(1)) < 0 and "flow_hold" not in rows:
+                faults.append(f"FAIL hold slack {hold.group(1)} ns, no pending row flow_hold")
+        elif line.strip():
+            faults.append(f"ERROR {path}: line not understood: {line}")
+    if groups == 0:
+        faults.append(f"ERROR no slack in {path}")
+    return faults
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Judge the routed layout's own checks.")
+    parser.add_argument("--checks", required=True, help="counts written by the final stage")
+    parser.add_argument("--drc", required=True, help="router DRC report")
+    parser.add_argument("--setup", required=True, help="check_setup report")
+    parser.add_argument("--log", required=True, help="log of the final stage")
+    parser.add_argument("--timing", required=True, help="slack by path group")
+    parser.add_argument("--pending", required=True)
+    args = parser.parse_args()
+
+    rows = pending_rows(args.pending)
+    faults = []
+    faults += layout_counts(args.checks)
+    faults += router_markers(args.drc)
+    faults += unconstrained(args.setup)
+    faults += unmatched(args.log)
+    faults += slack(args.timing, rows)
+    for fault in faults:
+        print(fault)
+    if faults:
+        sys.exit(1)
+    print("PASS layout checks, router markers, constraints and slack")
+
+
+if __name__ == "__main__":
+    main()
