@@ -15,6 +15,7 @@ PYTHON_EXE ?= python3
 # Tool commands and settings
 # ----------------------------------------------------------------------------
 -include tools/tools.mk
+-include tools/equiv.mk
 ifeq ($(wildcard tools/tools.mk),)
 -include build/pd/tools.mk
 endif
@@ -30,7 +31,7 @@ RTL_FILES    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 SDC_FILES    := $(wildcard constraints/*.sdc)
 LEF_FILES     = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
-.PHONY: ci synth floorplan place cts route final flow-gate flow-gate-selftest early check-floorplan check-floorplan-selftest \
+.PHONY: ci signoff synth floorplan place cts route final flow-gate flow-gate-selftest early check-floorplan check-floorplan-selftest \
         picture utilization FORCE
 .DEFAULT_GOAL := place
 
@@ -234,9 +235,24 @@ $(BUILD)/place/$(DESIGN_NAME).png: $(BUILD)/place/$(DESIGN_NAME).odb scripts/pic
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Function checks first, since they need no layout, then the flow through
-# placement, the early sign-off on the placed DEF and the floorplan rules.
+# detailed routing, the early sign-off on the placed DEF, the layout's own
+# checks and the netlist checks of the routed design.
 ci:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants \
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants,coverage \
 	  --out $(BUILD)/signoff_function
-	$(MAKE) place
+	$(MAKE) final
 	$(MAKE) early check-floorplan check-floorplan-selftest utilization
+	$(MAKE) flow-gate flow-gate-selftest
+	$(MAKE) gatesim-selftest scan-sim xcheck
+	$(MAKE) equiv equiv-selftest NETLIST=$(BUILD)/final/$(DESIGN_NAME).v
+	$(MAKE) clock-tree clock-tree-selftest
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The whole level from the sources to GDS, the sign-off run and the
+# project's own checks of the final layout.
+signoff:
+	$(MAKE) final
+	$(MAKE) check-floorplan utilization flow-gate scan-sim xcheck clock-tree
+	signoff run signoff/$(DESIGN_NAME).toml

@@ -31,7 +31,7 @@ export CORE_MARGIN_SITES   = 10
 export CORE_MARGIN_ROWS    = 2
 export FAST_BAND_WIDTH     = 700
 export CHECK_BAND_HEIGHT   = 150
-export COMPARE_GAP         = 120
+export COMPARE_GAP         = 180
 export MACRO_CHANNEL       = 40
 export MACRO_SPACING       = 60
 export RING_SPACING        = 120
@@ -44,6 +44,9 @@ export CLKRST_REGION_SIZE  = 150
 export MACRO_TOP_GRID      = 6.9
 export MACRO_TOP_OFFSET    = 0.8
 export MACRO_PLACE_HALO    = 2 2
+
+# Depth (um) of the strip under the rings kept free in global placement
+export MOUTH_DEPTH         = 100
 
 export RING_FAST_MACROS    = *u_ring*fast*
 export RING_CHECK_MACROS   = *u_ring*check*
@@ -106,17 +109,19 @@ export RESET_TREE_STEP     = 500
 export RESET_TREE_BUFFER   = sky130_fd_sc_hd__buf_12
 export RESET_TREE_LAYERS   = met3-met5
 
-# Trunk taps serve clusters of at most this span (um) and count.
+# Trunk taps, sixteen at most, each with this many sinks at least, and the
+# repeaters on each edge of the trunk's levels from the root.
 export CTS_DESIGNED_TRUNK  ?= 0
-export CTS_TAP_SPAN        = 700
-export CTS_TAP_SINKS       = 1200
-export CTS_TRUNK_STEP      = 1500
+export CTS_TAPS            = 16
+export CTS_TAP_MIN_SINKS   = 32
+export CTS_TRUNK_REPEATERS = 2 0 0
 export CTS_TRUNK_BUFFER    = sky130_fd_sc_hd__clkbuf_16
 export CTS_TRUNK_LAYERS    = met4-met5
-export CTS_BUF_LIST        = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_BUF_LIST        = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_MAX_SKEW        = 0.25
-export CTS_BUF_DISTANCE    = 700
-export CTS_CLUSTER_SIZE    = 24
+export CTS_BUF_DISTANCE    = 1500
+export CTS_CLUSTER_SIZE    = 48
+export CTS_EXTRA_ARGS      ?=
 export HOLD_SLACK_MARGIN   = 0.10
 
 # ----------------------------------------------------------------------------
@@ -124,8 +129,17 @@ export HOLD_SLACK_MARGIN   = 0.10
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER   = met1
 export MAX_ROUTING_LAYER   = met5
+export ROUTE_REPAIR_SETUP  = 0
+export ROUTED_REPAIR_ROUNDS = 2
+export MAX_WIRE_LENGTH     = 800
 export DIODE_CELL          = sky130_fd_sc_hd__diode_2
 export ANTENNA_RATIO_MARGIN = 30
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+export FILL_CELLS          = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 \
+                             sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 
 # ----------------------------------------------------------------------------
 # Floorplan check

@@ -132,8 +132,9 @@ dict for {name root} $reset_roots {
 # Every domain's clock enters at the inner corner. Its ungated net (from the
 # port) and its gated net (from the root gate) each get a trunk of placed
 # buffers out to taps at the centres of the sink clusters, on met4 and met5
-# with a wide rule. Taps are padded so that the gated path, whose gate counts
-# as one stage, and the ungated path pass the same number of cells.
+# with a wide rule. Every edge of a level has the same number of repeaters,
+# and taps are padded so that the gated path, whose gate counts as one
+# stage, and the ungated path pass the same number of cells.
 if {$::env(CTS_DESIGNED_TRUNK)} {
   create_ndr -name clock_trunk -width *2 -spacing *2
 
@@ -164,11 +165,17 @@ if {$::env(CTS_DESIGNED_TRUNK)} {
       if {[llength $points] == 0} {
         continue
       }
-      set clusters [tree_clusters $points [expr {$::env(CTS_TAP_SPAN) * $dbu}] $::env(CTS_TAP_SINKS)]
+      # Taps of equal sink count, one, four or sixteen, so that the tree
+      # below each has about the same depth
+      set taps 1
+      while {$taps * 4 <= $::env(CTS_TAPS) && [llength $points] >= $taps * 4 * $::env(CTS_TAP_MIN_SINKS)} {
+        set taps [expr {$taps * 4}]
+      }
+      set clusters [tree_clusters_count $points $taps]
       set ::tree_nets {}
       set ::tree_insts {}
       set leaves [tree_build "${clock}_${kind}_trunk" $clusters $net $from $::env(CTS_TRUNK_BUFFER) \
-        [expr {$::env(CTS_TRUNK_STEP) * $dbu}] CLOCK $offset]
+        [list levels {*}$::env(CTS_TRUNK_REPEATERS)] CLOCK $offset]
       lappend domain_leaves {*}$leaves
       lappend trunk_nets {*}$::tree_nets
       lappend trunk_insts {*}$::tree_insts
@@ -221,6 +228,8 @@ if {$::env(CTS_DESIGNED_TRUNK)} {
   clock_tree_synthesis -clk_nets $tap_net_names \
     -buf_list $::env(CTS_BUF_LIST) \
     -root_buf $::env(CTS_TRUNK_BUFFER) \
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -max_skew $::env(CTS_MAX_SKEW) \
     -apply_ndr none
 } else {
@@ -233,7 +242,7 @@ if {$::env(CTS_DESIGNED_TRUNK)} {
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -max_skew $::env(CTS_MAX_SKEW) \
-    -apply_ndr half
+    -apply_ndr half {*}$::env(CTS_EXTRA_ARGS)
   set trunk_names {}
 }
 

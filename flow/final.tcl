@@ -81,7 +81,7 @@ file copy -force $::env(SCAN_LIST_FILE) $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_
 write_gds -tech $::env(PLATFORM_DIR)/sky130hd.lyt -cells $::env(GDS_FILES) \
   $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_stream.gds
 
-extract_parasitics
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).spef
 source [file join [file dirname [info script]] timing_report.tcl]
 report_clock_skew

@@ -93,6 +93,14 @@ channel_blockage [expr {$check_x + $sram_width}] $ring_bottom $notch_core_x $rin
 channel_blockage $hold_x0 [expr {$hold_y0 + $sram_height}] [expr {$hold_x1 + $sram_width}] $hold_y1
 channel_blockage [expr {$hold_x0 + $sram_width}] $hold_y0 $hold_x1 [expr {$hold_y1 + $sram_height}]
 
+# The compare gap above the compare region and the strip under the rings
+# are where the ring logic meets the SRAM pins. Filled by repair, they
+# overflowed global routing, so global placement keeps out of them too. A
+# density limit in place of these would also bar the taps there.
+set gap_x0 [expr {$fast_x + $sram_width}]
+channel_blockage $gap_x0 [expr {$ring_bottom + $::env(COMPARE_REGION_HEIGHT)}] $check_x $ring_top
+channel_blockage $fast_x [expr {$ring_bottom - $::env(MOUTH_DEPTH)}] [expr {$check_x + $sram_width}] $ring_bottom
+
 # ----------------------------------------------------------------------------
 # Placement regions
 # ----------------------------------------------------------------------------

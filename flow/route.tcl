@@ -44,16 +44,24 @@ set_net_routing -layers $::env(RESET_TREE_LAYERS) $reset_nets
 # ----------------------------------------------------------------------------
 # Global routing and repair
 # ----------------------------------------------------------------------------
+# Some overflow stays at the mouth of the compare gap under the rings; the
+# detailed router is left to clear it, and its markers are counted.
 file mkdir $::env(RESULTS_DIR)
-global_route -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt -verbose
+global_route -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt -verbose -allow_congestion
 
+# Setup repair here resized some 13,000 cells and overflowed the compare gap,
+# so setup is left to the repair on the routed design.
+# Long wires are cut too: past a millimetre or so their side area broke the
+# antenna rule beyond what diodes could mend.
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+if {$::env(ROUTE_REPAIR_SETUP)} {
+  repair_timing -setup
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
-global_route -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt -verbose
+global_route -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt -verbose -allow_congestion
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -65,6 +73,20 @@ check_placement -verbose
 # Detailed routing
 # ----------------------------------------------------------------------------
 detailed_route -output_drc $::env(RESULTS_DIR)/drc.rpt -verbose 1
+
+# Antennas that the routed wires show, with the router run again on them
+if {[check_antennas] > 0} {
+  repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+  detailed_route -output_drc $::env(RESULTS_DIR)/drc.rpt -verbose 1
+}
+
+# ----------------------------------------------------------------------------
+# Repair on the routed wires
+# ----------------------------------------------------------------------------
+repair_routed_timing -rounds $::env(ROUTED_REPAIR_ROUNDS) \
+  -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+  -route_args [list -output_drc $::env(RESULTS_DIR)/drc.rpt]
 set markers [finish_route]
 puts "route: $markers router markers left"
 set antennas [check_antennas]
@@ -76,6 +98,6 @@ puts "route: $antennas antenna violations"
 write_db  $::env(RESULTS_DIR)/$::env(DESIGN_NAME).odb
 write_def $::env(RESULTS_DIR)/$::env(DESIGN_NAME).def
 
-extract_parasitics -for_timing
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 source [file join [file dirname [info script]] timing_report.tcl]
 report_clock_skew

@@ -54,6 +54,19 @@ proc tree_clusters {points max_span max_count} {
   return $clusters
 }
 
+# Clusters of equal count, as many as asked, by halving
+proc tree_clusters_count {points count} {
+  if {$count <= 1 || [llength $points] < 2} {
+    return [list $points]
+  }
+  set clusters {}
+  set share [expr {$count / 2}]
+  lassign [tree_split $points] low high
+  lappend clusters {*}[tree_clusters_count $low $share]
+  lappend clusters {*}[tree_clusters_count $high [expr {$count - $share}]]
+  return $clusters
+}
+
 # ----------------------------------------------------------------------------
 # Cells and wires
 # ----------------------------------------------------------------------------
@@ -74,12 +87,15 @@ proc tree_buffer {name master x y input_net kind} {
 }
 
 # Repeaters every step along an L from the driver to the load point, first
-# along x. Returns the net at the load end and the repeater count.
-proc tree_wire {prefix net from to master step kind} {
+# along x, or a given count of them evenly spaced. Returns the net at the
+# load end and the repeater count.
+proc tree_wire {prefix net from to master step kind {count -1}} {
   lassign $from x0 y0
   lassign $to x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set count [expr {int(ceil(double($length) / $step)) - 1}]
+  if {$count < 0} {
+    set count [expr {int(ceil(double($length) / $step)) - 1}]
+  }
   for {set index 1} {$index <= $count} {incr index} {
     set along [expr {$length * $index / ($count + 1.0)}]
     if {$along <= abs($x1 - $x0)} {
@@ -101,7 +117,9 @@ proc tree_wire {prefix net from to master step kind} {
 # Each node is a buffer at the centroid of the sinks below it, and a leaf
 # (tap) drives the sinks of one cluster. Returns {tap net depth} for each
 # leaf, the depth counting every buffer from the driver.
-proc tree_build {prefix clusters net from master step kind depth} {
+# A step of {levels N0 N1 ...} puts exactly Nk repeaters on each edge that
+# leaves level k, so that every leaf lies behind the same number of cells.
+proc tree_build {prefix clusters net from master step kind depth {level 0}} {
   set centres {}
   foreach cluster $clusters {
     lappend centres [list {*}[tree_centroid $cluster] $cluster]
@@ -111,7 +129,12 @@ proc tree_build {prefix clusters net from master step kind depth} {
     lappend sinks {*}$cluster
   }
   set centre [tree_centroid $sinks]
-  lassign [tree_wire $prefix $net $from $centre $master $step $kind] net repeaters
+  if {[lindex $step 0] eq "levels"} {
+    set count [lindex $step [expr {min($level + 1, [llength $step] - 1)}]]
+    lassign [tree_wire $prefix $net $from $centre $master 1 $kind $count] net repeaters
+  } else {
+    lassign [tree_wire $prefix $net $from $centre $master $step $kind] net repeaters
+  }
   lassign [tree_buffer $prefix $master {*}$centre $net $kind] inst net
   set depth [expr {$depth + $repeaters + 1}]
 
@@ -139,7 +162,7 @@ proc tree_build {prefix clusters net from master step kind depth} {
     foreach centre_point $half {
       lappend group [lindex $centre_point 2]
     }
-    lappend leaves {*}[tree_build ${prefix}_$side $group $net $centre $master $step $kind $depth]
+    lappend leaves {*}[tree_build ${prefix}_$side $group $net $centre $master $step $kind $depth [expr {$level + 1}]]
     incr side
   }
   return $leaves
