@@ -31,7 +31,7 @@ RTL_FILES    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 SDC_FILES    := $(wildcard constraints/*.sdc)
 LEF_FILES     = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
-.PHONY: ci signoff synth floorplan place cts route final flow-gate flow-gate-selftest early check-floorplan check-floorplan-selftest \
+.PHONY: picture-final ci signoff synth floorplan place cts route final flow-gate flow-gate-selftest early check-floorplan check-floorplan-selftest \
         picture utilization FORCE
 .DEFAULT_GOAL := place
 
@@ -155,7 +155,7 @@ $(BUILD)/final/inputs.sha: $(FINAL_INPUTS) FORCE
 
 $(BUILD)/final/$(DESIGN_NAME).gds: $(BUILD)/final/inputs.sha
 	RESULTS_DIR=$(BUILD)/final ODB_FILE=$(BUILD)/route/$(DESIGN_NAME).odb \
-	  SCAN_LIST_FILE=$(BUILD)/place/$(DESIGN_NAME)_scan.txt \
+	  SCAN_LIST_FILE=$(BUILD)/place/$(DESIGN_NAME)_scan.txt CHECK_SDC_FILE=constraints/rmu_func.sdc \
 	  $(PNR) flow/final.tcl 2>&1 | tee $(BUILD)/final/final.log
 	$(PYTHON_EXE) scripts/gds_pins.py $(BUILD)/final/$(DESIGN_NAME)_stream.gds $@
 
@@ -196,10 +196,10 @@ check-floorplan-selftest:
 # ----------------------------------------------------------------------------
 # Checks of the routed layout
 # ----------------------------------------------------------------------------
-FLOW_GATE = $(PYTHON) scripts/flow_gate.py --pending signoff/pending
+FLOW_GATE = $(PYTHON) scripts/flow_gate.py --pending signoff/pending --config signoff/$(DESIGN_NAME).toml
 
 flow-gate: $(BUILD)/final/$(DESIGN_NAME).gds
-	$(FLOW_GATE) --checks $(BUILD)/final/checks.rpt --drc $(BUILD)/route/drc.rpt \
+	$(FLOW_GATE) --checks $(BUILD)/final/checks.rpt --drc $(BUILD)/final/drc.rpt \
 	  --setup $(BUILD)/final/check_setup.rpt --log $(BUILD)/final/final.log \
 	  --timing $(BUILD)/final/timing.rpt
 
@@ -227,9 +227,73 @@ flow-gate-selftest:
 
 picture: $(BUILD)/place/$(DESIGN_NAME).png
 
+picture-final: $(BUILD)/final/$(DESIGN_NAME).png
+
+$(BUILD)/final/$(DESIGN_NAME).png: $(BUILD)/final/$(DESIGN_NAME).gds scripts/picture.tcl
+	DEF_FILE=$(BUILD)/final/$(DESIGN_NAME).def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) scripts/picture.tcl 2>&1 | tee $(BUILD)/final/picture.log
+
 $(BUILD)/place/$(DESIGN_NAME).png: $(BUILD)/place/$(DESIGN_NAME).odb scripts/picture.tcl
 	DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) scripts/picture.tcl 2>&1 | tee $(BUILD)/place/picture.log
+
+# ----------------------------------------------------------------------------
+# Clock tree of the final layout
+# ----------------------------------------------------------------------------
+.PHONY: clock-tree clock-tree-selftest
+
+CLOCK_TREE_CORNER  ?= ss_100C_1v60
+CLOCK_TREE_TOP     ?= $(DESIGN_NAME)
+CLOCK_TREE_NETLIST ?= $(BUILD)/final/$(DESIGN_NAME).v
+CLOCK_TREE_SPEF    ?= $(BUILD)/final/$(DESIGN_NAME).spef
+CLOCK_TREE_SDC     ?= constraints/rmu_func.sdc
+CLOCK_TREE_LIBS    ?= $(SLOW_LIB_FILES)
+CLOCK_TREE_DIR     ?= $(BUILD)/clocktree
+CLOCK_TREE_STA     ?= sta -no_init -no_splash -exit $(if $(THREADS),-threads $(THREADS))
+
+# Domains, limits and the nets that must be annotated are the script's own
+# unless given here.
+CLOCK_TREE_ENV = TOP=$(CLOCK_TREE_TOP) CORNER=$(CLOCK_TREE_CORNER) \
+                 NETLIST=$(CLOCK_TREE_NETLIST) SPEF=$(CLOCK_TREE_SPEF) SDC=$(CLOCK_TREE_SDC) \
+                 LIBS="$(CLOCK_TREE_LIBS)" CLOCK_DOMAINS="$(CLOCK_TREE_DOMAINS)" \
+                 MAX_LATENCY="$(CLOCK_TREE_MAX_LATENCY)" MAX_SKEW="$(CLOCK_TREE_MAX_SKEW)" \
+                 ANNOTATED_NETS=$(CLOCK_TREE_ANNOTATED_NETS)
+
+clock-tree: $(BUILD)/lib/$(SRAM_NAME).lib
+	@mkdir -p $(CLOCK_TREE_DIR)
+	env $(CLOCK_TREE_ENV) REPORT=$(CLOCK_TREE_DIR)/$(CLOCK_TREE_TOP)_$(CLOCK_TREE_CORNER).rpt \
+	  $(CLOCK_TREE_STA) scripts/clock_tree.tcl 2>&1 | tee $(CLOCK_TREE_DIR)/clock_tree.log
+
+# Each bad input must be rejected with the message given. The inputs are the
+# final layout's, with a skew limit that no tree meets, a SPEF that is not
+# there and a copy of the SPEF without the nets of the tree (clknet_*). The
+# skew case asks parasitics on the clock network only, so that it reaches the
+# limits whatever other nets lack.
+CLOCK_TREE_TEST = $(CLOCK_TREE_DIR)/selftest
+
+clock-tree-selftest: $(BUILD)/lib/$(SRAM_NAME).lib
+	@mkdir -p $(CLOCK_TREE_TEST)
+	@awk '/^\*NAME_MAP/ { mapped = 1 } \
+	      mapped && $$2 ~ /^clknet_/ { tree[$$1] = 1 } \
+	      /^\*D_NET/ { skip = ($$2 in tree) || $$2 ~ /^clknet_/ } \
+	      !skip { print } \
+	      /^\*END/ { skip = 0 }' $(CLOCK_TREE_SPEF) > $(CLOCK_TREE_TEST)/no_tree.spef
+	@status=0; \
+	for case in "tight_skew|FAIL: [^ ]* skew|MAX_SKEW=0.001 ANNOTATED_NETS=clock" \
+	            "missing_spef|ERROR: cannot read the spef file|SPEF=$(CLOCK_TREE_TEST)/missing.spef" \
+	            "no_tree|ERROR: [0-9]* loaded nets ([1-9][0-9]* of the clock network) lack parasitics|SPEF=$(CLOCK_TREE_TEST)/no_tree.spef"; do \
+	  IFS='|' read -r name expect override <<< "$$case"; \
+	  log=$(CLOCK_TREE_TEST)/$$name.log; \
+	  if env $(CLOCK_TREE_ENV) REPORT=$(CLOCK_TREE_TEST)/$$name.rpt $$override \
+	       $(CLOCK_TREE_STA) scripts/clock_tree.tcl > $$log 2>&1; then \
+	    echo "PASSED, NOT REJECTED  $$name"; status=1; \
+	  elif ! grep -q "^$$expect" $$log; then \
+	    echo "REJECTED FOR ANOTHER REASON  $$name (expected $$expect)"; status=1; \
+	  else \
+	    echo "rejected  $$name: $$(grep -m1 "^$$expect" $$log)"; \
+	  fi; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -107,7 +107,7 @@ export RESET_TREE_SPAN     = 150
 export RESET_TREE_FANOUT   = 32
 export RESET_TREE_STEP     = 500
 export RESET_TREE_BUFFER   = sky130_fd_sc_hd__buf_12
-export RESET_TREE_LAYERS   = met3-met5
+export RESET_TREE_LAYERS   = met3-met4
 
 # Trunk taps, sixteen at most, each with this many sinks at least, and the
 # repeaters on each edge of the trunk's levels from the root.
@@ -127,8 +127,10 @@ export HOLD_SLACK_MARGIN   = 0.10
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+# Signal nets stay below met5. Long met5 wires into single gates broke the
+# antenna side-area rule by twice what a diode allows.
 export MIN_ROUTING_LAYER   = met1
-export MAX_ROUTING_LAYER   = met5
+export MAX_ROUTING_LAYER   = met4
 export ROUTE_REPAIR_SETUP  = 0
 export ROUTED_REPAIR_ROUNDS = 2
 export MAX_WIRE_LENGTH     = 800

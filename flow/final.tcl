@@ -39,6 +39,7 @@ file mkdir $::env(RESULTS_DIR)
 set faults [dict create]
 dict set faults wiring [check_wiring]
 dict set faults antennas [check_antennas]
+drt::check_drc -output_file $::env(RESULTS_DIR)/drc.rpt
 
 set unconnected 0
 foreach inst [$block getInsts] {
@@ -63,7 +64,9 @@ foreach net [$block getNets] {
 }
 dict set faults unrouted $unrouted
 
-# Unconstrained endpoints
+# Unconstrained endpoints, in functional use, where the test inputs are
+# held low
+read_sdc $::env(CHECK_SDC_FILE)
 sta::redirect_file_begin $::env(RESULTS_DIR)/check_setup.rpt
 check_setup -verbose -unconstrained_endpoints
 puts "check_setup done"
@@ -75,13 +78,15 @@ sta::redirect_file_end
 file mkdir $::env(RESULTS_DIR)
 write_db      $::env(RESULTS_DIR)/$::env(DESIGN_NAME).odb
 write_def     $::env(RESULTS_DIR)/$::env(DESIGN_NAME).def
-write_verilog $::env(RESULTS_DIR)/$::env(DESIGN_NAME).v
+# Fill cells have no function, and the simulator lost every scan chain of
+# a netlist that listed them, so the netlist leaves them out.
+write_verilog -remove_cells $::env(FILL_CELLS) $::env(RESULTS_DIR)/$::env(DESIGN_NAME).v
 file copy -force $::env(SCAN_LIST_FILE) $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_scan.txt
 
 write_gds -tech $::env(PLATFORM_DIR)/sky130hd.lyt -cells $::env(GDS_FILES) \
   $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_stream.gds
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -exact -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).spef
 source [file join [file dirname [info script]] timing_report.tcl]
 report_clock_skew

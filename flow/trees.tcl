@@ -75,7 +75,8 @@ proc tree_buffer {name master x y input_net kind} {
   if {$inst eq "NULL"} {
     error "tree: cannot make $name of $master"
   }
-  set net [odb::dbNet_create $::block $name]
+  # A Verilog module has one name space for cells and nets
+  set net [odb::dbNet_create $::block ${name}_out]
   [$inst findITerm A] connect $input_net
   [$inst findITerm X] connect $net
   $net setSigType $kind

@@ -7,6 +7,7 @@
 import argparse
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 COUNTS = ("wiring", "antennas", "supplies", "unrouted")
@@ -49,13 +50,38 @@ def router_markers(path):
     return [f"FAIL router DRC markers: {count}"] if count else []
 
 
-def unconstrained(path):
+def unread_inputs(path):
+    try:
+        config = tomllib.loads(read(path))
+    except tomllib.TOMLDecodeError as error:
+        raise SystemExit(f"ERROR {path}: {error}")
+    names = set()
+    for entry in config.get("allow", []):
+        if entry.get("what") == "unread_input":
+            names.update(entry.get("names", []))
+    return names
+
+
+# Input ports that the sign-off configuration lists as unread load nothing,
+# so they are reported as endpoints too. Every other endpoint counts.
+def unconstrained(path, allowed):
     text = read(path)
     if "check_setup done" not in text:
         return [f"ERROR {path} is cut short"]
     match = re.search(r"There (?:are|is) (\d+) unconstrained endpoints?", text)
-    if match and int(match.group(1)):
-        return [f"FAIL unconstrained endpoints: {match.group(1)}"]
+    if not match:
+        return []
+    listed = []
+    for line in text.splitlines()[text.splitlines().index(match.group(0).join(["Warning: ", "."])) + 1:]:
+        if line.strip() == "check_setup done":
+            break
+        listed.append(line.strip())
+    bus = re.compile(r"\[\d+\]$")
+    left = [name for name in listed if name not in allowed and bus.sub("", name) not in allowed]
+    if len(listed) != int(match.group(1)):
+        return [f"ERROR {path}: {match.group(1)} unconstrained endpoints counted, {len(listed)} listed"]
+    if left:
+        return [f"FAIL unconstrained endpoints: {len(left)}, first {left[0]}"]
     return []
 
 
@@ -97,13 +123,14 @@ def main():
     parser.add_argument("--log", required=True, help="log of the final stage")
     parser.add_argument("--timing", required=True, help="slack by path group")
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--config", required=True, help="sign-off configuration")
     args = parser.parse_args()
 
     rows = pending_rows(args.pending)
     faults = []
     faults += layout_counts(args.checks)
     faults += router_markers(args.drc)
-    faults += unconstrained(args.setup)
+    faults += unconstrained(args.setup, unread_inputs(args.config))
     faults += unmatched(args.log)
     faults += slack(args.timing, rows)
     for fault in faults:
