@@ -307,7 +307,7 @@ ci:
 	$(MAKE) final
 	$(MAKE) early check-floorplan check-floorplan-selftest utilization
 	$(MAKE) flow-gate flow-gate-selftest
-	$(MAKE) gatesim-selftest scan-sim xcheck
+	$(MAKE) gatesim-selftest scan-sim xcheck NETLIST=$(BUILD)/final/$(DESIGN_NAME).v
 	$(MAKE) equiv equiv-selftest NETLIST=$(BUILD)/final/$(DESIGN_NAME).v
 	$(MAKE) clock-tree clock-tree-selftest
 
@@ -318,5 +318,6 @@ ci:
 # project's own checks of the final layout.
 signoff:
 	$(MAKE) final
-	$(MAKE) check-floorplan utilization flow-gate scan-sim xcheck clock-tree
+	$(MAKE) check-floorplan utilization flow-gate clock-tree
+	$(MAKE) scan-sim xcheck NETLIST=$(BUILD)/final/$(DESIGN_NAME).v
 	signoff run signoff/$(DESIGN_NAME).toml

@@ -146,8 +146,9 @@ export FILL_CELLS          = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 \
 # ----------------------------------------------------------------------------
 # Floorplan check
 # ----------------------------------------------------------------------------
-# The minimum keeps the outline from growing unnoticed. The goal of 55 is only
-# reported until the outline is frozen.
-export UTIL_MIN            = 35
+# The minimum keeps the outline from growing unnoticed; it was lowered from 35
+# when the fast band and the compare gap were widened for routing. The goal
+# of 55 is only reported until the outline is frozen.
+export UTIL_MIN            = 33
 export UTIL_MAX            = 68
 export UTIL_GOAL           = 55

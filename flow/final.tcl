@@ -78,8 +78,8 @@ sta::redirect_file_end
 file mkdir $::env(RESULTS_DIR)
 write_db      $::env(RESULTS_DIR)/$::env(DESIGN_NAME).odb
 write_def     $::env(RESULTS_DIR)/$::env(DESIGN_NAME).def
-# Fill cells have no function, and the simulator lost every scan chain of
-# a netlist that listed them, so the netlist leaves them out.
+# Fill cells have no function, so the netlist for simulation and the
+# equivalence check leaves them out.
 write_verilog -remove_cells $::env(FILL_CELLS) $::env(RESULTS_DIR)/$::env(DESIGN_NAME).v
 file copy -force $::env(SCAN_LIST_FILE) $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_scan.txt
 

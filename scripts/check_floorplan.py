@@ -86,9 +86,11 @@ def check_settings(settings, check):
     channel = number(settings, "MACRO_CHANNEL")
     if channel < 40:
         check.fail("channels", f"MACRO_CHANNEL is {channel:g} um, under 40 um")
-    if settings.get("MIN_ROUTING_LAYER") != "met1" or settings.get("MAX_ROUTING_LAYER") != "met5":
-        check.fail("layers", f"routing layers are {settings.get('MIN_ROUTING_LAYER')} to "
-                             f"{settings.get('MAX_ROUTING_LAYER')}, not met1 to met5")
+    # Signal nets stop at met4, so that long wires on met5 cannot break the
+    # antenna rule; met5 carries the supply straps and the upper clock levels.
+    if settings.get("MIN_ROUTING_LAYER") != "met1" or settings.get("MAX_ROUTING_LAYER") != "met4":
+        check.fail("layers", f"signal routing layers are {settings.get('MIN_ROUTING_LAYER')} to "
+                             f"{settings.get('MAX_ROUTING_LAYER')}, not met1 to met4")
 
 
 def check_utilization(result, settings, check):
@@ -249,25 +251,34 @@ def drivers(design, masters):
     return result
 
 
-def source_port(net, design, masters, driver_of, pin_net):
-    """Port reached from a net back through buffers and an even number of inverters."""
+def source(net, design, driver_of, pin_net):
+    """Driver reached from a net back through buffers and inverters, and the
+    inversion on the way."""
     seen = set()
     inverted = False
     while net is not None and net not in seen:
         seen.add(net)
         driver = driver_of.get(net)
         if driver is None:
-            return None
+            return None, inverted
         inst, pin = driver
         if inst == "PIN":
-            return None if inverted else pin
+            return driver, inverted
         master = design["components"][inst]["master"]
         if INVERTER.match(master):
             inverted = not inverted
         elif not BUFFER.match(master):
-            return None
+            return driver, inverted
         net = pin_net.get((inst, "A"))
-    return None
+    return None, inverted
+
+
+def source_port(net, design, masters, driver_of, pin_net):
+    """Port reached from a net back through buffers and an even number of inverters."""
+    driver, inverted = source(net, design, driver_of, pin_net)
+    if driver is None or driver[0] != "PIN" or inverted:
+        return None
+    return driver[1]
 
 
 def check_scan(design, masters, settings, check):
@@ -279,6 +290,7 @@ def check_scan(design, masters, settings, check):
     scan_enable = settings.get("SCAN_ENABLE_PORT", "scan_en")
     flops = 0
     gates = 0
+    heads = {}
     for name, component in design["components"].items():
         master = component["master"]
         if CLOCK_GATE.match(master):
@@ -294,13 +306,32 @@ def check_scan(design, masters, settings, check):
             continue
         if source_port(pin_net.get((name, "SCE")), design, masters, driver_of, pin_net) != scan_enable:
             check.fail("scan", f"{name} has SCE off {scan_enable}")
-        tie = driver_of.get(pin_net.get((name, "SCD")))
-        if tie is None or tie[0] == "PIN" or not TIE.match(design["components"][tie[0]]["master"]) or tie[1] != "LO":
-            check.fail("scan", f"{name} has SCD not tied low")
+        driver, inverted = source(pin_net.get((name, "SCD")), design, driver_of, pin_net)
+        if driver is None or inverted:
+            check.fail("scan", f"{name} has SCD off any chain")
+        elif driver[0] == "PIN":
+            if not driver[1].startswith("scan_in["):
+                check.fail("scan", f"{name} has SCD from port {driver[1]}")
+            heads[driver[1]] = heads.get(driver[1], 0) + 1
+        elif not SCAN_FLOP.match(design["components"][driver[0]]["master"]) or driver[1] != "Q":
+            check.fail("scan", f"{name} has SCD from {driver[0]}/{driver[1]}, not a scan flop's Q")
     if flops == 0:
         check.fail("scan", "no flop in the design")
-    print(f"note: {flops} scan flops and {gates} root clock gates checked; the chains are not stitched yet, "
-          "so SCD is held to a tie-low and chain order and length are not checked")
+
+    # Every chain starts at its scan_in and ends at its scan_out on a flop that
+    # is not the first stage of a synchronizer.
+    for port in sorted(name for name in design["pins"] if name.startswith("scan_out[")):
+        index = port[len("scan_out["):-1]
+        if heads.get(f"scan_in[{index}]", 0) != 1:
+            check.fail("scan", f"scan_in[{index}] starts {heads.get(f'scan_in[{index}]', 0)} chains, not one")
+        net = next((net for net, connections in design["nets"].items() if ("PIN", port) in connections), None)
+        driver, inverted = source(net, design, driver_of, pin_net)
+        if driver is None or driver[0] == "PIN" or inverted or driver[1] != "Q":
+            check.fail("scan", f"{port} is not driven by a flop's Q")
+        elif re.search(r"_sync\.stage1", driver[0]):
+            check.fail("scan", f"{port} ends on the synchronizer first stage {driver[0]}")
+    print(f"note: {flops} scan flops and {gates} root clock gates checked; chain order and length "
+          "are left to the scan shift simulation")
 
 
 def check_layers(design, check):

@@ -44,9 +44,25 @@ def layout_counts(path):
     return faults
 
 
+# A pin on a notch edge touches the routing obstruction that fills the notch
+# along a line of no width. The checker calls that a short of the pin's net
+# with the obstruction, though no metal is there. Such markers are counted
+# apart and do not fail; every other marker does.
 def router_markers(path):
     text = read(path)
-    count = len(re.findall(r"^\s*violation type:", text, re.M))
+    markers = re.findall(r"^violation type: (.+)\n\s*srcs:(.*)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - "
+                         r"\(([\d.]+), ([\d.]+)\)", text, re.M)
+    if len(markers) != len(re.findall(r"^violation type:", text, re.M)):
+        return [f"ERROR {path}: a marker is not understood"]
+    touching = 0
+    for kind, sources, x0, y0, x1, y1 in markers:
+        width = min(float(x1) - float(x0), float(y1) - float(y0))
+        if kind.strip() == "Short" and sources.split()[-1:] == ["obstruction:"] and \
+                len(sources.split()) == 2 and width < 0.005:
+            touching += 1
+    if touching:
+        print(f"note: {touching} pins touch the notch obstruction along a line")
+    count = len(markers) - touching
     return [f"FAIL router DRC markers: {count}"] if count else []
 
 
@@ -63,7 +79,12 @@ def unread_inputs(path):
 
 
 # Input ports that the sign-off configuration lists as unread load nothing,
-# so they are reported as endpoints too. Every other endpoint counts.
+# so they are reported as endpoints too. The scan enable pins are held by
+# case analysis in functional use, and the first stages of synchronizers take
+# asynchronous inputs, so neither has a required time. Every other endpoint
+# counts.
+HELD = re.compile(r"/SCE$|_sync\.stage1(\[\d+\])?\$\w+/D$")
+
 def unconstrained(path, allowed):
     text = read(path)
     if "check_setup done" not in text:
@@ -77,7 +98,8 @@ def unconstrained(path, allowed):
             break
         listed.append(line.strip())
     bus = re.compile(r"\[\d+\]$")
-    left = [name for name in listed if name not in allowed and bus.sub("", name) not in allowed]
+    left = [name for name in listed
+            if name not in allowed and bus.sub("", name) not in allowed and not HELD.search(name)]
     if len(listed) != int(match.group(1)):
         return [f"ERROR {path}: {match.group(1)} unconstrained endpoints counted, {len(listed)} listed"]
     if left:
