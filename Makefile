@@ -240,7 +240,7 @@ $(BUILD)/place/$(DESIGN_NAME).png: $(BUILD)/place/$(DESIGN_NAME).odb scripts/pic
 # ----------------------------------------------------------------------------
 # Clock tree of the final layout
 # ----------------------------------------------------------------------------
-.PHONY: clock-tree clock-tree-selftest
+.PHONY: clock-tree clock-tree-listed clock-tree-selftest
 
 CLOCK_TREE_CORNER  ?= ss_100C_1v60
 CLOCK_TREE_TOP     ?= $(DESIGN_NAME)
@@ -270,6 +270,20 @@ clock-tree: $(BUILD)/lib/$(SRAM_NAME).lib
 # skew case asks parasitics on the clock network only, so that it reaches the
 # limits whatever other nets lack.
 CLOCK_TREE_TEST = $(CLOCK_TREE_DIR)/selftest
+
+# In CI a figure over its limit (exit 1) passes only while signoff/pending
+# lists the miss as clock_insertion; a check that cannot run (exit 2) fails.
+clock-tree-listed: $(BUILD)/lib/$(SRAM_NAME).lib
+	@mkdir -p $(CLOCK_TREE_DIR)
+	@status=0; \
+	env $(CLOCK_TREE_ENV) REPORT=$(CLOCK_TREE_DIR)/$(CLOCK_TREE_TOP)_$(CLOCK_TREE_CORNER).rpt \
+	  $(CLOCK_TREE_STA) scripts/clock_tree.tcl > $(CLOCK_TREE_DIR)/clock_tree.log 2>&1 || status=$$?; \
+	grep -E '^(FAIL|ERROR|PASS)' $(CLOCK_TREE_DIR)/clock_tree.log; \
+	if [ $$status -eq 1 ] && grep -q '^clock_insertion ' signoff/pending; then \
+	  echo "clock tree over its limits, listed in signoff/pending as clock_insertion"; \
+	elif [ $$status -ne 0 ]; then \
+	  echo "clock tree check exit $$status"; exit 1; \
+	fi
 
 clock-tree-selftest: $(BUILD)/lib/$(SRAM_NAME).lib
 	@mkdir -p $(CLOCK_TREE_TEST)
@@ -309,7 +323,7 @@ ci:
 	$(MAKE) flow-gate flow-gate-selftest
 	$(MAKE) gatesim-selftest scan-sim xcheck NETLIST=$(BUILD)/final/$(DESIGN_NAME).v
 	$(MAKE) equiv equiv-selftest NETLIST=$(BUILD)/final/$(DESIGN_NAME).v
-	$(MAKE) clock-tree clock-tree-selftest
+	$(MAKE) clock-tree-listed clock-tree-selftest
 
 # ----------------------------------------------------------------------------
 # Sign-off

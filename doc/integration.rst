@@ -151,8 +151,18 @@ Shift runs at 25 MHz on all three clock ports with ``scan_en`` high.
 ``test_mode`` high opens the root clock gates and holds every synchronized
 reset inactive, and it is held high for the whole test. ``scan_in`` and
 ``scan_out`` take 10.0 ns of the 40 ns period outside the block. In functional
-use ``test_mode`` and ``scan_en`` must be held low. The chain lengths will be
-given with the stitched netlist.
+use ``test_mode`` and ``scan_en`` must be held low. The chains are stitched
+by location within each domain and never end on a synchronizer's first stage.
+Their lengths in the routed layout are given below; a chain does not invert.
+
+=========  ===========
+Chains     Flops each
+=========  ===========
+0 to 3     1,304
+4 and 5    3,089
+6          3,090
+7          2,698
+=========  ===========
 
 8 Pins
 ======
@@ -164,15 +174,16 @@ over its stretch in channel-major order.
 =====================  ==================================  =====  =====  ==========================================
 Edge                   Stretch (um)                        Layer  Pins   Ports
 =====================  ==================================  =====  =====  ==========================================
-west                   x = 0, y 20 to 2,047.20             met3   666    ``fast_*``, channel 0 at the south
-south                  y = 0, x 564.88 to 2,670.76         met2   339    ``chk_*``, channel 0 at the west
-east of the lower leg  x = 4,252.24, y 20 to 1,013.60      met3   272    ``axi_*``, ``ahb_*``, ``fab_*``
-horizontal notch edge  y = 1,033.60, x 2,146.12 to         met2   12     ``clk_*``, ``rst_*``, ``stop_*``
-                       2,206.12
-vertical notch edge    x = 2,126.12, y 1,053.60 to         met3   18     ``scan_*``, ``test_mode``
-                       1,143.60
+west                   x = 0, y 21.4 to 2,045.8            met3   666    ``fast_*``, channel 0 at the south
+south                  y = 0, x 708.2 to 3,006.8           met2   339    ``chk_*``, channel 0 at the west
+east of the lower leg  x = 4,591.72, y 22.1 to 1,011.5     met3   272    ``axi_*``, ``ahb_*``, ``fab_*``
+horizontal notch edge  y = 1,033.60, x 2,318.2 to 2,373.4  met2   12     ``clk_*``, ``rst_*``, ``stop_*``
+vertical notch edge    x = 2,295.86, y 1,056.4 to 1,141.4  met3   18     ``scan_*``, ``test_mode``
 north of the west leg  y = 2,067.20                        --     0      none
 =====================  ==================================  =====  =====  ==========================================
+
+The stretches are pin centres of the routed layout of run route-04, whose
+bounding box is 4,591.72 x 2,067.20 um.
 
 Each fast channel has 222 pins and each checker channel 113. Every port is
 registered inside the block, and no combinational path runs from an input to
@@ -181,26 +192,26 @@ an output. The block places and routes nothing in the notch.
 9 Hand-off Views
 ================
 
-The block has been placed but not routed. Of the layout views only the placed
-DEF exists now, and the views that depend on routing will be built after it.
-The views will be built from a clean checkout into ``build/views/``, and none
-of them is kept in the repository. Their state is given below.
+The block is routed to GDS, and its DEF, GDS, SPEF and netlist are built by
+``make final`` into ``build/final/``. The abstract and timing views are not
+built yet. None of the views is kept in the repository. Their state is given
+below.
 
 =========  ======================================  ====================================  ================
 View       File                                    Content                               State
 =========  ======================================  ====================================  ================
-DEF        ``rmu.def``                             placed block with scan flops, pins,   placed
-                                                   SRAMs and power grid
-GDS        ``rmu.gds``                             routed block merged with the SRAM     after routing
+DEF        ``rmu.def``                             routed block with scan chains, pins,  built
+                                                   SRAMs, power grid and fill
+GDS        ``rmu.gds``                             routed block merged with the SRAM     built
                                                    layouts
-LEF        ``rmu.lef``                             outline, pins, met1 to met5           after routing
+LEF        ``rmu.lef``                             outline, pins, met1 to met5           not built
                                                    obstructions, supplies on met5
-Liberty    ``rmu_<corner>.lib``                    timing model at ss_100C_1v60,         after routing
+Liberty    ``rmu_<corner>.lib``                    timing model at ss_100C_1v60,         not built
                                                    tt_025C_1v80 and ff_n40C_1v95
-SPEF       ``rmu_<corner>.spef``                   parasitics with maximum, nominal and  after routing
-                                                   minimum RC
-Netlist    ``rmu.v``                               final netlist with scan chains and    after stitching
-                                                   SRAM instances
+SPEF       ``rmu.spef``                            parasitics by the platform's nominal  built; corner
+                                                   RC rules                              files to come
+Netlist    ``rmu.v``                               final netlist with scan chains and    built
+                                                   SRAM instances, without fill
 SDC        ``rmu_func.sdc``, ``rmu_shift.sdc``     constraints of the two modes          in constraints/
 =========  ======================================  ====================================  ================
 

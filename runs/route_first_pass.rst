@@ -3,9 +3,9 @@
 .. First routed layout, its congestion and clock tree fixes
 .. ==========================================================================
 
-=====================================================
-First Routed Layout (place-23 to route-06, signoff-01)
-=====================================================
+======================================================
+First Routed Layout (place-23 to route-04, signoff-01)
+======================================================
 
 These runs took the block from the placed netlist to a routed GDS, with the
 scan chains stitched, the reset and clock trees built and the whole sign-off

@@ -21,3 +21,6 @@ place-19,2026-12-24,uncommitted,d94a198,place,-1.494,-1.462,5.342,-143.1,0.105,1
 place-20,2026-12-24,uncommitted,d94a198,place,-0.670,-0.424,5.294,-2.2,0.171,15347,-,6.5927,37.4
 place-21,2026-12-24,f26bd43,f26bd43,place,-0.677,-0.412,5.828,-14.0,0.175,15255,-,6.5927,38.0
 place-22,2026-12-24,c81ba5e,c81ba5e,place,0.589,0.144,5.615,0.0,0.166,13601,-,6.5927,37.5
+place-23,2026-12-24,0158905,c81ba5e,place,-0.717,-0.580,5.956,-18.1,0.224,2,-,6.9321,-
+route-03,2026-12-24,uncommitted,c81ba5e,route,-2.928,-1.033,6.906,-214.3,0.195,141,0,7.1190,-
+route-04,2026-12-24,dfdc97a,c81ba5e,route,0.155,1.073,7.040,0.0,0.138,688,0,7.1190,35.5
