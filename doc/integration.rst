@@ -13,8 +13,8 @@ Amberjack-RMU Integration Notes
 The RMU is delivered as one hardened block, ``rmu``, on sky130hd with three
 channels (``NUM_CHANNELS`` = 3) and ten ``sky130_sram_2kbyte_1rw1r_32x512_8``
 macros inside it. Its outline is an L, the bounding box less its top-right
-quarter. As placed, the box is 4,252.24 by 2,067.20 um with a notch of
-2,126.12 by 1,033.60 um, and the L covers 6.593 mm2. The outline may still
+quarter. As routed, the box is 4,591.72 by 2,067.20 um with a notch of
+2,295.86 by 1,033.60 um, and the L covers 7.119 mm2. The outline may still
 shrink toward the 55% utilization goal, so the outline of the delivered LEF
 is the one to use. The ports and registers are specified in the
 Amberjack-RMU Interface and the design in the Amberjack-RMU Specification.
@@ -224,8 +224,9 @@ estimate.
 
 The block has one supply pair, ``vccd1`` and ``vssd1``, at 1.80 V nominal.
 Its supply pins are the horizontal met5 straps, and the chip grid must join
-them at the block edge. The block uses every layer from met1 to met5, so no
-chip wire can pass over it.
+them at the block edge. Signal nets use met1 to met4, and met5 carries the
+supply straps and the upper clock tree levels, so no chip wire can pass over
+the block.
 
 The static IR drop limit is 3% of the supply on each rail, counted from the
 block's met5 pins, with each SRAM taken at 10 mW (estimate). The chip's own

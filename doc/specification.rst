@@ -44,8 +44,8 @@ Held writes in and out          1000 and 1000 per 1,000 clk_fab cycles        te
 Verdicts                        500 per 1,000 clk_fab cycles                  testbench, workload
 Release latency                 5 cycles, limit 8                             testbench, workload
 Outstanding AXI4 writes         32                                            --
-Outline                         L, box 4,252.24 x 2,067.20 um, 6.593 mm2      place-20, place-21
-Utilization                     37.4% (place-20), 38.0% (place-21), goal 55%  placement
+Outline                         L, box 4,591.72 x 2,067.20 um, 7.119 mm2      route-04
+Utilization                     35.5% (route-04), goal 55%                    routed layout
 ==============================  ============================================  ====================
 
 2 Units
@@ -627,25 +627,24 @@ to runs/place_three_channels.rst). The following table sets the plan against
 the outline as placed.
 
 ===========================  =====================  ==============================
-Item                         Plan (estimate)        As placed
+Item                         Plan (estimate)        As routed (route-04)
 ===========================  =====================  ==============================
-bounding box                 3,672.4 x 1,906.2 um   4,252.24 x 2,067.20 um
-notch corner                 1,836.2, 953.1 um      2,126.12, 1,033.60 um
-L die area                   5.250 mm2              6.593 mm2 (core 6.528 mm2)
-cell area                    1.05 mm2               1.376 mm2 (place-20)
-utilization                  43.7%                  37.4% (place-20), 38.0%
-                                                    (place-21)
+bounding box                 3,672.4 x 1,906.2 um   4,591.72 x 2,067.20 um
+notch corner                 1,836.2, 953.1 um      2,295.86, 1,033.60 um
+L die area                   5.250 mm2              7.119 mm2 (core 7.050 mm2)
+cell area                    1.05 mm2               1.491 mm2
+utilization                  43.7%                  35.5%
 ===========================  =====================  ==============================
 
-At 55% the measured cell area of place-20 needs a core of
+At 55% the measured cell area of route-04 needs a core of
 
-    1.376 / 0.55 + 2.845 = 2.502 + 2.845 = 5.347 mm2,
+    1.491 / 0.55 + 2.845 = 2.712 + 2.845 = 5.557 mm2,
 
-1.18 mm2 less than the present core. The placed outline misses the goal, and
-it remains the floorplan's main risk. The fast band fences are dense while the
-crossing area of the lower leg is nearly empty, and the quarter notch ties the
-width of the lower leg to that of the west leg, so that space cannot be traded
-for band width.
+1.49 mm2 less than the present core. The outline grew from the first placed
+one (4,252.24 um wide) when the fast band and the compare gap were widened so
+that the block would route, and the goal remains the floorplan's main risk.
+The quarter notch ties the width of the lower leg to that of the west leg, so
+each micrometre of band width costs two of bounding box.
 
 6.2 Bands and macro groups
 --------------------------
@@ -656,18 +655,22 @@ outline are given in the following table.
 =============================  ============  ==============================================
 Region                         Size          Place
 =============================  ============  ==============================================
-fast band                      560 um        along the west edge, with one fence a channel
-                                             (440 um wide) beside that channel's pins
-corridor under the rings       490 um        west leg, below the ring columns
-compare gap                    150 um        between the ring columns, with the compare
-                                             region (500 um high)
-crossing area                  589 um        between the checker ring column and the hold
+fast band                      700 um        along the west edge, with one fence a channel
+                                             (560 um wide) beside that channel's pins
+corridor under the rings       490 um        west leg, below the ring columns; its top
+                                             100 um is kept free in global placement
+compare gap                    180 um        between the ring columns, with the compare
+                                             region (900 um high); above it the gap is kept
+                                             free in global placement
+crossing area                  759 um        between the checker ring column and the hold
                                              block
 release strip                  150 um        between the hold block and the east edge
 ring and hold spacing          120, 60 um    between SRAMs of a column and of the hold block
 =============================  ============  ==============================================
 
-Each fast fence holds the intake and the clk_a registers of its crossing.
+Each fast fence holds the intake of its channel. The crossings stay outside
+the fences, because with their entry registers inside every entry bit left
+the band on its own wire and the band's edge overflowed.
 
 The six ring SRAMs form two columns of three that hang from the top of the
 west leg, the fast ring next to the fast band and the checker ring beyond the
@@ -680,16 +683,16 @@ shows (lower-left corners in um).
 ==========================  ======  ========  ========
 Instance                    Orient  x         y
 ==========================  ======  ========  ========
-u_ring.g_ring[0].u_fast     R0      564.88    495.06
-u_ring.g_ring[1].u_fast     R0      564.88    1033.26
-u_ring.g_ring[2].u_fast     R0      564.88    1571.46
-u_ring.g_ring[0].u_check    R0      1398.40   495.06
-u_ring.g_ring[1].u_check    R0      1398.40   1033.26
-u_ring.g_ring[2].u_check    R0      1398.40   1571.46
-u_hold.g_bank[0].u_bank     MX      2670.76   67.26
-u_hold.g_bank[1].u_bank     MX      3414.12   67.26
-u_hold.g_bank[2].u_bank     R0      2670.76   550.26
-u_hold.g_bank[3].u_bank     R0      3414.12   550.26
+u_ring.g_ring[0].u_fast     R0      704.72    495.06
+u_ring.g_ring[1].u_fast     R0      704.72    1033.26
+u_ring.g_ring[2].u_fast     R0      704.72    1571.46
+u_ring.g_ring[0].u_check    R0      1568.14   495.06
+u_ring.g_ring[1].u_check    R0      1568.14   1033.26
+u_ring.g_ring[2].u_check    R0      1568.14   1571.46
+u_hold.g_bank[0].u_bank     MX      3010.24   67.26
+u_hold.g_bank[1].u_bank     MX      3753.60   67.26
+u_hold.g_bank[2].u_bank     R0      3010.24   550.26
+u_hold.g_bank[3].u_bank     R0      3753.60   550.26
 ==========================  ======  ========  ========
 
 Soft blockages keep global placement out of the gaps between SRAMs, and a
@@ -724,14 +727,25 @@ with channel 0 at the west.
 6.4 Clock and reset trunks
 --------------------------
 
-Every clock and reset root starts at the inner corner (2,126.12, 1,033.60).
-The far corners of both legs are 2,126.12 + 1,033.60 = 3,160 um away in
-Manhattan distance. Each domain is planned to get a designed trunk of placed
-buffers on met4 and met5 with a non-default rule (double width and spacing),
-running along the centre line of each leg that it serves, with the tree
-builder working below the trunk taps. The clk_a reset tree shares the west
-band with the fold trees and follows the clk_a trunk. The trunks and trees
-are not built yet, and the insertion estimates are given in section 7.5.
+Every clock and reset root starts at the inner corner (2,295.86, 1,033.60).
+The far corners of both legs are 2,295.86 + 1,033.60 = 3,329 um away in
+Manhattan distance. A designed trunk of placed buffers from the inner corner
+to sixteen taps a domain, on met4 and met5 with a non-default rule of double
+width and spacing, was built and measured (``CTS_DESIGNED_TRUNK`` in
+``flow/config.mk``). Because the tree builder balanced the taps' trees each on
+its own, that trunk gave 3.9 ns of skew in its first form and up to 6.3 ns of
+insertion in its second. The layout therefore uses the tree builder from each
+clock port, with every level above the registers held to met4 and met5 under
+a wide rule, sink clusters of 48 and buffers at most 1,500 um apart. Its
+insertion delay and skew on the routed layout are given in section 7.5 and in
+``signoff/pending``.
+
+The release of each synchronized reset is rebuilt by ``flow/cts.tcl`` as a
+buffer tree by location from the synchronizer or the gate behind it: loads in
+clusters of at most 32 within 150 um, buf_12 stages every 500 um, on met3 and
+met4. The clk_a release does not reach the west band within one cycle in the
+routed layout (recovery -3.07 ns in signoff-02), because repair added small
+slew buffers between the tree's stages.
 
 7 Timing
 ========
@@ -830,8 +844,19 @@ The clock insertion is estimated as the gate (0.35 ns), the trunk at about
 0.25 ns a stage every 400 um, and four levels below the taps at 0.25 ns. Over
 the 3,160 um of the placed outline this gives clk_a 0.35 + 8 x 0.25 + 1.0 =
 3.35 ns against 4.0, and clk_fab, with the SRAM clock pins, about 3.7 ns
-against 4.5. Insertion and skew of each domain are measured after clock tree
-synthesis, which has not been run.
+against 4.5. The routed layout of route-04, measured by
+``scripts/clock_tree.tcl`` at ss_100C_1v60 with the flow's nominal-RC
+extraction, gives the figures in the following table. In signoff-02 the reset
+tree took 9 to 10 ns, not the 3.0 ns budgeted above, and recovery missed by
+3.07 ns.
+
+=========  ===========  ===========  ===========  ============
+Domain     Min (ns)     Max (ns)     Skew (ns)    Limits (ns)
+=========  ===========  ===========  ===========  ============
+clk_fab    4.818        5.607        0.789        4.5, 0.6
+clk_a      4.279        4.721        0.443        4.0, 0.6
+clk_b      2.915        2.977        0.062        4.0, 0.6
+=========  ===========  ===========  ===========  ============
 
 7.6 Placed timing
 -----------------
@@ -1008,12 +1033,14 @@ from RTL freeze on. Both are measured by the sign-off command.
 
 The project's own scripts cover what the sign-off command does not measure.
 The utilization and the placed-design rules (pin sides, macro orientation R0
-or MX, keep-outs and routing layers met1 to met5) are checked on every
+or MX, keep-outs, signal routing layers met1 to met4 and the scan chains) are checked on every
 placement by ``make utilization`` and ``make check-floorplan``, and the check
-is seen to fail on the bad cases in ``tests/cases``. The scan shift
-simulation through every chain, the four-state simulation in which no control
-output is unknown after reset, and the skew and insertion delay of each
-domain need the stitched chains and the clock trees, which are not built yet.
+is seen to fail on the bad cases in ``tests/cases``. On the final netlist,
+``make scan-sim`` flushes a pattern through every chain, ``make xcheck`` runs
+the netlist from X and requires every control output to be 0 or 1 after
+reset, ``make equiv`` proves it equal to the RTL with ``scan_en`` at 0, and
+``make clock-tree`` measures the insertion delay and skew of each domain. Each
+has a self-test that must see it fail on bad inputs.
 
 Recovery and removal at every reset pin, which give the reset release
 result, are checked by the sign-off timing. The design is flat, so no timing
