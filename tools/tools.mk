@@ -20,6 +20,9 @@ SYNTH_NETLIST = $(BUILD)/synth/rmu.v
 
 # Both take an OpenROAD Tcl script as their last word.
 PNR      = laypnr -threads $(THREADS) -no_init -no_splash -exit
+
+# Tool commands that the flow scripts call by hook name
+export LAYOUT_HOOKS = tools/layout_hooks.tcl
 OPENROAD = openroad -threads $(THREADS) -no_init -no_splash -exit
 
 # ----------------------------------------------------------------------------
