@@ -19,6 +19,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
 read_db $::env(ODB_FILE)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYOUT_HOOKS)
 source [file join [file dirname [info script]] trees.tcl]
 
 set db    [ord::get_db]
@@ -120,7 +121,7 @@ dict for {name root} $reset_roots {
   foreach leaf $leaves {
     lappend depths [lindex $leaf 2]
   }
-  set_net_routing -layers $::env(RESET_TREE_LAYERS) [get_nets [lmap net $::tree_nets {$net getName}]]
+  hook_net_layers $::env(RESET_TREE_LAYERS) [get_nets [lmap net $::tree_nets {$net getName}]]
   puts [format "reset: %-60s %5d loads, %3d buffers removed, %3d taps, depth %d to %d" $name \
     [llength $loads] [llength $removed] [llength $leaves] [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths]]
   incr reset_trees
@@ -209,7 +210,7 @@ if {$::env(CTS_DESIGNED_TRUNK)} {
       assign_ndr -ndr clock_trunk -net [$net getName]
     }
   }
-  set_net_routing -layers $::env(CTS_TRUNK_LAYERS) [get_nets $trunk_names]
+  hook_net_layers $::env(CTS_TRUNK_LAYERS) [get_nets $trunk_names]
   foreach inst $trunk_insts {
     $inst setDoNotTouch 1
   }
@@ -230,7 +231,7 @@ if {$::env(CTS_DESIGNED_TRUNK)} {
     -root_buf $::env(CTS_TRUNK_BUFFER) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -max_skew $::env(CTS_MAX_SKEW) \
+    {*}[hook_clock_tree_args $::env(CTS_MAX_SKEW)] \
     -apply_ndr none
 } else {
   # The upper levels, which reach no register, go on the top layers with a
@@ -241,14 +242,14 @@ if {$::env(CTS_DESIGNED_TRUNK)} {
     -root_buf $::env(CTS_TRUNK_BUFFER) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -max_skew $::env(CTS_MAX_SKEW) \
+    {*}[hook_clock_tree_args $::env(CTS_MAX_SKEW)] \
     -apply_ndr half {*}$::env(CTS_EXTRA_ARGS)
   set trunk_names {}
 }
 
 # The taps' trees differ in depth, and the trunk's stages in load, so the
 # whole domain is evened out once the trees stand.
-repair_clock_tree -max_skew $::env(CTS_MAX_SKEW)
+hook_balance_clock_trees $::env(CTS_MAX_SKEW)
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -20,7 +20,8 @@ read_db $::env(ODB_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source $::env(LAYOUT_HOOKS)
+hook_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 set block [ord::get_db_block]
 
@@ -37,7 +38,7 @@ check_placement -verbose
 file mkdir $::env(RESULTS_DIR)
 # Each count below must be zero for the layout to be handed on.
 set faults [dict create]
-dict set faults wiring [check_wiring]
+dict set faults wiring [hook_wiring_faults]
 dict set faults antennas [check_antennas]
 drt::check_drc -output_file $::env(RESULTS_DIR)/drc.rpt
 
@@ -83,7 +84,7 @@ write_def     $::env(RESULTS_DIR)/$::env(DESIGN_NAME).def
 write_verilog -remove_cells $::env(FILL_CELLS) $::env(RESULTS_DIR)/$::env(DESIGN_NAME).v
 file copy -force $::env(SCAN_LIST_FILE) $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_scan.txt
 
-write_gds -tech $::env(PLATFORM_DIR)/sky130hd.lyt -cells $::env(GDS_FILES) \
+hook_write_gds $::env(PLATFORM_DIR)/sky130hd.lyt $::env(GDS_FILES) \
   $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_stream.gds
 
 extract_parasitics -exact -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

@@ -19,6 +19,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
 read_db $::env(ODB_FILE)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYOUT_HOOKS)
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -46,7 +47,7 @@ set_dont_touch [get_nets scan_tie_lo]
 
 set gpl_args [list -density $::env(PLACE_DENSITY)]
 if {$::env(GPL_TIMING_DRIVEN)} {
-  lappend gpl_args -timing_driven -virtual_cts
+  lappend gpl_args {*}[hook_timing_placement_args]
 }
 if {$::env(GPL_ROUTABILITY_DRIVEN)} {
   lappend gpl_args -routability_driven

@@ -20,7 +20,8 @@ read_db $::env(ODB_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source $::env(LAYOUT_HOOKS)
+hook_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -33,13 +34,13 @@ set_placement_padding -masters $tie_master -left $::env(CELL_PAD_CONB) -right $:
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CTS_TRUNK_LAYERS)
 set trunk_names [split [string trim [read [open $::env(TRUNK_NETS_FILE)]]] "\n"]
 if {[llength $trunk_names]} {
-  set_net_routing -layers $::env(CTS_TRUNK_LAYERS) [get_nets $trunk_names]
+  hook_net_layers $::env(CTS_TRUNK_LAYERS) [get_nets $trunk_names]
 }
 set reset_nets [get_nets -quiet reset_tree_*]
 if {[llength $reset_nets] == 0} {
   error "route: no reset tree net"
 }
-set_net_routing -layers $::env(RESET_TREE_LAYERS) $reset_nets
+hook_net_layers $::env(RESET_TREE_LAYERS) $reset_nets
 
 # ----------------------------------------------------------------------------
 # Global routing and repair
@@ -83,11 +84,9 @@ if {[check_antennas] > 0} {
 # ----------------------------------------------------------------------------
 # Repair on the routed wires
 # ----------------------------------------------------------------------------
-repair_routed_timing -rounds $::env(ROUTED_REPAIR_ROUNDS) \
-  -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
-  -route_args [list -output_drc $::env(RESULTS_DIR)/drc.rpt]
-set markers [finish_route]
+hook_repair_routed $::env(ROUTED_REPAIR_ROUNDS) $::env(HOLD_SLACK_MARGIN) \
+  $::env(PLATFORM_DIR)/rcx_patterns.rules $::env(RESULTS_DIR)/drc.rpt
+set markers [hook_finish_route]
 puts "route: $markers router markers left"
 set antennas [check_antennas]
 puts "route: $antennas antenna violations"
