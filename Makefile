@@ -94,7 +94,7 @@ $(BUILD)/floorplan/$(DESIGN_NAME).odb: $(BUILD)/floorplan/inputs.sha
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-PLACE_INPUTS = $(BUILD)/floorplan/$(DESIGN_NAME).odb flow/place.tcl $(LAYOUT_HOOKS) flow/scan_stitch.tcl flow/timing_report.tcl flow/config.mk \
+PLACE_INPUTS = $(BUILD)/floorplan/$(DESIGN_NAME).odb flow/place.tcl $(LAYOUT_HOOKS) flow/scan_stitch.tcl flow/rc.tcl flow/timing_report.tcl flow/config.mk \
                $(SLOW_LIB_FILES) $(SDC_FILE) $(SDC_FILES)
 
 place: $(BUILD)/place/$(DESIGN_NAME).odb
@@ -109,7 +109,7 @@ $(BUILD)/place/$(DESIGN_NAME).odb: $(BUILD)/place/inputs.sha
 # ----------------------------------------------------------------------------
 # Reset trees, clock trees and repair
 # ----------------------------------------------------------------------------
-CTS_INPUTS = $(BUILD)/place/$(DESIGN_NAME).odb flow/cts.tcl $(LAYOUT_HOOKS) flow/trees.tcl flow/timing_report.tcl \
+CTS_INPUTS = $(BUILD)/place/$(DESIGN_NAME).odb flow/cts.tcl $(LAYOUT_HOOKS) flow/rc.tcl flow/trees.tcl flow/timing_report.tcl \
              flow/config.mk $(SLOW_LIB_FILES) $(SDC_FILE) $(SDC_FILES)
 
 cts: $(BUILD)/cts/$(DESIGN_NAME).odb
@@ -124,7 +124,7 @@ $(BUILD)/cts/$(DESIGN_NAME).odb: $(BUILD)/cts/inputs.sha
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-ROUTE_INPUTS = $(BUILD)/cts/$(DESIGN_NAME).odb flow/route.tcl $(LAYOUT_HOOKS) flow/timing_report.tcl \
+ROUTE_INPUTS = $(BUILD)/cts/$(DESIGN_NAME).odb flow/route.tcl $(LAYOUT_HOOKS) flow/rc.tcl flow/port_buffers.tcl flow/timing_report.tcl \
                flow/config.mk $(SLOW_LIB_FILES) $(SDC_FILE) $(SDC_FILES)
 
 route: $(BUILD)/route/$(DESIGN_NAME).odb
@@ -145,7 +145,7 @@ $(BUILD)/route/$(DESIGN_NAME).odb: $(BUILD)/route/inputs.sha
 GDS_FILES = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_DIR)/gds/$(SRAM_NAME).gds
 export GDS_FILES
 
-FINAL_INPUTS = $(BUILD)/route/$(DESIGN_NAME).odb flow/final.tcl $(LAYOUT_HOOKS) flow/timing_report.tcl \
+FINAL_INPUTS = $(BUILD)/route/$(DESIGN_NAME).odb flow/final.tcl $(LAYOUT_HOOKS) flow/rc.tcl flow/timing_report.tcl \
                flow/config.mk scripts/gds_pins.py $(SLOW_LIB_FILES) $(SDC_FILE) $(SDC_FILES)
 
 final: $(BUILD)/final/$(DESIGN_NAME).gds

@@ -21,6 +21,12 @@ export DONT_USE_CELLS      = sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* 
 export SDC_FILE           ?= constraints/rmu_flow.sdc
 export SYNTH_NETLIST_FILES ?= $(BUILD)/synth/$(DESIGN_NAME).v
 
+# Extraction rules of the kit at the slow corner, and its via resistances
+# (ohm a cut)
+RCX_DIR                    = $(PDK_ROOT)/sky130A/libs.tech/openlane
+export RCX_RULES_SLOW      = $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
+export VIA_RESISTANCE      = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -85,6 +91,7 @@ export PDN_MET5_OFFSET     = 13.6
 export SCAN_ENABLE_PORT    = scan_en
 export TIELO_CELL_AND_PORT = sky130_fd_sc_hd__conb_1 LO
 export SCAN_OUT_BUFFER     = sky130_fd_sc_hd__buf_2
+export PORT_BUFFER         = sky130_fd_sc_hd__buf_4
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -101,11 +108,13 @@ export GRT_SKIP_FANOUT     = 1000
 # Reset and clock trees
 # ----------------------------------------------------------------------------
 # Reset loads in clusters of at most this span (um) and count, buffered every
-# step (um) on the way from the synchronizer.
+# step (um) on the way from the synchronizer. With steps of 500 um, a branch
+# point drove up to 2 mm of wire (0.43 pF) and the clk_a release missed
+# recovery by 0.69 ns.
 export RESET_TREE_MIN_LOADS = 32
 export RESET_TREE_SPAN     = 150
 export RESET_TREE_FANOUT   = 32
-export RESET_TREE_STEP     = 500
+export RESET_TREE_STEP     = 300
 export RESET_TREE_BUFFER   = sky130_fd_sc_hd__buf_12
 export RESET_TREE_LAYERS   = met3-met4
 
@@ -121,8 +130,9 @@ export CTS_BUF_LIST        = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_1
 export CTS_MAX_SKEW        = 0.25
 export CTS_BUF_DISTANCE    = 1500
 export CTS_CLUSTER_SIZE    = 48
-export CTS_EXTRA_ARGS      ?=
-export HOLD_SLACK_MARGIN   = 0.10
+# Hold is repaired at ss_100C_1v60 alone, and sign-off missed it by up to
+# 0.11 ns at the typical and fast corners with a margin of 0.10.
+export HOLD_SLACK_MARGIN   = 0.15
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -132,7 +142,9 @@ export HOLD_SLACK_MARGIN   = 0.10
 export MIN_ROUTING_LAYER   = met1
 export MAX_ROUTING_LAYER   = met4
 export ROUTE_REPAIR_SETUP  = 0
-export ROUTED_REPAIR_ROUNDS = 2
+# Two rounds of repair on the routed wires ended short of their target; a
+# round takes about a minute.
+export ROUTED_REPAIR_ROUNDS = 6
 export MAX_WIRE_LENGTH     = 800
 export DIODE_CELL          = sky130_fd_sc_hd__diode_2
 export ANTENNA_RATIO_MARGIN = 30

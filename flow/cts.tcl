@@ -18,7 +18,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
 }
 read_db $::env(ODB_FILE)
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
 source $::env(LAYOUT_HOOKS)
 source [file join [file dirname [info script]] trees.tcl]
 
@@ -122,6 +122,16 @@ dict for {name root} $reset_roots {
     lappend depths [lindex $leaf 2]
   }
   hook_net_layers $::env(RESET_TREE_LAYERS) [get_nets [lmap net $::tree_nets {$net getName}]]
+
+  # Later repairs sized these buffers down and put chains of small slew
+  # buffers between them, which made the clk_a release 10.5 ns long, so the
+  # tree is kept as built.
+  foreach inst $::tree_insts {
+    $inst setDoNotTouch 1
+  }
+  foreach net $::tree_nets {
+    $net setDoNotTouch 1
+  }
   puts [format "reset: %-60s %5d loads, %3d buffers removed, %3d taps, depth %d to %d" $name \
     [llength $loads] [llength $removed] [llength $leaves] [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths]]
   incr reset_trees
@@ -243,7 +253,7 @@ if {$::env(CTS_DESIGNED_TRUNK)} {
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     {*}[hook_clock_tree_args $::env(CTS_MAX_SKEW)] \
-    -apply_ndr half {*}$::env(CTS_EXTRA_ARGS)
+    -apply_ndr half
   set trunk_names {}
 }
 

@@ -19,9 +19,9 @@ foreach lib $::env(SLOW_LIB_FILES) {
 read_db $::env(ODB_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
 source $::env(LAYOUT_HOOKS)
-hook_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+hook_extraction_rules $::env(RCX_RULES_SLOW)
 
 set block [ord::get_db_block]
 
@@ -87,8 +87,12 @@ file copy -force $::env(SCAN_LIST_FILE) $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_
 hook_write_gds $::env(PLATFORM_DIR)/sky130hd.lyt $::env(GDS_FILES) \
   $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_stream.gds
 
-extract_parasitics -exact -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# The timer sees extracted wires only through a SPEF file. Without reading
+# it back, this report timed estimated wires and read 2.5 ns better than
+# sign-off on the worst clk_a path.
+extract_parasitics -exact -ext_model_file $::env(RCX_RULES_SLOW)
 write_spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).spef
+read_spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).spef
 source [file join [file dirname [info script]] timing_report.tcl]
 report_clock_skew
 

@@ -18,7 +18,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
 }
 read_db $::env(ODB_FILE)
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
 source $::env(LAYOUT_HOOKS)
 
 set db    [ord::get_db]

@@ -19,9 +19,9 @@ foreach lib $::env(SLOW_LIB_FILES) {
 read_db $::env(ODB_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
 source $::env(LAYOUT_HOOKS)
-hook_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+hook_extraction_rules $::env(RCX_RULES_SLOW)
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -60,6 +60,7 @@ if {$::env(ROUTE_REPAIR_SETUP)} {
   repair_timing -setup
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+source [file join [file dirname [info script]] port_buffers.tcl]
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt -verbose -allow_congestion
@@ -85,7 +86,7 @@ if {[check_antennas] > 0} {
 # Repair on the routed wires
 # ----------------------------------------------------------------------------
 hook_repair_routed $::env(ROUTED_REPAIR_ROUNDS) $::env(HOLD_SLACK_MARGIN) \
-  $::env(PLATFORM_DIR)/rcx_patterns.rules $::env(RESULTS_DIR)/drc.rpt
+  $::env(RCX_RULES_SLOW) $::env(RESULTS_DIR)/drc.rpt
 set markers [hook_finish_route]
 puts "route: $markers router markers left"
 set antennas [check_antennas]
@@ -97,6 +98,10 @@ puts "route: $antennas antenna violations"
 write_db  $::env(RESULTS_DIR)/$::env(DESIGN_NAME).odb
 write_def $::env(RESULTS_DIR)/$::env(DESIGN_NAME).def
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# The timer sees extracted wires only through a SPEF file, so the report
+# reads the file back.
+extract_parasitics -ext_model_file $::env(RCX_RULES_SLOW)
+write_spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).spef
+read_spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).spef
 source [file join [file dirname [info script]] timing_report.tcl]
 report_clock_skew
