@@ -203,13 +203,16 @@ flow-gate: $(BUILD)/final/$(DESIGN_NAME).gds
 	  --setup $(BUILD)/final/check_setup.rpt --log $(BUILD)/final/final.log \
 	  --timing $(BUILD)/final/timing.rpt
 
-# Each case swaps one good input for a bad one, which must be rejected.
+# Each case swaps one good input for a bad one, which must be rejected. The
+# cases read a pending list of their own, so that rows for the real layout
+# do not excuse a bad case.
+FLOW_GATE_TEST = $(PYTHON) scripts/flow_gate.py --pending tests/cases/flow_gate_pending --config signoff/$(DESIGN_NAME).toml
 GATE_GOOD = --checks tests/cases/flow_gate_checks.rpt --drc tests/cases/flow_gate_drc.rpt \
             --setup tests/cases/flow_gate_setup.rpt --log tests/cases/flow_gate_log.txt \
             --timing tests/cases/flow_gate_timing.rpt
 
 flow-gate-selftest:
-	@$(FLOW_GATE) $(GATE_GOOD) > /dev/null || { echo "good case rejected"; exit 1; }
+	@$(FLOW_GATE_TEST) $(GATE_GOOD) > /dev/null || { echo "good case rejected"; exit 1; }
 	@status=0; \
 	for case in "checks flow_gate_bad_antennas.rpt" "checks flow_gate_bad_missing.rpt" \
 	            "drc flow_gate_bad_drc.rpt" "setup flow_gate_bad_setup.rpt" \
@@ -217,7 +220,7 @@ flow-gate-selftest:
 	            "timing flow_gate_bad_unparsed.rpt" "timing missing.rpt"; do \
 	  set -- $$case; \
 	  args=$$(echo "$(GATE_GOOD)" | sed "s#--$$1 [^ ]*#--$$1 tests/cases/$$2#"); \
-	  if $(FLOW_GATE) $$args > $(BUILD)/flow_gate_selftest.log 2>&1; then \
+	  if $(FLOW_GATE_TEST) $$args > $(BUILD)/flow_gate_selftest.log 2>&1; then \
 	    echo "PASSED, NOT REJECTED  $$2"; status=1; \
 	  else \
 	    echo "rejected  $$2: $$(head -n 1 $(BUILD)/flow_gate_selftest.log)"; \
