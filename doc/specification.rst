@@ -742,10 +742,12 @@ insertion delay and skew on the routed layout are given in section 7.5 and in
 
 The release of each synchronized reset is rebuilt by ``flow/cts.tcl`` as a
 buffer tree by location from the synchronizer or the gate behind it: loads in
-clusters of at most 32 within 150 um, buf_12 stages every 500 um, on met3 and
-met4. The clk_a release does not reach the west band within one cycle in the
-routed layout (recovery -3.07 ns in signoff-02), because repair added small
-slew buffers between the tree's stages.
+clusters of at most 32 within 150 um, buf_12 stages every 300 um, on met3 and
+met4. The tree's cells and nets are kept from later repairs, which had sized
+its buffers down and put small slew buffers between its stages (recovery
+-3.07 ns in signoff-02). As kept, the release reaches every reset pin of its
+domain within one cycle, with recovery and removal met at every corner
+(route-12).
 
 7 Timing
 ========
@@ -844,18 +846,18 @@ The clock insertion is estimated as the gate (0.35 ns), the trunk at about
 0.25 ns a stage every 400 um, and four levels below the taps at 0.25 ns. Over
 the 3,160 um of the placed outline this gives clk_a 0.35 + 8 x 0.25 + 1.0 =
 3.35 ns against 4.0, and clk_fab, with the SRAM clock pins, about 3.7 ns
-against 4.5. The routed layout of route-04, measured by
-``scripts/clock_tree.tcl`` at ss_100C_1v60 with the flow's nominal-RC
-extraction, gives the figures in the following table. In signoff-02 the reset
-tree took 9 to 10 ns, not the 3.0 ns budgeted above, and recovery missed by
-3.07 ns.
+against 4.5. The routed layout of route-12, measured by
+``scripts/clock_tree.tcl`` at ss_100C_1v60 on the flow's extraction with the
+kit's max rules and via resistances, gives the figures in the following
+table. The tree stages take 0.4 to 0.7 ns each there, not the 0.25 ns
+budgeted above.
 
 =========  ===========  ===========  ===========  ============
 Domain     Min (ns)     Max (ns)     Skew (ns)    Limits (ns)
 =========  ===========  ===========  ===========  ============
-clk_fab    4.818        5.607        0.789        4.5, 0.6
-clk_a      4.279        4.721        0.443        4.0, 0.6
-clk_b      2.915        2.977        0.062        4.0, 0.6
+clk_fab    5.025        5.708        0.683        4.5, 0.6
+clk_a      4.378        5.103        0.725        4.0, 0.6
+clk_b      2.865        3.071        0.206        4.0, 0.6
 =========  ===========  ===========  ===========  ============
 
 7.6 Placed timing

@@ -4,15 +4,16 @@
 .. ==========================================================================
 
 ===================================================
-Flow Timing Against Sign-off (route-05 to route-12)
+Flow Timing Against Sign-off (route-05 to route-13)
 ===================================================
 
 These runs rebuilt the routed block on a new machine, found why the flow's
 own timing had read far better than sign-off, and changed the reset trees,
 the port buffers and the hold margin on that evidence. Every run used eight
 threads unless the table says otherwise, and all setup timing is at
-ss_100C_1v60. The figures are in ``runs.csv`` and, for the sign-off runs of
-the slack, electrical and clocks checks, in section 5.
+ss_100C_1v60. The figures are in ``runs.csv``; for a run stopped before the
+final stage, its slack columns are those of the tree step's report. The
+sign-off figures are in section 5.
 
 1 Rebuild
 =========
@@ -89,6 +90,9 @@ Kit's via resistances in the estimates too       setup -3.59 ns (route-10, sign-
 (route-10, route-11)                             (route-11, flow) on the path of section 5,
                                                  against -3.29 ns without (route-12); one run
                                                  each, with other placements
+Compare failure flags held in the compare        global route overflow 6,693 tracks, 7,285
+fence (route-13)                                 router violations after the first round,
+                                                 stopped
 ===============================================  ==============================================
 
 The three corners were meant to repair hold at the typical and fast corners
@@ -104,9 +108,67 @@ since the hold and port repairs had not yet put their cells there.
 5 Sign-off of the Slack, Electrical and Clocks Checks
 =====================================================
 
-RESULTS_TABLE
+Runs route-10 and route-12 were judged by ``signoff run --only
+slack,electrical,clocks``. Run route-12 was then built again from an empty
+build folder at commit db63775, in the CI clone, and its DEF was the same
+byte for byte. Run signoff-03 is the whole ``signoff run signoff/rmu.toml
+--record`` on that layout, both modes at every corner, in 50 minutes. Its
+verdict was SIGNOFF OPEN: 26 checks passed, and slack, clocks and electrical
+failed only on items that ``signoff/pending`` lists. The lines of its report
+for the open checks follow, shortened.
+
+.. code-block:: text
+
+   OPEN  slack        42 of 45 items passed
+     fail setup/func/ss_100C_1v60: -3.2904 ns, u_ring.stage2_record_q[92]/Q to
+          u_compare.failed_q[2]/D; 129 of 44244 endpoints miss
+     fail hold/func/ff_n40C_1v95: -0.005755 ns, chk_data[166] to
+          g_channel[2].u_check_intake.beat_message[50]/D; 9 of 43929 endpoints miss
+   OPEN  clocks       20 of 22 items passed
+     fail slew/func/tt_025C_1v80: 297.48 ps (at most 150); 11566 of 17182 pins over
+   OPEN  electrical   7 of 19 items passed
+     fail slew/func/ss_100C_1v60: 307 pins over; worst antbuf142130/A 2.499 ns
+     fail capacitance/func/ss_100C_1v60: 29 pins over; worst
+          u_ring.g_ring[0].u_check.u_macro/dout1[27] 45.04 fF (at most 27.56)
+   PASS  drc, lvs, routing, antenna, grid, ir, power, macros, placement,
+         parasitics, corners, sdc, constrained, exceptions, equiv, rtl,
+         structure, gatesim, crossings, bench, coverage, mutants, design, size,
+         lock, goals
+
+The following table sets the three sign-off runs against each other.
+
+==========================  ===================  ===================  ===================
+Item                        signoff-02           route-10             signoff-03
+                            (route-04)           (slack, electrical,  (route-12)
+                                                 clocks)
+==========================  ===================  ===================  ===================
+Setup, ss_100C_1v60         -1.487 ns, 67 ends   -3.586 ns, 280 ends  -3.290 ns, 129 ends
+Output setup                met                  -0.246 ns, 1 port    met
+Recovery, ss_100C_1v60      -3.066 ns, 266 ends  -0.689 ns, 1 end     met
+Hold, tt_025C_1v80          -0.114 ns, 7 ends    -0.002 ns, 1 end     met
+Hold, ff_n40C_1v95          -0.088 ns, 61 ends   -0.017 ns, 48 ends   -0.006 ns, 9 ends
+Slew over 0.5 ns            160 pins             364 pins             307 pins
+Load over limit             1 pin                22 pins              29 pins
+Ports without a buffer      15                   none                 none
+Clock-pin slew, tt          296 ps               281 ps               297 ps
+clk_fab port skew           0.685 ns             met                  met
+==========================  ===================  ===================  ===================
+
+The own checks of ``make ci`` on the same layout in the CI clone passed: the
+layout gate, the scan shift of all eight chains, the four-state reset run,
+the equivalence check of the final netlist (EQUIVALENT in 22 s), and the
+clock tree check, whose misses are listed as ``clock_insertion``.
 
 6 Not Checked
 =============
 
-NOT_CHECKED
+The flow repairs timing at ss_100C_1v60 alone. Its layout gate reads no other
+corner, and the 9 hold misses at ff_n40C_1v95 are seen only by sign-off. The
+slew and load misses grew with the new extraction, which the routed repair
+answers with repeaters it cannot always route (rounds undone), and were not
+worked on. The path from the ring records to the compare failure flags was
+changed once, by holding the flags in the compare fence, and that layout did
+not route (route-13); no other fix for it was tried. Route-06 to route-09
+and route-13 were stopped before their final stage, so they have no sign-off
+figures. The route-08 and route-09 trials of three timing corners were each
+made once.

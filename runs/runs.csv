@@ -24,3 +24,12 @@ place-22,2026-12-24,c81ba5e,c81ba5e,place,0.589,0.144,5.615,0.0,0.166,13601,-,6.
 place-23,2026-12-24,0158905,c81ba5e,place,-0.717,-0.580,5.956,-18.1,0.224,2,-,6.9321,-
 route-03,2026-12-24,uncommitted,c81ba5e,route,-2.928,-1.033,6.906,-214.3,0.195,141,0,7.1190,-
 route-04,2026-12-24,dfdc97a,c81ba5e,route,0.155,1.073,7.040,0.0,0.138,688,0,7.1190,35.5
+route-05,2026-12-24,6093499,c81ba5e,route,0.155,1.073,7.040,0.0,0.138,699,0,7.1190,35.5
+route-06,2026-12-24,uncommitted,c81ba5e,global route,0.057,0.038,6.937,0.0,-,696,-,-,-
+route-07,2026-12-24,uncommitted,c81ba5e,detailed route (stopped),0.337,0.301,6.882,0.0,0.185,1005,-,7.1190,-
+route-08,2026-12-24,uncommitted,c81ba5e,detailed route (stopped),0.523,0.084,6.939,0.0,0.114,10285,93671,7.1190,-
+route-09,2026-12-24,uncommitted,c81ba5e,cts (stopped),0.343,-0.968,5.751,-14.6,0.367,-,-,7.1190,-
+route-10,2026-12-24,uncommitted,c81ba5e,route,-3.516,-0.388,5.601,-190.0,0.252,1310,0,7.1190,35.5
+route-11,2026-12-24,uncommitted,c81ba5e,route,-7.451,-0.752,5.466,-504.6,0.252,1350,0,7.1190,-
+route-12,2026-12-24,509bb1e,c81ba5e,route,-3.179,-0.302,5.780,-58.1,0.193,2272,0,7.1190,35.5
+route-13,2026-12-24,uncommitted,c81ba5e,detailed route (stopped),-1.062,0.500,5.904,-1.1,0.182,6693,7285,7.1190,-
