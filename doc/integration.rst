@@ -182,12 +182,14 @@ vertical notch edge    x = 2,295.86, y 1,056.4 to 1,141.4  met3   18     ``scan_
 north of the west leg  y = 2,067.20                        --     0      none
 =====================  ==================================  =====  =====  ==========================================
 
-The stretches are pin centres of the routed layout of run route-04, whose
-bounding box is 4,591.72 x 2,067.20 um.
+The stretches are pin centres of the routed layouts of runs route-04 and
+route-12, which share the floorplan, with a bounding box of 4,591.72 x
+2,067.20 um.
 
 Each fast channel has 222 pins and each checker channel 113. Every port is
 registered inside the block, and no combinational path runs from an input to
-an output. The block places and routes nothing in the notch.
+an output. Each switching port meets a buffer, an inverter or a delay cell
+at its pin. The block places and routes nothing in the notch.
 
 9 Hand-off Views
 ================
