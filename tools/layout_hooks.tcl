@@ -54,6 +54,14 @@ proc hook_repair_routed {rounds hold_margin rules_file drc_report} {
     -route_args [list -output_drc $drc_report]
 }
 
+# Evens out the routed clock trees toward the skew and slew given, routing
+# and extracting again; a round is kept clock by clock where it gains
+proc hook_balance_routed_clocks {max_skew max_slew rules_file drc_report} {
+  repair_clock_tree -max_skew $max_skew -max_slew $max_slew \
+    -extract_args [list -ext_model_file $rules_file] \
+    -route_args [list -output_drc $drc_report]
+}
+
 # Mends what the detailed router left and returns the markers that remain
 proc hook_finish_route {} {
   return [finish_route]
