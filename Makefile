@@ -62,6 +62,13 @@ $(BUILD)/lib/$(SRAM_NAME).lib: $(SRAM_LIB_SOURCE) flow/config.mk
 $(BUILD)/sram/$(SRAM_NAME).lef: scripts/sram_lef.py
 	$(PYTHON) scripts/sram_lef.py $(BUILD)/sram
 
+# Some cell pins list an li1 port without the contact under their met1 bar,
+# so the router put its own contact beside it and the two merged into cuts
+# that broke ct.1_b (154 on route-29). The run-time copy adds the contacts
+# that the cell layouts hold.
+$(CELL_LEF): $(KIT_CELL_LEF) $(KIT_CELL_GDS) scripts/cell_lef.py
+	$(PYTHON_EXE) scripts/cell_lef.py --lef $(KIT_CELL_LEF) --gds $(KIT_CELL_GDS) --out $@
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------

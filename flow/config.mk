@@ -10,7 +10,10 @@ export DESIGN_NAME         = rmu
 export PLATFORM            = sky130hd
 export PLATFORM_DIR        = $(FLOW_HOME)/platforms/sky130hd
 export TECH_LEF            = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
-export SC_LEF              = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+KIT_CELL_LEF               = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+KIT_CELL_GDS               = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+CELL_LEF                   = $(BUILD)/lib/sky130_fd_sc_hd_merged.lef
+export SC_LEF              = $(CELL_LEF)
 export SRAM_NAME           = sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_DIR                   = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_LIB_SOURCE            = $(SRAM_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
@@ -187,6 +190,15 @@ export ROUTED_REPAIR_ROUNDS = 6
 # 1,420 nets of route-28 and left 891 router violations, with setup no
 # better, so it is off; the stage then mends the antennas that routing left.
 export ECO_REPAIR_ROUND    = 0
+# A round of slew and load repair alone, and one that evens out the routed
+# clock trees (skew and slew at the slow corner), each kept only if it ends
+# clean. The first repaired 420 slew and 5 load violations on route-33 but
+# routed 1,179 nets again and left 554 router violations after 12 rounds,
+# so it is off.
+export ECO_LIMIT_ROUND     = 0
+export ECO_CLOCK_ROUND     = 1
+export ECO_CLOCK_SKEW      = 0.5
+export ECO_CLOCK_SLEW      = 0.2
 export ECO_ANTENNA_PASSES  = 3
 export ANTENNA_SPLIT_BUFFER = sky130_fd_sc_hd__buf_8
 export MAX_WIRE_LENGTH     = 800

@@ -170,6 +170,41 @@ if {$antennas > 0} {
     set antennas [check_antennas]
   }
 }
+# Slew and load limits on the extracted wires. The whole repair round above
+# rerouted 1,420 nets; repair_design alone touches only the drivers of nets
+# over a limit. It is kept only if the router and the antenna check end clean.
+if {$::env(ECO_LIMIT_ROUND) && $markers == 0 && $antennas == 0} {
+  extract_corners $::env(RESULTS_DIR)/$::env(DESIGN_NAME)
+  hook_begin_trial
+  set changed [eco_round {
+    repair_design
+  } $::env(RESULTS_DIR)/drc.rpt]
+  set markers [hook_finish_route]
+  set antennas [check_antennas]
+  puts $report "limit round: $changed nets routed again, router markers $markers, antenna violations $antennas"
+  hook_end_trial [expr {$markers == 0 && $antennas == 0}]
+  if {$markers > 0 || $antennas > 0} {
+    puts "eco: limit round taken back"
+    set markers [hook_finish_route]
+    set antennas [check_antennas]
+  }
+}
+# Clock trees evened out on their routed wires, toward the skew limit of
+# the specification with some margin, kept only if routing ends clean
+if {$::env(ECO_CLOCK_ROUND) && $markers == 0 && $antennas == 0} {
+  extract_corners $::env(RESULTS_DIR)/$::env(DESIGN_NAME)
+  hook_begin_trial
+  hook_balance_routed_clocks $::env(ECO_CLOCK_SKEW) $::env(ECO_CLOCK_SLEW) $::env(RCX_RULES_SLOW) $::env(RESULTS_DIR)/drc.rpt
+  set markers [hook_finish_route]
+  set antennas [check_antennas]
+  puts $report "clock round: router markers $markers, antenna violations $antennas"
+  hook_end_trial [expr {$markers == 0 && $antennas == 0}]
+  if {$markers > 0 || $antennas > 0} {
+    puts "eco: clock round taken back"
+    set markers [hook_finish_route]
+    set antennas [check_antennas]
+  }
+}
 if {$markers > 0 || $antennas > 0} {
   close $report
   error "eco: $markers router markers and $antennas antenna violations left"
