@@ -65,3 +65,8 @@ route-26,2026-12-25,uncommitted,1d766de,cts timing; detailed route stopped,-0.45
 route-27,2026-12-25,uncommitted,1d766de,cts timing; detailed route stopped,-0.821,-1.229,4.767,-43.7,0.054,3162,-,6.4447,-
 route-28,2026-12-25,uncommitted,1d766de,final (repair stage run by hand),-4.180,-4.740,4.014,-1192.8,0.051,360,0,6.4447,43.2
 route-29,2026-12-25,32d758b,1d766de,final (make signoff from an empty build),-4.201,-4.740,4.015,-1196.6,0.012,360,0,6.4447,43.2
+route-30,2026-12-25,uncommitted,1d766de,cts timing; detailed route stopped,-0.817,-0.619,1.895,-124.6,0.047,549,-,6.5962,-
+route-31,2026-12-25,uncommitted,1d766de,cts timing; detailed route stopped,-1.019,-1.391,5.218,-664.4,0.051,882,-,6.7287,-
+route-32,2026-12-25,uncommitted,1d766de,cts timing; detailed route stopped,-0.608,-2.228,5.518,-341.2,0.060,766,-,6.4447,-
+route-33,2026-12-25,ceac828,1d766de,final (stage after routing run again without the limit round),-3.871,-0.043,3.868,-221.9,0.049,225,0,6.4447,43.5
+route-34,2026-12-25,ceac828,1d766de,final (make signoff from an empty build),-3.871,-0.043,3.868,-221.9,0.049,225,0,6.4447,43.5
