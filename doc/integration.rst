@@ -15,7 +15,10 @@ channels (``NUM_CHANNELS`` = 3), so it serves three core pairs, and ten ``sky130
 macros inside it. Its outline is an L, the bounding box less its top-right
 part. As routed in runs route-28 and route-29, the box is 4,122.52 by
 1,893.12 um with a notch of 1,886.46 by 720.80 um above the point (2,236.06,
-1,172.32), and the L covers 6.445 mm2. The ports and registers are
+1,172.32), and the L covers 6.445 mm2. Runs route-33 and route-34 have the
+same outline, pins and scan chains, but later clock trees (insertion up to
+6.8, 5.3 and 5.8 ns on clk_fab, clk_a and clk_b), and the hand-off views
+have not been built from them, so the figures below are route-29's. The ports and registers are
 specified in the Amberjack-RMU Interface and the design in the
 Amberjack-RMU Specification. The measured results of the delivered layout,
 and what is still open, are in the hand-off note (``doc/handoff.rst``).

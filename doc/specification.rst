@@ -670,8 +670,8 @@ lower leg height   two hold SRAMs and their 60 um gap + strips of      1,172.32
 The box is 4,122.52 x 1,893.12 um (7.804 mm2), 4.2% over the bound, and the
 L die 6.445 mm2 (core 6.383 mm2). The macros take 2.845 mm2, so the rows
 offer 3.537 mm2, and utilization is 1.435 mm2 / 3.537 mm2 = 40.6% after
-placement in run route-22 and 1.527 mm2 / 3.537 mm2 = 43.2% routed in
-route-29. ``runs/place_outline.rst`` gives the outlines
+placement in run route-22, 1.527 mm2 / 3.537 mm2 = 43.2% routed in
+route-29 and 1.537 mm2 / 3.537 mm2 = 43.5% routed in route-34. ``runs/place_outline.rst`` gives the outlines
 that were tried within the bound. The narrowest, 4,032.36 x 1,852.32 um
 (7.469 mm2), placed with global routing short by 2,573 tracks, but detailed
 routing either stalled between 1,268 and 14,376 violations or, in route-16,
@@ -679,7 +679,7 @@ left 11 shorts that the router could not mend. The widths above took the
 trial route at placement to 146 tracks of overflow, and detailed routing
 converged to a few hundred violations, but neither route-21 nor route-22
 ended clean. With repair buffers kept where repair put them and met5 open to
-signals, route-28 and route-29 routed clean in this box
+signals, route-28, route-29, route-33 and route-34 routed clean in this box
 (``runs/route_fences.rst``).
 The following table gives why the goal of 55% is not reached.
 
@@ -871,6 +871,15 @@ flow's clusters of 24 left 1,268 pins over the limit at the tree step
 (cts-08), and clusters of 20 within 80 um left 340 but added 0.7 ns of
 insertion (cts-09).
 
+The stage after routing evens out the routed trees toward 0.5 ns of skew and
+0.2 ns of clock-pin slew at ss_100C_1v60 (about 150 ps at tt_025C_1v80), a
+round that is kept only if routing ends clean. On route-33 it was kept, and
+the clock pins over 150 ps at the typical corner fell from 392 (route-29) to
+81. The tree builder's depth varies with the placement: route-29 got trees of
+11 to 18 levels and route-33, whose placement differs only through the cell
+LEF of section 6.5, 21 to 25, which set its insertion delays
+(``runs/route_crossings.rst``).
+
 The release of each synchronized reset is rebuilt by ``flow/cts.tcl`` as a
 buffer tree by location from the synchronizer or the gate behind it: loads in
 clusters of at most 32 within 150 um, buf_12 stages every 300 um, on met3 and
@@ -879,6 +888,19 @@ its buffers down and put small slew buffers between its stages (recovery
 -3.07 ns in signoff-02). As kept, the release reaches every reset pin of its
 domain within one cycle, with recovery and removal met at every corner
 (route-12).
+
+6.5 Routing
+-----------
+
+Signals are routed on met1 to met5, met5 between its supply straps. The kit's
+cell LEF lists, for eighteen cells, an li1 port of a pin without the contact
+that joins it to the pin's met1 bar in the cell layout (SET_B of sdfstp and
+sdfsbp, RESET_B of dfrtp and sdfrtp, CLK of dlclkp_2). The router placed its
+own contact on such a port 0.13 um from the hidden one, and the two merged
+into a cut longer than rule ct.1_b allows (154 in signoff-04). The flow
+therefore reads a run-time copy of the cell LEF, written by
+``scripts/cell_lef.py``, in which each port lists the contacts that the cell
+layout holds inside its li1 shapes.
 
 7 Timing
 ========
