@@ -144,4 +144,5 @@ The goals check needs the bench's figures, and the bench was not among the
 checks run, so goals could not be judged there; in signoff-05 it was open on
 the die area alone. With these rows a whole run of this layout would stand
 at SIGNOFF OPEN at best, since setup, recovery, slew, the clocks and the die
-area miss. No whole run was made with them.
+area miss. No whole run was made with them. ``make flow-gate`` on the same
+final files passes with these rows.
