@@ -142,11 +142,17 @@ export RESET_TREE_LAYERS   = met3-met4
 # Clock trees. The tree builder runs from each port (CTS_DESIGNED_TRUNK = 0),
 # with leaf clusters of at most CTS_CLUSTER_SIZE sinks. With 48 the leaves
 # left 11,566 clock pins over 150 ps at the typical corner (route-12).
+# CTS_MAX_SKEW bounds all skew, the builder's reserve for legalizing and
+# routing included. At 0.25 ns that reserve (about 0.5 ns) took up the whole
+# limit, and on route-33's placement the builder balanced the trees with
+# delay stages: 16 to 25 levels and 5.7 to 6.2 ns of latency on clk_fab. At
+# 0.4 ns, on the same placement, it built 9 to 18 levels with 3.5 to 4.4 ns
+# (route-35); 0.6 ns and no bound gave the same trees.
 export CTS_DESIGNED_TRUNK  ?= 0
 export CTS_TRUNK_BUFFER    = sky130_fd_sc_hd__clkbuf_16
 export CTS_TRUNK_LAYERS    = met4-met5
 export CTS_BUF_LIST        = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-export CTS_MAX_SKEW        = 0.25
+export CTS_MAX_SKEW        = 0.4
 export CTS_BUF_DISTANCE    = 1500
 export CTS_CLUSTER_SIZE    = 24
 # Setup repair at the tree step, on estimates from the kit's max rules, put
