@@ -205,6 +205,9 @@ export ECO_LIMIT_ROUND     = 0
 export ECO_CLOCK_ROUND     = 1
 export ECO_CLOCK_SKEW      = 0.5
 export ECO_CLOCK_SLEW      = 0.2
+# Hold repair alone after the clock round, where that round left a hold miss,
+# kept only if it ends clean and gains
+export ECO_HOLD_ROUND      = 1
 export ECO_ANTENNA_PASSES  = 3
 export ANTENNA_SPLIT_BUFFER = sky130_fd_sc_hd__buf_8
 export MAX_WIRE_LENGTH     = 800

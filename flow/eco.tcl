@@ -205,6 +205,45 @@ if {$::env(ECO_CLOCK_ROUND) && $markers == 0 && $antennas == 0} {
     set antennas [check_antennas]
   }
 }
+# Hold that the clock round broke, mended by repair of hold alone at every
+# corner, kept only if routing ends clean. On route-35 the clock round gained
+# 0.3 ns of setup at the slow corner and left one end 0.010 ns short of hold
+# at ff_n40C_1v95.
+proc worst_hold {} {
+  set worst ""
+  foreach corner $::env(CORNERS) {
+    set path [lindex [find_timing_paths -path_delay min -corner $corner -sort_by_slack] 0]
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+if {$::env(ECO_HOLD_ROUND) && $markers == 0 && $antennas == 0} {
+  extract_corners $::env(RESULTS_DIR)/$::env(DESIGN_NAME)
+  set hold_before [worst_hold]
+  if {$hold_before < 0} {
+    hook_begin_trial
+    set changed [eco_round {
+      repair_timing -hold -hold_margin 0
+    } $::env(RESULTS_DIR)/drc.rpt]
+    set markers [hook_finish_route]
+    set antennas [check_antennas]
+    extract_corners $::env(RESULTS_DIR)/$::env(DESIGN_NAME)
+    set hold_after [worst_hold]
+    puts $report [format "hold round: %d nets routed again, worst hold %.3f ns before and %.3f ns after, router markers %d, antenna violations %d" \
+      $changed $hold_before $hold_after $markers $antennas]
+    set kept [expr {$markers == 0 && $antennas == 0 && $hold_after > $hold_before}]
+    hook_end_trial $kept
+    if {!$kept} {
+      puts "eco: hold round taken back"
+      set markers [hook_finish_route]
+      set antennas [check_antennas]
+    }
+  }
+}
+
 if {$markers > 0 || $antennas > 0} {
   close $report
   error "eco: $markers router markers and $antennas antenna violations left"
