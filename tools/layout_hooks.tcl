@@ -34,8 +34,12 @@ proc hook_net_layers {layers nets} {
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
-proc hook_clock_tree_args {max_skew} {
-  return [list -max_skew $max_skew]
+proc hook_clock_tree_args {max_skew {max_slew ""}} {
+  set options [list -max_skew $max_skew]
+  if {$max_slew ne ""} {
+    lappend options -max_slew $max_slew
+  }
+  return $options
 }
 
 proc hook_balance_clock_trees {max_skew} {
