@@ -153,6 +153,14 @@ export CTS_TRUNK_BUFFER    = sky130_fd_sc_hd__clkbuf_16
 export CTS_TRUNK_LAYERS    = met4-met5
 export CTS_BUF_LIST        = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_MAX_SKEW        = 0.4
+# Slew aimed at on register clock pins: the 150 ps limit of the typical
+# corner, taken at the slow corner, where the tree is built and edges are
+# slowest. Without it the leaves aimed at 182 ps, and route-35 left 448
+# clock pins over 150 ps at tt_025C_1v80 and 1.012 ns of skew on clk_fab.
+# With it, on the same placement, route-39 left one pin over (an SRAM's),
+# 0.643 ns of skew and 4.572 ns of insertion on clk_fab, and its final
+# stage read clk_fab -3.233 ns against -3.688 ns.
+export CTS_MAX_SLEW        = 0.15
 export CTS_BUF_DISTANCE    = 1500
 export CTS_CLUSTER_SIZE    = 24
 # Setup repair at the tree step, on estimates from the kit's max rules, put

@@ -229,7 +229,7 @@ if {$::env(CTS_DESIGNED_TRUNK)} {
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_LEAF_SPAN) \
-    {*}[hook_clock_tree_args $::env(CTS_MAX_SKEW)] \
+    {*}[hook_clock_tree_args $::env(CTS_MAX_SKEW) $::env(CTS_MAX_SLEW)] \
     -apply_ndr none
   legalize
 
@@ -306,7 +306,7 @@ if {$::env(CTS_DESIGNED_TRUNK)} {
     -root_buf $::env(CTS_TRUNK_BUFFER) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    {*}[hook_clock_tree_args $::env(CTS_MAX_SKEW)] \
+    {*}[hook_clock_tree_args $::env(CTS_MAX_SKEW) $::env(CTS_MAX_SLEW)] \
     -apply_ndr half
   set trunk_names {}
   hook_balance_clock_trees $::env(CTS_MAX_SKEW)
