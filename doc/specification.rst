@@ -671,15 +671,16 @@ The box is 4,122.52 x 1,893.12 um (7.804 mm2), 4.2% over the bound, and the
 L die 6.445 mm2 (core 6.383 mm2). The macros take 2.845 mm2, so the rows
 offer 3.537 mm2, and utilization is 1.435 mm2 / 3.537 mm2 = 40.6% after
 placement in run route-22, 1.527 mm2 / 3.537 mm2 = 43.2% routed in
-route-29 and 1.537 mm2 / 3.537 mm2 = 43.5% routed in route-34. ``runs/place_outline.rst`` gives the outlines
-that were tried within the bound. The narrowest, 4,032.36 x 1,852.32 um
+route-29, 1.537 mm2 / 3.537 mm2 = 43.5% routed in route-34 and 1.538 mm2 /
+3.537 mm2 = 43.5% routed in route-40. ``runs/place_outline.rst`` gives the
+outlines that were tried within the bound. The narrowest, 4,032.36 x 1,852.32 um
 (7.469 mm2), placed with global routing short by 2,573 tracks, but detailed
 routing either stalled between 1,268 and 14,376 violations or, in route-16,
 left 11 shorts that the router could not mend. The widths above took the
 trial route at placement to 146 tracks of overflow, and detailed routing
 converged to a few hundred violations, but neither route-21 nor route-22
 ended clean. With repair buffers kept where repair put them and met5 open to
-signals, route-28, route-29, route-33 and route-34 routed clean in this box
+signals, route-28, route-29 and route-33 to route-40 routed clean in this box
 (``runs/route_fences.rst``).
 The following table gives why the goal of 55% is not reached.
 
@@ -879,6 +880,24 @@ the clock pins over 150 ps at the typical corner fell from 392 (route-29) to
 11 to 18 levels and route-33, whose placement differs only through the cell
 LEF of section 6.5, 21 to 25, which set its insertion delays
 (``runs/route_crossings.rst``).
+
+The depth of route-33 followed from the skew bound given to the tree
+builder (``CTS_MAX_SKEW``). The bound covers the builder's own skew and a
+reserve for what legalizing and routing add, about 0.5 ns here. At 0.25 ns
+the reserve took up the whole bound, and the builder balanced each tree to
+no skew of its own with delay stages. At 0.4 ns, 0.6 ns or none it built the
+same trees of 9 to 18 levels on that placement. The leaves are aimed at 150
+ps of clock-pin slew at the slow corner (``CTS_MAX_SLEW``), the typical
+corner's limit taken where edges are slowest, in place of the 182 ps that
+the libraries give. On route-35's placement that aim took the clock pins
+over 150 ps at tt_025C_1v80 from 448 to one and the skew of clk_fab from
+1.012 to 0.643 ns (``runs/route_clock_bound.rst``).
+
+A round of hold repair alone follows the clock round after routing where
+that round has left a hold miss, kept only if routing ends clean and hold
+gains. On route-38 it took the flow's worst hold from -0.010 to +0.016 ns,
+but sign-off's own extraction read -0.016 ns at one scan data pin at that
+corner, so the round is a guard, not a margin.
 
 The release of each synchronized reset is rebuilt by ``flow/cts.tcl`` as a
 buffer tree by location from the synchronizer or the gate behind it: loads in

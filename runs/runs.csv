@@ -70,3 +70,8 @@ route-31,2026-12-25,uncommitted,1d766de,cts timing; detailed route stopped,-1.01
 route-32,2026-12-25,uncommitted,1d766de,cts timing; detailed route stopped,-0.608,-2.228,5.518,-341.2,0.060,766,-,6.4447,-
 route-33,2026-12-25,ceac828,1d766de,final (stage after routing run again without the limit round),-3.871,-0.043,3.868,-221.9,0.049,225,0,6.4447,43.5
 route-34,2026-12-25,ceac828,1d766de,final (make signoff from an empty build),-3.871,-0.043,3.868,-221.9,0.049,225,0,6.4447,43.5
+route-35,2026-12-25,uncommitted,1d766de,final (route-34's placement with a clock skew bound of 0.4 ns),-3.688,-0.034,4.105,-146.1,-0.011,234,0,6.4447,-
+route-36,2026-12-25,uncommitted,uncommitted,routed at four threads (walk flag; compare and hold borders kept); stopped in the stage after routing,-2.001,-2.317,3.712,-1182.6,0.056,543,-,6.4447,-
+route-37,2026-12-25,4f49dca,2012452,routed (walk flag; hold borders kept); stopped in the stage after routing,-2.419,-1.990,3.478,-1001.0,0.065,451,-,6.4447,-
+route-38,2026-12-25,6f27474,1d766de,final (make signoff from an empty build; sign-off stopped after slack and electrical),-3.688,-0.034,4.105,-146.1,0.007,234,0,6.4447,43.4
+route-39,2026-12-25,uncommitted,1d766de,final (route-35's placement with a clock slew aim of 0.15 ns),-3.233,-0.124,4.117,-101.5,0.060,209,0,6.4447,43.5
