@@ -75,3 +75,4 @@ route-36,2026-12-25,uncommitted,uncommitted,routed at four threads (walk flag; c
 route-37,2026-12-25,4f49dca,2012452,routed (walk flag; hold borders kept); stopped in the stage after routing,-2.419,-1.990,3.478,-1001.0,0.065,451,-,6.4447,-
 route-38,2026-12-25,6f27474,1d766de,final (make signoff from an empty build; sign-off stopped after slack and electrical),-3.688,-0.034,4.105,-146.1,0.007,234,0,6.4447,43.4
 route-39,2026-12-25,uncommitted,1d766de,final (route-35's placement with a clock slew aim of 0.15 ns),-3.233,-0.124,4.117,-101.5,0.060,209,0,6.4447,43.5
+route-40,2026-12-25,9a40b80,1d766de,final (make signoff from an empty build),-3.233,-0.124,4.117,-101.5,0.060,209,0,6.4447,43.5
