@@ -16,47 +16,51 @@ MHz, clk_a at 120 MHz and clk_b at 60 MHz, all mutually asynchronous, in the
 func mode, and all three at 25 MHz in the shift mode. It is one flat hardened
 block on sky130hd with ten 512x32 SRAMs, in an L of 4,122.52 x 1,893.12 um
 (bounding box 7.804 mm2, L die 6.445 mm2). The figures below are from
-run route-29, built by ``make signoff`` from a clean checkout of commit
-32d758b into an empty build folder, and from its sign-off run signoff-04.
+run route-40, built by ``make signoff`` from a clean checkout of commit
+9a40b80 into an empty build folder, and from its sign-off run signoff-06.
 
 The block is not signed off. Sign-off gave SIGNOFF FAIL, with 23 checks
 passed, among them LVS, routing, antenna, IR drop (0.077%, 1.39 mV at
-370.9 mW), crossings, equivalence, the testbench and the netlist runs. Hold,
-recovery and removal are met in both modes at every corner, and setup in the
-shift mode. What is open is listed in section 4.
+377.9 mW), crossings, equivalence, the testbench and the netlist runs. Hold
+and removal are met in both modes at every corner, setup in the shift mode,
+and the clock checks once the pending rows were brought to route-40. What
+is open is listed in section 4.
 
 2 Reset Recovery, Removal and Release
 =====================================
 
-Recovery and removal are met on every asynchronous reset and set pin in both
-modes at all three corners. The following table gives the worst slack of
-each, from signoff-04.
+Removal is met on every asynchronous reset and set pin in both modes at all
+three corners, and recovery everywhere but at two pins in the func mode at
+the slow corner: ``rd_valid`` of the fast crossings of channels 0 and 2, by
+0.607 ns. The following table gives the worst slack of each, from
+signoff-06.
 
 ===============  ===============  ===============  ===============
 Mode, check      ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
 ===============  ===============  ===============  ===============
-func recovery    +0.209 ns        +3.810 ns        +5.364 ns
-func removal     +0.211 ns        +0.106 ns        +0.063 ns
-shift recovery   +39.490 ns       +39.700 ns       +39.799 ns
+func recovery    -0.607 ns (2)    +4.055 ns        +5.531 ns
+func removal     +0.203 ns        +0.102 ns        +0.056 ns
+shift recovery   +39.858 ns       +39.902 ns       +39.917 ns
 ===============  ===============  ===============  ===============
 
 In the shift mode ``test_mode`` holds every synchronized reset inactive, so
 only the reset ports' own synchronizer stages are timed there, and removal
 has no path.
 
-The release of each domain's synchronized reset reaches every reset pin of
-the domain within one of its cycles. ``make reset-release``
-(``scripts/reset_release.tcl``) times, on route-29 at ss_100C_1v60 with the
-max-rule extraction, the latest arrival of the release edge at each reset
-pin, counted from the synchronizer's clock pin, and fails where one reaches
-the domain's period. The following table gives its result.
+``make reset-release`` (``scripts/reset_release.tcl``) times, on route-40 at
+ss_100C_1v60 with the max-rule extraction, the latest arrival of the release
+edge of each domain's synchronized reset at each reset pin, counted from the
+synchronizer's clock pin, and fails where one reaches the domain's period.
+The following table gives its result: the release of clk_a and clk_b reaches
+the whole domain within one cycle, and that of clk_fab misses by 0.116 ns at
+two pins, the same two as the recovery miss.
 
 =========  ==========  ===========  ===========  ===========
 Domain     Reset pins  Latest (ns)  Period (ns)  Margin (ns)
 =========  ==========  ===========  ===========  ===========
-clk_fab    2,570       8.467        10.000       1.533
-clk_a      553         7.764        8.333        0.569
-clk_b      295         5.843        16.667       10.824
+clk_fab    2,570       10.116       10.000       -0.116
+clk_a      553         7.278        8.333        1.055
+clk_b      295         5.170        16.667       11.497
 =========  ==========  ===========  ===========  ===========
 
 3 Clock Stop and Restart
@@ -93,19 +97,22 @@ stop_order_fab    clk_fab stopped with the fast crossings full,   --        --  
 4 Open Items
 ============
 
-The following misses of signoff-04 and of the project's own checks remain,
+The following misses of signoff-06 and of the project's own checks remain,
 each with its entry in ``signoff/pending`` where sign-off judges it.
 
-* Setup at ss_100C_1v60: -4.679 ns on 1,780 endpoints, worst from the fast
-  intake to the FIFO words of its crossing (clk_a). The block does not meet
-  120 and 100 MHz at the slow corner. It meets setup at tt_025C_1v80
-  (+1.527 ns) and ff_n40C_1v95 (+3.116 ns).
-* Slew and load: 892 pins over 0.5 ns and 2 over their load limit at
+* Setup at ss_100C_1v60: -3.236 ns on 193 endpoints, worst from the compare
+  stage's match register through the hold block's walk term back to the
+  compare stage (clk_fab); clk_a misses by 0.136 ns at 10 ends and the
+  crossings' bound by 0.151 ns at 8. The block does not meet 100 and 120 MHz
+  at the slow corner. It meets setup at tt_025C_1v80 and ff_n40C_1v95
+  (+2.041 ns and +2.853 ns).
+* Recovery at ss_100C_1v60: -0.607 ns at ``rd_valid`` of two fast
+  crossings, whose clk_fab release arrives 0.116 ns after the cycle.
+* Slew and load: 1,172 pins over 0.5 ns and 6 over their load limit at
   ss_100C_1v60.
-* Clock trees: insertion delay of clk_fab 4.593 ns (cap 4.5) and clk_a
-  4.982 ns (cap 4.0), skew 0.807 and 1.066 ns (cap 0.6), and clock-pin slew
-  of 179 ps at tt_025C_1v80 on 332 pins (cap 150 ps). clk_b meets its limits.
-* DRC: 154 mcon shapes longer than 0.17 um (ct.1_b).
-* Die area 7.804 mm2 against 7.49 mm2, utilization 43.2% against 55%.
-* The project's layout gate counts 77 rings of wire on li1, which
-  sign-off's routing check passes.
+* Clock trees: insertion delay of clk_fab 4.572 ns (cap 4.5) and clk_a
+  4.595 ns (cap 4.0), skew of clk_fab 0.643 ns (limit 0.6), and one SRAM
+  clock pin at 191 ps of slew at tt_025C_1v80 by the project's script,
+  which sign-off's clock check passes. clk_b meets its limits.
+* DRC: one met4 hole under its minimum area (m4.7) inside one net's wires.
+* Die area 7.804 mm2 against 7.49 mm2, utilization 43.5% against 55%.
