@@ -31,7 +31,7 @@ RTL_FILES    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 SDC_FILES    := $(wildcard constraints/*.sdc)
 LEF_FILES     = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
-.PHONY: picture-final ci signoff synth floorplan place cts route eco final flow-gate flow-gate-selftest early check-floorplan check-floorplan-selftest \
+.PHONY: picture-final ci signoff synth floorplan place cts route eco mend metal-holes-selftest final flow-gate flow-gate-selftest early check-floorplan check-floorplan-selftest \
         picture utilization FORCE
 .DEFAULT_GOAL := place
 
@@ -150,7 +150,7 @@ $(BUILD)/route/$(DESIGN_NAME).odb: $(BUILD)/route/inputs.sha
 # ----------------------------------------------------------------------------
 # Repair on the routed design
 # ----------------------------------------------------------------------------
-ECO_INPUTS = $(BUILD)/route/$(DESIGN_NAME).odb flow/eco.tcl flow/fences.tcl flow/eco_round.tcl flow/antennas.tcl $(LAYOUT_HOOKS) flow/rc.tcl \
+ECO_INPUTS = $(BUILD)/route/$(DESIGN_NAME).odb flow/eco.tcl flow/routed.tcl flow/fences.tcl flow/eco_round.tcl flow/antennas.tcl $(LAYOUT_HOOKS) flow/rc.tcl \
              flow/timing_report.tcl flow/config.mk $(SLOW_LIB_FILES) $(SDC_FILE) $(SDC_FILES) $(CORNER_INPUTS)
 
 eco: $(BUILD)/eco/$(DESIGN_NAME).odb
@@ -164,6 +164,44 @@ $(BUILD)/eco/$(DESIGN_NAME).odb: $(BUILD)/eco/inputs.sha
 	  $(PNR) flow/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log
 
 # ----------------------------------------------------------------------------
+# Last repairs on the routed design: load limits and metal holes
+# ----------------------------------------------------------------------------
+MEND_INPUTS = $(BUILD)/eco/$(DESIGN_NAME).odb flow/mend.tcl flow/routed.tcl flow/fences.tcl flow/eco_round.tcl flow/antennas.tcl \
+              $(LAYOUT_HOOKS) flow/rc.tcl flow/timing_report.tcl flow/config.mk scripts/metal_holes.py $(LEF_FILES) \
+              $(SLOW_LIB_FILES) $(SDC_FILE) $(SDC_FILES) $(CORNER_INPUTS)
+
+mend: $(BUILD)/mend/$(DESIGN_NAME).odb
+
+$(BUILD)/mend/inputs.sha: $(MEND_INPUTS) FORCE
+	$(call stamp,$(MEND_INPUTS),$(PNR))
+
+$(BUILD)/mend/$(DESIGN_NAME).odb: $(BUILD)/mend/inputs.sha
+	RESULTS_DIR=$(BUILD)/mend ODB_FILE=$(BUILD)/eco/$(DESIGN_NAME).odb PYTHON_EXE=$(PYTHON_EXE) \
+	  TRUNK_NETS_FILE=$(BUILD)/cts/trunk_nets.txt \
+	  $(PNR) flow/mend.tcl 2>&1 | tee $(BUILD)/mend/mend.log
+
+# The hole search must list the hole of its case with its patch, refuse a
+# hole that two nets bound, and stop on a missing file.
+HOLE_SEARCH = $(PYTHON_EXE) scripts/metal_holes.py --lef $(TECH_LEF) --layer met3:0.2 --layer met4:0.2
+
+metal-holes-selftest:
+	@mkdir -p $(BUILD)/selftest
+	@status=0; \
+	for case in tests/cases/metal_holes.def tests/cases/metal_holes_two_nets.def missing/absent.def; do \
+	  name=$$(basename $$case .def); log=$(BUILD)/selftest/$$name.log; out=$(BUILD)/selftest/$$name.txt; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case 2>/dev/null); \
+	  $(HOLE_SEARCH) --def $$case --out $$out > $$log 2>&1; code=$$?; \
+	  case $$name in \
+	    metal_holes) ok=$$([ $$code -eq 0 ] && [ "$$(cat $$out)" = "$$expect" ] && echo 1) ;; \
+	    metal_holes_two_nets) ok=$$([ $$code -eq 1 ] && grep -q "^$$expect" $$log && echo 1) ;; \
+	    *) ok=$$([ $$code -eq 2 ] && grep -q "ERROR: cannot read" $$log && echo 1) ;; \
+	  esac; \
+	  if [ "$$ok" = 1 ]; then echo "as expected  $$case (exit $$code)"; \
+	  else echo "NOT AS EXPECTED  $$case (exit $$code, see $$log)"; status=1; fi; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Fill, checks, parasitics and GDS
 # ----------------------------------------------------------------------------
 # The layout's own GDS has its pin shapes on the pin datatype only, and the
@@ -171,7 +209,7 @@ $(BUILD)/eco/$(DESIGN_NAME).odb: $(BUILD)/eco/inputs.sha
 GDS_FILES = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_DIR)/gds/$(SRAM_NAME).gds
 export GDS_FILES
 
-FINAL_INPUTS = $(BUILD)/eco/$(DESIGN_NAME).odb flow/final.tcl $(LAYOUT_HOOKS) flow/rc.tcl flow/timing_report.tcl \
+FINAL_INPUTS = $(BUILD)/mend/$(DESIGN_NAME).odb flow/final.tcl $(LAYOUT_HOOKS) flow/rc.tcl flow/timing_report.tcl \
                flow/config.mk scripts/gds_pins.py $(SLOW_LIB_FILES) $(SDC_FILE) $(SDC_FILES) $(CORNER_INPUTS)
 
 final: $(BUILD)/final/$(DESIGN_NAME).gds $(TIMING_REPORTS)
@@ -180,7 +218,7 @@ $(BUILD)/final/inputs.sha: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FINAL_INPUTS),$(PNR))
 
 $(BUILD)/final/$(DESIGN_NAME).gds: $(BUILD)/final/inputs.sha
-	RESULTS_DIR=$(BUILD)/final ODB_FILE=$(BUILD)/eco/$(DESIGN_NAME).odb \
+	RESULTS_DIR=$(BUILD)/final ODB_FILE=$(BUILD)/mend/$(DESIGN_NAME).odb \
 	  SCAN_LIST_FILE=$(BUILD)/place/$(DESIGN_NAME)_scan.txt CHECK_SDC_FILE=constraints/rmu_func.sdc \
 	  $(PNR) flow/final.tcl 2>&1 | tee $(BUILD)/final/final.log
 	$(PYTHON_EXE) scripts/gds_pins.py $(BUILD)/final/$(DESIGN_NAME)_stream.gds $@
@@ -671,7 +709,7 @@ ci:
 	$(MAKE) sim-channels sim-channels-selftest
 	$(MAKE) cts
 	$(MAKE) early check-floorplan check-floorplan-selftest utilization
-	$(MAKE) flow-gate-selftest
+	$(MAKE) flow-gate-selftest metal-holes-selftest
 	$(MAKE) gatesim-selftest scan-sim xcheck NETLIST=$(CTS_NETLIST) SCAN_LIST=$(BUILD)/place/$(DESIGN_NAME)_scan.txt
 	$(MAKE) equiv equiv-selftest NETLIST=$(CTS_NETLIST)
 	$(MAKE) clock-tree-listed clock-tree-selftest $(CTS_CLOCK_ARGS)

@@ -921,6 +921,28 @@ therefore reads a run-time copy of the cell LEF, written by
 ``scripts/cell_lef.py``, in which each port lists the contacts that the cell
 layout holds inside its li1 shapes.
 
+The kit's technology LEF gives the router a minimum enclosed area on met1 and
+met2 only (0.14 um2), while the design rules ask 0.2 um2 for a hole in met3
+or met4 (m3.7, m4.7) and 0.14 um2 in met5 (m5.7). On route-40 the router
+took one net down two met4 tracks 0.615 um apart, joined by a jog below a
+via to met5, and left a hole of 0.315 x 0.56 um (0.176 um2) between them,
+which sign-off's DRC found and the router did not. A last repair stage on
+the routed design (``flow/mend.tcl``, ``make mend``) therefore reads the
+routed DEF with ``scripts/metal_holes.py``, which merges each routing layer
+and lists every hole under its rule's minimum with the one net whose wires
+bound it, and fills each hole with a rectangle of that net. The stage reads
+the design again after filling and stops if a hole is left, or if a hole is
+bounded by more than one net, which a fill would short.
+
+The same stage sizes up, one drive step at a time and at most three steps, the
+drivers that the timer finds over their load limit on the extracted wires, and
+routes again only their nets (eight on route-42); the repair of slew and load
+together touched over a thousand nets (route-28, route-33). Registers keep
+their size, since the one register over its limit on route-40 grew, found no
+room beside it and was moved 265.7 um by the legalizer in the stage's first
+trial (mend-01). The round is kept only if routing ends clean and fewer
+drivers are over.
+
 7 Timing
 ========
 
@@ -1316,7 +1338,10 @@ is seen to fail on the bad cases in ``tests/cases``. On the final netlist,
 the netlist from X and requires every control output to be 0 or 1 after
 reset, ``make equiv`` proves it equal to the RTL with ``scan_en`` at 0, and
 ``make clock-tree`` measures the insertion delay and skew of each domain. Each
-has a self-test that must see it fail on bad inputs.
+has a self-test that must see it fail on bad inputs. The hole search of the
+last repair stage (section 6.5) has one too (``make metal-holes-selftest``):
+it must list the hole of its case with the patch, refuse a hole that two
+nets bound, and stop on a missing file.
 
 Recovery and removal at every reset pin, which give the reset release
 result, are checked by the sign-off timing. The design is flat, so no timing

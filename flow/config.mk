@@ -217,6 +217,18 @@ export ECO_CLOCK_SLEW      = 0.2
 # kept only if it ends clean and gains
 export ECO_HOLD_ROUND      = 1
 export ECO_ANTENNA_PASSES  = 3
+# Drivers over their load limit after the repair stage (six on route-40)
+# are sized up by at most this many drive steps, and their nets routed
+# again, kept only if routing ends clean and fewer are over.
+export MEND_LOAD_STEPS     = 3
+# Reset pins that miss recovery at the slow corner are driven from the net
+# into their tree over repeaters of their own (two on route-40), kept only if
+# routing ends clean and each gains recovery with removal met.
+export MEND_RESET_ROUND    = 1
+# Minimum hole area of each metal in um2, by the design rules m1.7 to m5.7
+# as the sign-off DRC deck states them. The technology LEF gives the router
+# the met1 and met2 values only.
+export MIN_HOLE_AREAS      = met1:0.14 met2:0.14 met3:0.2 met4:0.2 met5:0.14
 export ANTENNA_SPLIT_BUFFER = sky130_fd_sc_hd__buf_8
 export MAX_WIRE_LENGTH     = 800
 export DIODE_CELL          = sky130_fd_sc_hd__diode_2
