@@ -16,50 +16,55 @@ MHz, clk_a at 120 MHz and clk_b at 60 MHz, all mutually asynchronous, in the
 func mode, and all three at 25 MHz in the shift mode. It is one flat hardened
 block on sky130hd with ten 512x32 SRAMs, in an L of 4,122.52 x 1,893.12 um
 (bounding box 7.804 mm2, L die 6.445 mm2). The figures below are from
-run route-40, built by ``make signoff`` from a clean checkout of commit
-9a40b80 into an empty build folder, and from its sign-off run signoff-06.
+run route-43, built by ``make signoff`` from a clean checkout of commit
+1b68f7e into an empty build folder, and from its sign-off run signoff-07;
+release 1.0 carries the same layout.
 
-The block is not signed off. Sign-off gave SIGNOFF FAIL, with 23 checks
-passed, among them LVS, routing, antenna, IR drop (0.077%, 1.39 mV at
-377.9 mW), crossings, equivalence, the testbench and the netlist runs. Hold
-and removal are met in both modes at every corner, setup in the shift mode,
-and the clock checks once the pending rows were brought to route-40. What
-is open is listed in section 4.
+The block is not signed off. Sign-off gave SIGNOFF OPEN, with 25 checks
+passed, among them DRC, LVS, routing, antenna, IR drop (0.077%, 1.39 mV at
+377.9 mW), the clock checks, crossings, equivalence, the testbench and the
+netlist runs, and with slack, electrical and goals open on the misses that
+section 4 lists. Hold, recovery and removal are met in both modes at every
+corner, and setup in the shift mode and at tt_025C_1v80 and
+ff_n40C_1v95.
 
 2 Reset Recovery, Removal and Release
 =====================================
 
-Removal is met on every asynchronous reset and set pin in both modes at all
-three corners, and recovery everywhere but at two pins in the func mode at
-the slow corner: ``rd_valid`` of the fast crossings of channels 0 and 2, by
-0.607 ns. The following table gives the worst slack of each, from
-signoff-06.
+Recovery and removal are met on every asynchronous reset and set pin in
+both modes at all three corners. The following table gives the worst slack
+of each, from signoff-07.
 
 ===============  ===============  ===============  ===============
 Mode, check      ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
 ===============  ===============  ===============  ===============
-func recovery    -0.607 ns (2)    +4.055 ns        +5.531 ns
+func recovery    +0.650 ns        +4.051 ns        +5.529 ns
 func removal     +0.203 ns        +0.102 ns        +0.056 ns
 shift recovery   +39.858 ns       +39.902 ns       +39.917 ns
 ===============  ===============  ===============  ===============
+
+Two reset pins, ``rd_valid`` of the fast crossings of channels 0 and 2,
+missed recovery by 0.607 ns on route-40, reached through about twenty tree
+buffers by way of the centroid of their tree's loads. The last repair stage
+drives them from the net into their tree over repeaters of their own
+(specification 6.4).
 
 In the shift mode ``test_mode`` holds every synchronized reset inactive, so
 only the reset ports' own synchronizer stages are timed there, and removal
 has no path.
 
-``make reset-release`` (``scripts/reset_release.tcl``) times, on route-40 at
+``make reset-release`` (``scripts/reset_release.tcl``) times, on route-43 at
 ss_100C_1v60 with the max-rule extraction, the latest arrival of the release
 edge of each domain's synchronized reset at each reset pin, counted from the
 synchronizer's clock pin, and fails where one reaches the domain's period.
-The following table gives its result: the release of clk_a and clk_b reaches
-the whole domain within one cycle, and that of clk_fab misses by 0.116 ns at
-two pins, the same two as the recovery miss.
+The following table gives its result: the release of each domain reaches
+the whole domain within one cycle.
 
 =========  ==========  ===========  ===========  ===========
 Domain     Reset pins  Latest (ns)  Period (ns)  Margin (ns)
 =========  ==========  ===========  ===========  ===========
-clk_fab    2,570       10.116       10.000       -0.116
-clk_a      553         7.278        8.333        1.055
+clk_fab    2,570       8.498        10.000       1.502
+clk_a      553         7.285        8.333        1.048
 clk_b      295         5.170        16.667       11.497
 =========  ==========  ===========  ===========  ===========
 
@@ -97,22 +102,20 @@ stop_order_fab    clk_fab stopped with the fast crossings full,   --        --  
 4 Open Items
 ============
 
-The following misses of signoff-06 and of the project's own checks remain,
+The following misses of signoff-07 and of the project's own checks remain,
 each with its entry in ``signoff/pending`` where sign-off judges it.
 
-* Setup at ss_100C_1v60: -3.236 ns on 193 endpoints, worst from the compare
+* Setup at ss_100C_1v60: -3.237 ns on 200 endpoints, worst from the compare
   stage's match register through the hold block's walk term back to the
-  compare stage (clk_fab); clk_a misses by 0.136 ns at 10 ends and the
-  crossings' bound by 0.151 ns at 8. The block does not meet 100 and 120 MHz
+  compare stage (clk_fab); clk_a misses by 0.135 ns at 10 ends and the
+  crossings' bound by 0.161 ns at 8. The block does not meet 100 and 120 MHz
   at the slow corner. It meets setup at tt_025C_1v80 and ff_n40C_1v95
-  (+2.041 ns and +2.853 ns).
-* Recovery at ss_100C_1v60: -0.607 ns at ``rd_valid`` of two fast
-  crossings, whose clk_fab release arrives 0.116 ns after the cycle.
-* Slew and load: 1,172 pins over 0.5 ns and 6 over their load limit at
+  (+2.039 ns and +2.853 ns).
+* Slew and load: 1,170 pins over 0.5 ns at ss_100C_1v60 (159 at
+  tt_025C_1v80, 28 at ff_n40C_1v95) and 2 over their load limit at
   ss_100C_1v60.
-* Clock trees: insertion delay of clk_fab 4.572 ns (cap 4.5) and clk_a
-  4.595 ns (cap 4.0), skew of clk_fab 0.643 ns (limit 0.6), and one SRAM
+* Clock trees: insertion delay of clk_fab 4.567 ns (cap 4.5) and clk_a
+  4.595 ns (cap 4.0), skew of clk_fab 0.638 ns (limit 0.6), and one SRAM
   clock pin at 191 ps of slew at tt_025C_1v80 by the project's script,
   which sign-off's clock check passes. clk_b meets its limits.
-* DRC: one met4 hole under its minimum area (m4.7) inside one net's wires.
 * Die area 7.804 mm2 against 7.49 mm2, utilization 43.5% against 55%.

@@ -13,11 +13,11 @@ Amberjack-RMU Integration Notes
 The RMU is delivered as one hardened block, ``rmu``, on sky130hd with three
 channels (``NUM_CHANNELS`` = 3), so it serves three core pairs, and ten ``sky130_sram_2kbyte_1rw1r_32x512_8``
 macros inside it. Its outline is an L, the bounding box less its top-right
-part. As routed in runs route-28 to route-40, the box is 4,122.52 by
+part. As routed in runs route-28 to route-43, the box is 4,122.52 by
 1,893.12 um with a notch of 1,886.46 by 720.80 um above the point (2,236.06,
 1,172.32), and the L covers 6.445 mm2. The figures below are those of
-route-40 and its sign-off run signoff-06, and the hand-off views were built
-from route-40. The ports and registers are
+route-43 and its sign-off run signoff-07 (release 1.0), and the hand-off
+views were built from route-43. The ports and registers are
 specified in the Amberjack-RMU Interface and the design in the
 Amberjack-RMU Specification. The measured results of the delivered layout,
 and what is still open, are in the hand-off note (``doc/handoff.rst``).
@@ -43,7 +43,7 @@ cover the jitter of each source. clk_fab must keep a duty cycle between 40%
 and 60%, because the SRAMs give their read data after its falling edge. The
 block's Liberty views (``make handoff``) carry the insertion delay of its
 trees in their arcs, 3.93 to 4.57 ns on clk_fab, 4.11 to 4.60 ns on clk_a
-and 3.57 to 3.86 ns on clk_b at ss_100C_1v60 on route-40, over the caps of
+and 3.58 to 3.85 ns on clk_b at ss_100C_1v60 on route-43, over the caps of
 the table on clk_fab and clk_a. Port timing counts from the mean clock arrival
 at the port registers, as given in the specification, section 7.3.
 
@@ -232,6 +232,6 @@ pass over the block, and the LEF blocks every layer over the L.
 The static IR drop limit is 3% of the supply on each rail, counted from the
 block's met5 pins, with each SRAM taken at 10 mW (estimate). The block used
 0.077% of it (1.39 mV on VDD and VSS) at 377.9 mW of the sustained
-workload in signoff-06 (route-40), fed over all 69 met5 pin shapes of each supply as
+workload in signoff-07 (route-43), fed over all 69 met5 pin shapes of each supply as
 ideal sources. The chip's own drop to those pins adds to it and must be
 budgeted at the chip level.

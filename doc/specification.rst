@@ -672,7 +672,7 @@ L die 6.445 mm2 (core 6.383 mm2). The macros take 2.845 mm2, so the rows
 offer 3.537 mm2, and utilization is 1.435 mm2 / 3.537 mm2 = 40.6% after
 placement in run route-22, 1.527 mm2 / 3.537 mm2 = 43.2% routed in
 route-29, 1.537 mm2 / 3.537 mm2 = 43.5% routed in route-34 and 1.538 mm2 /
-3.537 mm2 = 43.5% routed in route-40. ``runs/place_outline.rst`` gives the
+3.537 mm2 = 43.5% routed in route-40 and route-43. ``runs/place_outline.rst`` gives the
 outlines that were tried within the bound. The narrowest, 4,032.36 x 1,852.32 um
 (7.469 mm2), placed with global routing short by 2,573 tracks, but detailed
 routing either stalled between 1,268 and 14,376 violations or, in route-16,
@@ -680,7 +680,7 @@ left 11 shorts that the router could not mend. The widths above took the
 trial route at placement to 146 tracks of overflow, and detailed routing
 converged to a few hundred violations, but neither route-21 nor route-22
 ended clean. With repair buffers kept where repair put them and met5 open to
-signals, route-28, route-29 and route-33 to route-40 routed clean in this box
+signals, route-28, route-29, route-33 to route-40 and route-43 routed clean in this box
 (``runs/route_fences.rst``).
 The following table gives why the goal of 55% is not reached.
 
@@ -907,6 +907,18 @@ its buffers down and put small slew buffers between its stages (recovery
 -3.07 ns in signoff-02). As kept, the release reaches every reset pin of its
 domain within one cycle, with recovery and removal met at every corner
 (route-12).
+
+Each node of such a tree stands at the centroid of the sinks below it, so a
+sink far from the rest of its tree is reached by way of the tree's centre.
+On route-40 the rd_valid registers of two fast crossings, 0.4 mm and 1.9 mm
+from where their tree begins, were reached through about twenty buffers by
+way of the centroid of its 57 loads, 1.8 mm west, and missed recovery by
+0.607 ns (signoff-06). The last repair stage (section 6.5) therefore drives
+each reset pin that misses recovery at the slow corner from the net into its
+tree, over buf_12 repeaters of its own every 300 um on an L from that net's
+driver, and removes the tree buffers that are left without a load. The
+round is kept only if routing ends clean and each pin gains recovery with
+removal met at every corner.
 
 6.5 Routing
 -----------

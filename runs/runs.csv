@@ -76,3 +76,10 @@ route-37,2026-12-25,4f49dca,2012452,routed (walk flag; hold borders kept); stopp
 route-38,2026-12-25,6f27474,1d766de,final (make signoff from an empty build; sign-off stopped after slack and electrical),-3.688,-0.034,4.105,-146.1,0.007,234,0,6.4447,43.4
 route-39,2026-12-25,uncommitted,1d766de,final (route-35's placement with a clock slew aim of 0.15 ns),-3.233,-0.124,4.117,-101.5,0.060,209,0,6.4447,43.5
 route-40,2026-12-25,9a40b80,1d766de,final (make signoff from an empty build),-3.233,-0.124,4.117,-101.5,0.060,209,0,6.4447,43.5
+mend-01,2026-12-26,uncommitted,1d766de,last repair stage on route-40's routed design (registers sized too; stopped in routing),-,-,-,-,-,-,-,6.4447,-
+mend-02,2026-12-26,uncommitted,1d766de,last repair stage on route-40's routed design (holes only),-3.208,-0.111,4.117,-99.2,0.060,-,0,6.4447,-
+mend-03,2026-12-26,uncommitted,1d766de,last repair stage on route-40's routed design (load round and holes),-3.208,-,-,-,0.060,-,0,6.4447,-
+mend-04,2026-12-26,8cd6518,1d766de,last repair stage on route-40's routed design (load and reset rounds and holes),-3.215,-0.111,4.117,-102.2,0.060,-,0,6.4447,-
+route-41,2026-12-26,b9f57e4,1d766de,make signoff from an empty build; stopped in the stage after routing by a command meant for another run,-,-,-,-,-,-,-,6.4447,-
+route-42,2026-12-26,uncommitted,1d766de,make signoff in a scratch copy with mend-03's stage; stopped in routing,-,-,-,-,-,-,-,6.4447,-
+route-43,2026-12-26,1b68f7e,1d766de,final (make signoff from an empty build),-3.240,-0.123,4.117,-104.8,0.060,209,0,6.4447,43.5
