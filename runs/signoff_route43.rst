@@ -118,3 +118,8 @@ remade the stages up to routing at that thread count (the stamps hold the
 command's thread count) and was stopped in the stage after routing; the
 repair, final and sign-off folders of route-43 were not touched, and the
 picture and hand-off views were made from them.
+
+``make handoff HANDOFF_RUN=route-43`` on the same build folder then built
+every view from route-43's final files and passed all nine read-backs; the
+block read as a black box gives clk_fab to ``axi_awvalid`` 5.784 ns at
+ss_100C_1v60, of which 3.818 ns is the block's clock tree.
