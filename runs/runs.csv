@@ -83,3 +83,4 @@ mend-04,2026-12-26,8cd6518,1d766de,last repair stage on route-40's routed design
 route-41,2026-12-26,b9f57e4,1d766de,make signoff from an empty build; stopped in the stage after routing by a command meant for another run,-,-,-,-,-,-,-,6.4447,-
 route-42,2026-12-26,uncommitted,1d766de,make signoff in a scratch copy with mend-03's stage; stopped in routing,-,-,-,-,-,-,-,6.4447,-
 route-43,2026-12-26,1b68f7e,1d766de,final (make signoff from an empty build),-3.240,-0.123,4.117,-104.8,0.060,209,0,6.4447,43.5
+route-44,2026-12-26,ddd8b25,1d766de,final (release run of release 1.0: make signoff from an empty build),-3.240,-0.123,4.117,-104.8,0.060,209,0,6.4447,43.5
