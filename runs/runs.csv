@@ -84,3 +84,6 @@ route-41,2026-12-26,b9f57e4,1d766de,make signoff from an empty build; stopped in
 route-42,2026-12-26,uncommitted,1d766de,make signoff in a scratch copy with mend-03's stage; stopped in routing,-,-,-,-,-,-,-,6.4447,-
 route-43,2026-12-26,1b68f7e,1d766de,final (make signoff from an empty build),-3.240,-0.123,4.117,-104.8,0.060,209,0,6.4447,43.5
 route-44,2026-12-26,ddd8b25,1d766de,final (release run of release 1.0: make signoff from an empty build),-3.240,-0.123,4.117,-104.8,0.060,209,0,6.4447,43.5
+mend-05,2026-12-26,uncommitted,1d766de,last repair stage with a slew round without a room check on route-44's routed design; stopped in routing (577 nets routed again),-,-,-,-,-,-,-,6.4447,-
+mend-06,2026-12-26,ea4de2c,1d766de,last repair stage with a slew round sizing in the row's room on route-44's routed design; stopped in routing (189 nets routed again),-,-,-,-,-,-,-,6.4447,-
+route-45,2026-12-26,15c723e,1d766de,route-44's tree step routed with a 30% slew and 20% load margin on the global routes; detailed route stopped,-,-,-,-,-,214,-,6.4447,-
