@@ -56,7 +56,8 @@
   "bench": {
     "top": "rmu_tb",
     "files": [
-      "tb/rmu_tb.sv"
+      "tb/rmu_tb.sv",
+      "checks/rmu_pipeline_checks.sv"
     ],
     "inc": [],
     "data": [

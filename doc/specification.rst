@@ -343,20 +343,26 @@ Cycle  Stage
        held write of its interval
 1      partner data from the SRAM or the bypass registered
 2      compare, verdict, V and failed flag registered
-3      release arbiter selects the channel and issues the hold read on
-       port 1, verdict trace and fault port registered
-4      hold data registered
-5      write taken into the AW and W output registers
+3      release arbiter selects the channel, hold read address registered,
+       verdict trace and fault port registered
+4      hold read on port 1
+5      hold data registered
+6      write taken into the AW and W output registers
 =====  =================================================================
 
-``axi_awvalid`` and ``axi_wvalid`` thus rise at the sixth edge after E. The
-ring takes the second record at the first of these edges, the one that ends
-cycle 0, so the latency from the record entering its ring to AWVALID is five
-cycles, against the limit of 8. The testbench measures this latency at the
-ports, as the cycle of the interval's first AW handshake less the cycle of
-its verdict on the trace, plus 3. The trace verdict is registered at the
-fourth edge after E, and both events are seen one edge after they rise. The
-workload run gave ``release_latency_cycles`` 5.
+``axi_awvalid`` and ``axi_wvalid`` thus rise at the seventh edge after E.
+The ring takes the second record at the first of these edges, the one that
+ends cycle 0, so the latency from the record entering its ring to AWVALID is
+six cycles, against the limit of 8. The testbench measures this latency at
+the ports, as the cycle of the interval's first AW handshake less the cycle
+of its verdict on the trace, plus 3. The trace verdict is registered at the
+fourth edge after E, and both events are seen one edge after they rise.
+
+Cycle 4 was added after the RTL freeze. In signoff-07 the selection of
+cycle 3 drove the hold SRAMs' read address over 2 mm of wire in the same
+cycle, and the registered address moves that wire into a cycle of its own
+(section 6.2). The selection itself is unchanged and still reads the failed
+flags, so the blocking rule below holds as before.
 
 A verdict is a match when both records agree and the number is V + 1, and a
 match sets V. A mismatch sets the channel's failed flag in the edge that
@@ -365,7 +371,10 @@ cycles 0 to 2 is cancelled (no ring write, mark, verdict or V update), and the
 release arbiter does not select the channel. The flag is loaded by the same
 edge as the verdict, so release of the channel is blocked from the cycle in
 which its compare registers. Writes already selected before that edge belong
-to earlier matched intervals and complete.
+to earlier matched intervals and complete through cycles 4 to 6, which only
+carry a selection already made. An assertion in
+``checks/rmu_pipeline_checks.sv`` holds that no channel is selected in a
+cycle in which its failed flag is set, and every testbench run carries it.
 
 The ``fab_fault`` port is driven from a copy of the failed flags registered
 one cycle later, next to its pin. Driven from the flags themselves, the port
@@ -393,16 +402,35 @@ boundary is kept in a register, looked up one entry ahead with the cycle's
 mark writes forwarded, so the walk never waits on the lookup. An assertion in
 ``rmu_hold`` holds that register to the mark it copies.
 
+The walk term, matched count nonzero or a match arriving, is formed from two
+registers. The hold block keeps "count nonzero" in a flag of its own, loaded
+from the count's next value, and an assertion holds the flag to the count.
+The compare stage ORs the flag with its own match register when it waits for
+the walk to stop before a capture (section 3.6). In signoff-07 the capture
+waited on the count itself, formed 2.1 mm away from the compare stage by the
+hold pointers, and that loop was the worst path (-3.237 ns).
+
 A channel may release while its failed flag is clear and either its release
 pointer differs from the boundary or a walk is under way, in which case the
 entry at the boundary belongs to a matched interval. Writes of a channel leave
 in order, and writes of different channels are chosen by round robin. An
 interval without held writes sets no mark and is not counted.
 
+A selected write's entry address is registered in the hold block, and the
+SRAMs read it in the next cycle. The release pointer moves at the selection,
+so the credit that ``rel_seq`` returns counts the write as left from then on.
+
 The released writes pass a four-entry output queue and a two-entry skid in
 front of the AW and W output registers. A write is taken only while the skid
 has room, which is known from registers, so ``axi_awready`` and
-``axi_wready`` reach only the output registers and the skid. Each released
+``axi_wready`` reach only the output registers and the skid. The arbiter
+selects only while fewer than four writes are selected and not yet taken,
+counting the skid, so at most five writes are out of the partitions and not
+yet accepted on AW, one of them in the output registers. A write is counted
+from its selection to its take, three cycles at full rate, so one write a
+cycle is kept. The queue slot of a write taken in the last cycle is free
+again, and a write read from the hold buffer always finds a free slot, which
+an assertion in ``checks/rmu_pipeline_checks.sv`` holds. Each released
 write is one single-beat INCR burst with AW and W loaded together,
 ``axi_awid`` set to the channel and ``axi_awcache`` captured with the write.
 A write counts as outstanding from its take in cycle 5 to the cycle after its

@@ -341,7 +341,7 @@ module rmu
   logic [N-1:0]          drop;
   logic [N-1:0]          failed;
   logic [N-1:0]          ring_busy;
-  logic [N-1:0]          walk_busy;
+  logic [N-1:0]          walk_pending;
 
   logic                  hold_valid;
   logic [2:0]            hold_channel;
@@ -429,7 +429,7 @@ module rmu
     .pair_partner      (pair_partner),
     .pair_has_writes   (pair_has_writes),
     .ring_busy         (ring_busy),
-    .walk_busy         (walk_busy),
+    .walk_pending      (walk_pending),
     .fast_rd_valid     (fast_rd_valid),
     .check_rd_valid    (check_rd_valid),
     .epoch             (epoch),
@@ -485,7 +485,7 @@ module rmu
     .rel_seq         (rel_seq),
     .restart_wseq    (restart_wseq),
     .held            (held),
-    .walk_busy       (walk_busy)
+    .walk_pending    (walk_pending)
   );
 
   rmu_release #(

@@ -23,7 +23,7 @@ module rmu_compare
 
   // Pipeline and crossing activity
   input  logic [NUM_CHANNELS-1:0]             ring_busy,
-  input  logic [NUM_CHANNELS-1:0]             walk_busy,
+  input  logic [NUM_CHANNELS-1:0]             walk_pending,
   input  logic [NUM_CHANNELS-1:0]             fast_rd_valid,
   input  logic [NUM_CHANNELS-1:0]             check_rd_valid,
 
@@ -165,6 +165,17 @@ module rmu_compare
 
   assign match_valid   = match_writes_q;
   assign match_channel = judged_channel_q;
+
+  // The boundary walks while the hold block has matches to pass or one
+  // arrives. The first term is a register of the hold block, so the capture
+  // below does not wait on the hold pointers.
+  logic [N-1:0] walk_busy;
+
+  always_comb begin
+    for (int c = 0; c < N; c++) begin
+      walk_busy[c] = walk_pending[c] | (match_writes_q & (judged_channel_q == 3'(c)));
+    end
+  end
 
   // ==========================================================================
   // Rollback sequencing

@@ -37,7 +37,7 @@ module rmu_hold
   output logic [NUM_CHANNELS*SEQ_BITS-1:0]  rel_seq,
   output logic [NUM_CHANNELS*SEQ_BITS-1:0]  restart_wseq,
   output logic [NUM_CHANNELS*SEQ_BITS-1:0]  held,
-  output logic [NUM_CHANNELS-1:0]           walk_busy
+  output logic [NUM_CHANNELS-1:0]           walk_pending
 );
 
   localparam int unsigned N       = NUM_CHANNELS;
@@ -71,6 +71,7 @@ module rmu_hold
   seq_t         release_seq_q    [N];
   logic [8:0]   release_entry_q  [N];
   logic [8:0]   matched_q        [N];
+  logic [N-1:0] matched_any_q;
   logic [511:0] last_q;
   logic [N-1:0] boundary_last_q;
 
@@ -89,7 +90,7 @@ module rmu_hold
       end_select[c]     = end_valid & end_has_writes & (end_channel == 3'(c));
       match_select[c]   = match_valid & (match_channel == 3'(c));
       release_select[c] = release_valid & (release_channel == 3'(c));
-      walk_step[c]      = (matched_q[c] != '0) | match_select[c];
+      walk_step[c]      = matched_any_q[c] | match_select[c];
       walk_last[c]      = boundary_last_q[c];
     end
   end
@@ -145,6 +146,7 @@ module rmu_hold
         release_entry_q[c]  <= entry_base(c);
         matched_q[c]        <= '0;
       end
+      matched_any_q <= '0;
     end else begin
       for (int c = 0; c < N; c++) begin
         if (drop[c]) begin
@@ -163,9 +165,18 @@ module rmu_hold
         // Both neighbours are formed from the register, and the late mark
         // lookup only selects one
         case ({match_select[c], walk_step[c] & walk_last[c]})
-          2'b10:   matched_q[c] <= matched_q[c] + 9'd1;
-          2'b01:   matched_q[c] <= matched_q[c] - 9'd1;
-          default: matched_q[c] <= matched_q[c];
+          2'b10: begin
+            matched_q[c]     <= matched_q[c] + 9'd1;
+            matched_any_q[c] <= 1'b1;
+          end
+          2'b01: begin
+            matched_q[c]     <= matched_q[c] - 9'd1;
+            matched_any_q[c] <= matched_q[c] != 9'd1;
+          end
+          default: begin
+            matched_q[c]     <= matched_q[c];
+            matched_any_q[c] <= matched_any_q[c];
+          end
         endcase
 
         if (release_select[c]) begin
@@ -200,7 +211,7 @@ module rmu_hold
     for (int c = 0; c < N; c++) begin
       release_ready[c] = ~failed[c]
                        & ((release_seq_q[c] != boundary_seq_q[c]) | walk_step[c]);
-      walk_busy[c]     = walk_step[c];
+      walk_pending[c]  = matched_any_q[c];
       rel_seq[c*SEQ_BITS +: SEQ_BITS]      = release_seq_q[c];
       restart_wseq[c*SEQ_BITS +: SEQ_BITS] = boundary_seq_q[c];
       held[c*SEQ_BITS +: SEQ_BITS]         = write_seq_q[c] - release_seq_q[c];
@@ -213,6 +224,8 @@ module rmu_hold
 
   logic [8:0] write_address;
   logic [8:0] read_address;
+  logic [8:0] read_address_q;
+  logic       read_enable_q;
 
   always_comb begin
     write_address = '0;
@@ -227,14 +240,30 @@ module rmu_hold
     end
   end
 
+  // The read of a selected write leaves from registers, so the selection and
+  // the wire to the SRAMs fall in different cycles
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_enable_q <= 1'b0;
+    end else begin
+      read_enable_q <= release_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_valid) begin
+      read_address_q <= read_address;
+    end
+  end
+
   for (genvar w = 0; w < 4; w++) begin : g_bank
     rmu_sram u_bank (
       .clk     (clk),
       .wr_en   (hold_valid),
       .wr_addr (write_address),
       .wr_data (hold_entry[w*32 +: 32]),
-      .rd_en   (release_valid),
-      .rd_addr (read_address),
+      .rd_en   (read_enable_q),
+      .rd_addr (read_address_q),
       .rd_data (read_data[w*32 +: 32])
     );
   end
@@ -245,6 +274,7 @@ module rmu_hold
 
   for (genvar c = 0; c < N; c++) begin : g_mark_check
     assert property (@(posedge clk) disable iff (!rst_n) boundary_last_q[c] == last_q[boundary_entry_q[c]]);
+    assert property (@(posedge clk) disable iff (!rst_n) matched_any_q[c] == (matched_q[c] != '0));
   end
 
 endmodule

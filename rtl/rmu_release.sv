@@ -57,10 +57,9 @@ module rmu_release #(
   // Release arbiter
   // ==========================================================================
 
-  // pending counts writes read from the hold buffer and not yet popped from
-  // the queue. Together with the skid it is kept at or below the queue
-  // depth, so a stalled output never loses one and no more writes are out of
-  // the partition than before the skid.
+  // pending counts writes selected and not yet taken. Together with the skid
+  // it is kept at or below the queue depth, so a stalled output never loses
+  // one and no more writes are out of the partition than before the skid.
   logic [2:0]   pending_q;
   logic [1:0]   skid_count_q;
   logic [N-1:0] request;
@@ -116,8 +115,12 @@ module rmu_release #(
   // Hold read pipeline
   // ==========================================================================
 
+  // The hold block registers the read address of a selected write, so the
+  // SRAM reads it one cycle after the selection.
   logic        read_valid_q;
   logic [2:0]  read_channel_q;
+  logic        fetch_valid_q;
+  logic [2:0]  fetch_channel_q;
   logic        data_valid_q;
   logic [2:0]  data_channel_q;
   logic [106:0] data_q;
@@ -125,17 +128,20 @@ module rmu_release #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_valid_q <= 1'b0;
-      data_valid_q <= 1'b0;
+      read_valid_q  <= 1'b0;
+      fetch_valid_q <= 1'b0;
+      data_valid_q  <= 1'b0;
     end else begin
-      read_valid_q <= release_valid;
-      data_valid_q <= read_valid_q;
+      read_valid_q  <= release_valid;
+      fetch_valid_q <= read_valid_q;
+      data_valid_q  <= fetch_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_channel_q <= release_channel;
-    data_channel_q <= read_channel_q;
+    read_channel_q  <= release_channel;
+    fetch_channel_q <= read_channel_q;
+    data_channel_q  <= fetch_channel_q;
   end
 
   // SRAM read data lands late in the cycle, so it is registered raw
@@ -203,7 +209,7 @@ module rmu_release #(
       end
       queue_head_q  <= queue_front;
       queue_count_q <= queue_count_q + {2'd0, data_valid_q} - {2'd0, taken_q};
-      pending_q     <= pending_q + {2'd0, release_valid} - {2'd0, taken_q};
+      pending_q     <= pending_q + {2'd0, release_valid} - {2'd0, take};
     end
   end
 
