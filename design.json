@@ -13,6 +13,9 @@
     "rtl/rmu_check_cdc.sv",
     "rtl/rmu_ring.sv",
     "rtl/rmu_compare.sv",
+    "rtl/rmu_release_select_checks.sv",
+    "rtl/rmu_release_queue_checks.sv",
+    "rtl/rmu_capture_checks.sv",
     "rtl/rmu_hold.sv",
     "rtl/rmu_release.sv",
     "rtl/rmu_regs.sv",
@@ -56,8 +59,7 @@
   "bench": {
     "top": "rmu_tb",
     "files": [
-      "tb/rmu_tb.sv",
-      "checks/rmu_pipeline_checks.sv"
+      "tb/rmu_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -301,9 +301,12 @@ number. Any other pair is a mismatch.
 
 A mismatch sets the channel's failed flag in the cycle its compare registers.
 From that cycle every record of the channel already in the pipeline is
-cancelled and the channel releases no write until its rollback has completed.
-Verified writes that were still held are kept and are released after the
-rollback.
+cancelled and no further write of the channel is chosen for release until its
+rollback has completed. Writes chosen before that cycle belong to verified
+intervals and still leave: their AWVALID can rise up to three cycles after
+the mismatch at full rate, and later while AW or W is stalled, with at most
+five writes out of the hold buffer and not yet accepted. Verified writes that
+were still held are kept and are released after the rollback.
 
 3.5 Rollback
 ------------
@@ -456,7 +459,8 @@ Stopped        Port state
 =============  ============================================================
 clk_a          fast_ready 0. A rollback request waits until restart.
 clk_b          chk_ready 0. A rollback request waits until restart.
-clk_fab        No record, verdict or release. AW and W that were valid
+clk_fab        No record, verdict or new release. Writes already chosen
+               for release (at most five) reach AW and W, and AW and W
                complete their handshakes before the gate closes, and
                axi_bready is then 0. Every AHB transfer gets an ERROR
                response while stop_fab_ack is high; between the request's

@@ -42,7 +42,7 @@ Cells                           84,952 at the first synthesis, 90,747 in      sy
                                 the latest netlist (commit f26bd43)
 Held writes in and out          1000 and 1000 per 1,000 clk_fab cycles        testbench, workload
 Verdicts                        500 per 1,000 clk_fab cycles                  testbench, workload
-Release latency                 5 cycles, limit 8                             testbench, workload
+Release latency                 6 cycles, limit 8                             testbench, workload
 Outstanding AXI4 writes         32                                            --
 Outline                         L, box 4,591.72 x 2,067.20 um, 7.119 mm2      route-04
 Utilization                     35.5% (route-04), goal 55%                    routed layout
@@ -373,7 +373,7 @@ edge as the verdict, so release of the channel is blocked from the cycle in
 which its compare registers. Writes already selected before that edge belong
 to earlier matched intervals and complete through cycles 4 to 6, which only
 carry a selection already made. An assertion in
-``checks/rmu_pipeline_checks.sv`` holds that no channel is selected in a
+``rtl/rmu_release_select_checks.sv`` holds that no channel is selected in a
 cycle in which its failed flag is set, and every testbench run carries it.
 
 The ``fab_fault`` port is driven from a copy of the failed flags registered
@@ -419,6 +419,11 @@ interval without held writes sets no mark and is not counted.
 A selected write's entry address is registered in the hold block, and the
 SRAMs read it in the next cycle. The release pointer moves at the selection,
 so the credit that ``rel_seq`` returns counts the write as left from then on.
+The entry is read two edges after it is freed, and it cannot be written
+again sooner than the credit takes to cross to clk_a and a new held write to
+cross back, about nine clk_fab cycles. The pipeline model
+(``model/rmu_pipeline.m``) frees the entry at the data register and has no
+read address stage, so it does not check this margin.
 
 The released writes pass a four-entry output queue and a two-entry skid in
 front of the AW and W output registers. A write is taken only while the skid
@@ -430,10 +435,10 @@ yet accepted on AW, one of them in the output registers. A write is counted
 from its selection to its take, three cycles at full rate, so one write a
 cycle is kept. The queue slot of a write taken in the last cycle is free
 again, and a write read from the hold buffer always finds a free slot, which
-an assertion in ``checks/rmu_pipeline_checks.sv`` holds. Each released
+an assertion in ``rtl/rmu_release_queue_checks.sv`` holds. Each released
 write is one single-beat INCR burst with AW and W loaded together,
 ``axi_awid`` set to the channel and ``axi_awcache`` captured with the write.
-A write counts as outstanding from its take in cycle 5 to the cycle after its
+A write counts as outstanding from its take in cycle 6 to the cycle after its
 registered B response. With the B latency L counted in clk_fab cycles from the
 AW handshake to the B handshake, a slot is held for L + 2 cycles after the
 take. A write is taken only while fewer than 32 slots are held, so one write a

@@ -277,4 +277,23 @@ module rmu_hold
     assert property (@(posedge clk) disable iff (!rst_n) matched_any_q[c] == (matched_q[c] != '0));
   end
 
+  rmu_capture_checks #(
+    .N (N)
+  ) u_capture_checks (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .drop      (drop),
+    .walk_step (walk_step)
+  );
+
+  rmu_release_select_checks #(
+    .N (N)
+  ) u_select_checks (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .failed          (failed),
+    .release_valid   (release_valid),
+    .release_channel (release_channel)
+  );
+
 endmodule

@@ -363,4 +363,18 @@ module rmu_release #(
 
   assign idle = quiet & ~bready_q & ~response_q & ~accepted_q;
 
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  rmu_release_queue_checks #(
+    .DEPTH (QUEUE_DEPTH)
+  ) u_queue_checks (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .data_valid_q  (data_valid_q),
+    .taken_q       (taken_q),
+    .queue_count_q (queue_count_q)
+  );
+
 endmodule
