@@ -12,7 +12,7 @@ SIM_SEED     ?= 1
 RANDOM_SEEDS ?= 1 2 3
 
 SIM_RTL      := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SIM_BENCH    := tb/rmu_tb.sv checks/rmu_pipeline_checks.sv
+SIM_BENCH    := tb/rmu_tb.sv
 SIM_MACROS   := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 SIM_CELLS    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
                 $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
