@@ -1,6 +1,6 @@
 # ============================================================================
 # route.tcl
-# Global routing, repair, antennas and detailed routing
+# Detailed routing and repair on the routed wires
 # ============================================================================
 
 set_thread_count $::env(NUM_CORES)
@@ -41,35 +41,6 @@ if {[llength $reset_nets] == 0} {
   error "route: no reset tree net"
 }
 hook_net_layers $::env(RESET_TREE_LAYERS) $reset_nets
-
-# ----------------------------------------------------------------------------
-# Global routing and repair
-# ----------------------------------------------------------------------------
-# Some overflow stays at the mouth of the compare gap under the rings; the
-# detailed router is left to clear it, and its markers are counted.
-file mkdir $::env(RESULTS_DIR)
-global_route -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt -verbose -allow_congestion
-
-# Setup repair here resized some 13,000 cells and overflowed the compare gap,
-# so setup is left to the repair on the routed design.
-# Long wires are cut too: past a millimetre or so their side area broke the
-# antenna rule beyond what diodes could mend.
-estimate_parasitics -global_routing
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
-if {$::env(ROUTE_REPAIR_SETUP)} {
-  repair_timing -setup
-}
-repair_timing -hold -hold_margin $::env(CORNER_HOLD_MARGIN)
-source [file join [file dirname [info script]] port_buffers.tcl]
-legalize
-check_placement -verbose
-global_route -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt -verbose -allow_congestion
-
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-repair_antennas_by_diode
-check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Detailed routing
