@@ -31,7 +31,7 @@ RTL_FILES    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 SDC_FILES    := $(wildcard constraints/*.sdc)
 LEF_FILES     = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
-.PHONY: picture-final ci signoff synth floorplan place cts route eco mend metal-holes-selftest final flow-gate flow-gate-selftest early check-floorplan check-floorplan-selftest \
+.PHONY: picture-final ci signoff synth floorplan place cts grt route eco mend metal-holes-selftest final flow-gate flow-gate-selftest early check-floorplan check-floorplan-selftest \
         picture utilization FORCE
 .DEFAULT_GOAL := place
 
@@ -134,7 +134,20 @@ $(BUILD)/cts/$(DESIGN_NAME).odb: $(BUILD)/cts/inputs.sha
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-ROUTE_INPUTS = $(BUILD)/cts/$(DESIGN_NAME).odb flow/route.tcl flow/fences.tcl flow/antennas.tcl $(LAYOUT_HOOKS) flow/rc.tcl flow/port_buffers.tcl flow/timing_report.tcl \
+GRT_INPUTS = $(BUILD)/cts/$(DESIGN_NAME).odb flow/global_route.tcl flow/fences.tcl flow/antennas.tcl $(LAYOUT_HOOKS) flow/rc.tcl flow/port_buffers.tcl \
+             flow/timing_report.tcl flow/config.mk $(SLOW_LIB_FILES) $(SDC_FILE) $(SDC_FILES) $(CORNER_INPUTS)
+
+grt: $(BUILD)/grt/$(DESIGN_NAME).odb
+
+$(BUILD)/grt/inputs.sha: $(GRT_INPUTS) FORCE
+	$(call stamp,$(GRT_INPUTS),$(PNR))
+
+$(BUILD)/grt/$(DESIGN_NAME).odb: $(BUILD)/grt/inputs.sha
+	RESULTS_DIR=$(BUILD)/grt ODB_FILE=$(BUILD)/cts/$(DESIGN_NAME).odb \
+	  TRUNK_NETS_FILE=$(BUILD)/cts/trunk_nets.txt \
+	  $(PNR) flow/global_route.tcl 2>&1 | tee $(BUILD)/grt/grt.log
+
+ROUTE_INPUTS = $(BUILD)/grt/$(DESIGN_NAME).odb flow/route.tcl flow/fences.tcl flow/antennas.tcl $(LAYOUT_HOOKS) flow/rc.tcl flow/timing_report.tcl \
                flow/config.mk $(SLOW_LIB_FILES) $(SDC_FILE) $(SDC_FILES) $(CORNER_INPUTS)
 
 route: $(BUILD)/route/$(DESIGN_NAME).odb
@@ -143,7 +156,7 @@ $(BUILD)/route/inputs.sha: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(ROUTE_INPUTS),$(PNR))
 
 $(BUILD)/route/$(DESIGN_NAME).odb: $(BUILD)/route/inputs.sha
-	RESULTS_DIR=$(BUILD)/route ODB_FILE=$(BUILD)/cts/$(DESIGN_NAME).odb \
+	RESULTS_DIR=$(BUILD)/route ODB_FILE=$(BUILD)/grt/$(DESIGN_NAME).odb \
 	  TRUNK_NETS_FILE=$(BUILD)/cts/trunk_nets.txt \
 	  $(PNR) flow/route.tcl 2>&1 | tee $(BUILD)/route/route.log
 
@@ -297,7 +310,8 @@ flow-gate-selftest:
 	@$(FLOW_GATE) $(GATE_GOOD) > /dev/null || { echo "good case rejected"; exit 1; }
 	@status=0; \
 	for case in "checks|bad_antennas.rpt|FAIL antennas" "checks|bad_missing.rpt|ERROR no unrouted count" \
-	            "drc|bad_drc.rpt|FAIL router DRC markers" "drc|bad_spacing.rpt|FAIL router DRC markers: 1" \
+	            "drc|bad_drc.rpt|FAIL router DRC markers" "drc|bad_spacing.rpt|FAIL router DRC markers: 3" \
+	            "drc|bad_touch.rpt|FAIL router DRC markers: 1" \
 	            "setup|bad_setup.rpt|FAIL unconstrained endpoints" \
 	            "log|bad_log.txt|FAIL constraint matches nothing" "pending|bad_pending|FAIL pending row" \
 	            "timing_func_ss_100C_1v60.rpt|bad_timing.rpt|FAIL setup slack" \
