@@ -12,7 +12,8 @@ cases through the requirements and the plan by reading, with nothing
 simulated or laid out. DR-12 to DR-15 were found later, during the work on
 the RTL, synthesis and placement. DR-16 to DR-18 were found after the RTL freeze, by
 working cases through the interface by reading. Section 2 gives the review of the two changes to
-the architecture that the RTL made. Run names refer to the testbench runs of
+the architecture that the RTL made, and section 3 that of the fabric pipeline
+after release 1.0 (DR-19 to DR-29). Run names refer to the testbench runs of
 specification section 9.2 and to the placement runs of runs/runs.csv, and
 their records are in runs/.
 
@@ -319,7 +320,139 @@ plan's valid bits and matched count. No fault was found.
        ``autoclose``, ``reset_a``, ``reset_min`` and ``reset_pipeline``, with
        the assertion in ``rmu_hold`` on the boundary mark.
 
-3 Budgets That Closed
+3 Review of the Fabric Pipeline
+===============================
+
+After release 1.0 the compare stage's walk term became a register of the
+hold block, the hold read address gained a register of its own, and the
+clk_fab decision logic was placed in one region (specification 3.4, 3.5 and
+6.2). The changed plan, the RTL and the interface were given to a reviewer
+who had no part in the change, with the requirements and the earlier
+findings. The reviewer worked the cases below by reading, ran the testbench
+in the simulator, ran copies of the RTL with one rule broken, and built a
+small stand-alone bench of ``rmu_release`` to count the queue, skid and
+pending writes over stalls of 20, 50 and 80% at B latencies up to 100
+cycles. That bench is not kept in the repository. Findings DR-19 to DR-29
+follow, with what was done about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-19
+     - Walk flag against the count: the count falls from 1 to 0 in the edge
+       in which a new match arrives; a capture while a match waits in
+       ``match_writes_q`` and the flag is 0, and the reverse; RESTART during
+       a walk.
+     - none
+     - No fault found. The flag equals "count nonzero" from reset on, so
+       the compare stage's walk term equals the one it replaced.
+     - The assertion in ``rmu_hold`` that holds the flag to the count, in
+       every testbench run.
+   * - DR-20
+     - The compare stage's own match term decides a capture only when a
+       RESTART write is taken in the edge in which a match of an interval
+       with held writes registers. Without the term the captured write
+       pointer lies in front of the matched writes, and the rerun overwrites
+       writes that were just made releasable. A copy of the RTL without the
+       term passes every testbench run, because the testbench writes RESTART
+       only while traffic is quiet.
+     - medium
+     - The RTL keeps the term. ``rmu_capture_checks`` holds that no capture
+       falls in a cycle in which the boundary walks.
+     - The assertion, seen to fail in six runs on a copy whose capture
+       ignores the walk. The case itself is not reached by any run: open,
+       a directed RESTART during live traffic is needed.
+   * - DR-21
+     - An AW and W stall with the queue and skid filling, counted cycle by
+       cycle: a write counted from its selection to its take holds the
+       pending count at 3 at full rate, so one write a cycle is kept.
+       Counted down one cycle later, as before the change, the rate falls
+       to 800 per 1000 cycles.
+     - none
+     - No fault found. At most five writes are out of the partitions and not
+       yet accepted, so the testbench's bound of P + 1 + 5 still holds.
+     - ``backpressure``, ``workload`` (``hold_out_permille`` 1000), and the
+       reviewer's stand-alone bench.
+   * - DR-22
+     - The queue fills to its limit only when a take waits on 32 outstanding
+       writes with an empty skid. The testbench's B latency is at most 24
+       cycles, so that is never reached, and a copy whose arbiter may select
+       one write too many passes every run.
+     - low
+     - ``rmu_release_queue_checks`` holds that a hold read always finds a
+       slot.
+     - The assertion, seen to fail in ``backpressure`` on a copy whose
+       arbiter ignores the pending count, and in the reviewer's bench at a
+       B latency of 80. A run at a B latency of 40 to 60 cycles is open.
+   * - DR-23
+     - A mismatch registered at edge X with writes of the channel selected at
+       X - 1 and X - 2.
+     - none
+     - No fault found. Those writes belong to matched intervals and leave,
+       the last raising AWVALID at edge X + 3.
+     - ``rmu_release_select_checks`` (no selection of a failed channel),
+       seen to fail in ``reset_a`` and ``reset_pipeline`` on a copy whose
+       selection ignores the failed flag.
+   * - DR-24
+     - The interface said that a channel releases no write from the
+       mismatch cycle, and that a stopped clk_fab does no release, while
+       writes already chosen still reach AW.
+     - medium
+     - Interface 3.4 and 5 now give the window: up to three cycles at full
+       rate, at most five writes under backpressure.
+     - Text only.
+   * - DR-25
+     - Text left behind by the added stage: the take in cycle 5, the
+       measured latency, the old compare region, and the pipeline model,
+       which frees the hold entry at the data register and has no read
+       address stage.
+     - low
+     - Specification 3.4 and 3.5 updated, 6.2 describes the fabric region.
+       The specification states what the pipeline model leaves out. The
+       model itself is unchanged.
+     - Text only. The model was not run again.
+   * - DR-26
+     - A hold entry is freed two edges before it is read.
+     - none
+     - No fault found. A rewrite needs the credit to reach clk_a and a new
+       held write to come back, about nine clk_fab cycles. The margin is
+       stated in specification 3.5.
+     - Reading only.
+   * - DR-27
+     - ``take`` now feeds ``pending_q`` without a register, and
+       ``pending_q`` and ``skid_count_q`` feed the arbiter. If the arbiter is
+       placed in the fabric region and the queue by the AXI edge, the path
+       crosses between regions.
+     - low
+     - Named in the placed and routed timing reports (``runs/``).
+     - The global-route timing of the chosen floorplan.
+   * - DR-28
+     - The assertions were first bound into the design from a file of the
+       testbench. Sign-off refuses a testbench that reaches inside the
+       design, the extra runs did not carry the file, and netlist runs drop
+       the binds.
+     - medium
+     - The assertions are checker modules that the RTL instantiates.
+     - Sign-off's design and bench checks.
+   * - DR-29
+     - A clock stop and a clk_fab reset with a read in the new stage.
+     - none
+     - No fault found. A write in the new stage counts as pending, so the
+       clock gate cannot close on it, and reset clears every valid flag of
+       the release pipeline.
+     - ``clock_stop``, ``stop_order_fab``, ``reset_fab``, ``reset_min`` and
+       ``reset_pipeline``.
+
+The reviewer did not check the protocol models, the netlist runs, the
+layout or the channel counts other than 3.
+
+4 Budgets That Closed
 =====================
 
 The port budgets, the clk_a reset release (2.8 ns of margin in the 8.333 ns

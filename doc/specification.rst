@@ -689,54 +689,46 @@ of 4.60 and 5.44 um included).
 =================  ==================================================  ========
 Dimension          Sum                                                 Value
 =================  ==================================================  ========
-box width          fast band 480 + fast column 683.10 + compare gap    4,122.52
-                   240 + checker column 683.10 + crossing area 400 +
+box width          fast band 520 + fast column 683.10 + ring channel   4,092.62
+                   130 + checker column 683.10 + fabric area 440 +
                    two hold SRAMs and their 60 um gap 1,426.20 +
                    release strip 200
 box height         corridor 310 + three ring SRAMs and two 130 um      1,893.12
                    gaps (on the 6.9 um grid) + top margin 50
-west leg width     up to the checker column + channel 140              2,236.06
-lower leg height   two hold SRAMs and their 60 um gap + strips of      1,172.32
-                   130 um to the south edge and to the notch
+west leg width     up to the checker column + channel 140              2,166.14
+lower leg height   two hold SRAMs and their 60 um gap + strips of      1,253.92
+                   170 um to the south edge and to the notch
 =================  ==================================================  ========
 
-The box is 4,122.52 x 1,893.12 um (7.804 mm2), 4.2% over the bound, and the
-L die 6.445 mm2 (core 6.383 mm2). The macros take 2.845 mm2, so the rows
-offer 3.537 mm2, and utilization is 1.435 mm2 / 3.537 mm2 = 40.6% after
-placement in run route-22, 1.527 mm2 / 3.537 mm2 = 43.2% routed in
-route-29, 1.537 mm2 / 3.537 mm2 = 43.5% routed in route-34 and 1.538 mm2 /
-3.537 mm2 = 43.5% routed in route-40 and route-43. ``runs/place_outline.rst`` gives the
-outlines that were tried within the bound. The narrowest, 4,032.36 x 1,852.32 um
-(7.469 mm2), placed with global routing short by 2,573 tracks, but detailed
-routing either stalled between 1,268 and 14,376 violations or, in route-16,
-left 11 shorts that the router could not mend. The widths above took the
-trial route at placement to 146 tracks of overflow, and detailed routing
-converged to a few hundred violations, but neither route-21 nor route-22
-ended clean. With repair buffers kept where repair put them and met5 open to
-signals, route-28, route-29, route-33 to route-40 and route-43 routed clean in this box
-(``runs/route_fences.rst``).
-The following table gives why the goal of 55% is not reached.
+The box is 4,092.62 x 1,893.12 um (7.748 mm2), 3.4% over the bound, and the
+L die 6.516 mm2. Release 1.0 had a box of 4,122.52 x 1,893.12 um (7.804
+mm2), with a 240 um compare gap between the ring columns and a 400 um
+crossing area, and 43.5% utilization routed (route-43).
+``runs/place_outline.rst`` gives the outlines that were tried within the
+bound before release 1.0, and ``runs/place_fabric.rst`` those of the fabric
+region. The following table gives why the goal of 55% is not reached.
 
 =====================  ==========================================================
 Limit                  Cause
 =====================  ==========================================================
-west leg >= 2,236 um   The fast band, two unrotated ring columns of 683 um, the
-                       compare gap and the channel beside the checker column.
-                       Narrower gaps overflowed global routing (place-24 to
-                       place-30) or did not route in detail.
-lower leg >= 1,172 um  Two hold SRAM rows of 416.54 um with strips on both
+west leg >= 2,166 um   The fast band, two unrotated ring columns of 683 um, the
+                       ring channel and the channel beside the checker column.
+                       A fast band of 480 um left no room to legalize the
+                       repair on the global routes (grt-02).
+lower leg >= 1,254 um  Two hold SRAM rows of 416.54 um with strips on both
                        long sides, where their read data and the buses to the
-                       east edge run. Strips of 30 um overflowed by 20,899
+                       east edge run. Strips of 130 um overflowed at their
+                       west ends (grt-07), and strips of 30 um by 20,899
                        tracks (place-24).
-notch                  At most (4,123 - 2,236) x (1,893 - 1,172) = 1.36 mm2
+notch                  At most (4,093 - 2,166) x (1,893 - 1,254) = 1.23 mm2
 =====================  ==========================================================
 
-At 55% the 1.435 mm2 of placed cells would need a core of 5.45 mm2, which
-within this box means a notch of about 2.4 mm2, and within the bound of
-7.49 mm2 one of about 2.0 mm2; the legs above leave room for neither. The
-cell area is 47% more than synthesis gives (0.976 mm2): timing-driven
-placement adds 37% as buffers and larger cells for the slew and load limits
-on the long wires between the legs.
+The lower leg may grow toward the notch without moving the bounding box,
+so the hold strips were widened there. At 55% the placed cells would need a
+notch of about 2.0 mm2 within the bound of 7.49 mm2, and the legs above
+leave room for none that large. The cell area is about 47% more than
+synthesis gives: timing-driven placement and repair add buffers and larger
+cells for the slew and load limits on the wires between the legs.
 
 6.2 Bands and macro groups
 --------------------------
@@ -747,62 +739,85 @@ following table.
 =============================  ============  ==============================================
 Region                         Size          Place
 =============================  ============  ==============================================
-fast band                      480 um        along the west edge, with one fence a channel
-                                             (400 um wide) beside that channel's pins
+fast band                      520 um        along the west edge, with one fence a channel
+                                             (420 um wide) beside that channel's pins
 corridor under the rings       310 um        west leg, below the ring columns, with the
                                              checker band along the south edge; its top
-                                             100 um is kept free in global placement
-compare gap                    240 um        between the ring columns, with the compare
-                                             region in its lower 900 um
+                                             50 um is kept free in global placement
+ring channel                   130 um        between the ring columns, facing both read
+                                             ports, kept free in global placement
 channel east of the rings      140 um        between the checker column and the notch edge
-crossing area                  400 um        between the checker column and the hold block
+fabric area                    440 um        between the checker column and the hold block
 release strip                  200 um        between the hold block and the east edge
 ring, hold spacing             130, 60 um    between SRAMs of a column and of the hold block
-hold strips                    130 um        south and north of the hold block
+hold strips                    170 um        south and north of the hold block
 =============================  ============  ==============================================
+
+The logic that forms each clk_fab cycle's decision is held in one placement
+region, the fabric region: the compare stage, the ring pipeline, the hold
+block's pointers, walk, boundary and marks, the release arbiter's registers,
+every clk_fab register of the six crossings, and the checker crossings' FIFO
+words. It covers the fabric area up to the clock and reset controller and
+the strip of the corridor from the fast column to the hold block, 0.45 mm2
+in all, and its members took 0.27 mm2 (61%) after repair on the global
+routes of grt-10. The hold SRAMs' write ports and the mouth of the ring
+channel face it. Release 1.0 held only the compare stage in a region of the
+compare gap, and placement spread the ring stage and the hold pointers over
+2.1 mm, so that the compare stage's capture waited on a term formed 2.1 mm
+east (signoff-07). The region's shape was chosen among the trials of
+``runs/place_fabric.rst``. On the global routes a U round the checker
+column (grt-04) spread the ring stage over both arms and missed clk_fab by
+3.09 ns, against 0.69 ns for the region beside the checker column (grt-09).
+At placement a compare gap of 400 um holding the region (place-41) missed by
+2.12 ns, against 0.46 ns beside the checker column (place-47).
 
 Each fast fence holds the intake of its channel and the clk_a registers of the
 channel's crossings other than the FIFO words (the synchronizers and the
-registers that decode them). Left free, those registers were placed by the
-clk_fab logic in the lower leg, 2 mm from the intake that reads them. The
-FIFO words stay outside the fences, because with them inside every entry bit
-left the band on its own wire and the band's edge overflowed.
+registers that decode them). The fast FIFO words stay outside the fences,
+because with them inside every entry bit left the band on its own wire and
+the band's edge overflowed. The checker FIFO words are written on clk_b,
+whose paths have over 2 ns to spare, so they join the fabric region beside
+their read multiplexer, which missed clk_fab by 0.8 ns from the checker band
+(grt-09).
 
 The six ring SRAMs form two columns of three that hang from the top of the
-west leg, the fast ring next to the fast band and the checker ring beyond the
-compare gap. The checker column is mirrored (MY), so that the read port of
-both columns faces the gap: port 1's address pins lie on one short edge, and
-in R0 the checker column turned them to the notch, whose mouth then
-overflowed (place-28). The ring pipeline itself is left free, because it
-serves both rings and the hold buffer: held in the gap with the compare stage
-it took global routing from 2,331 to 17,525 tracks of overflow (place-31). The
-hold block is two by two next to the release strip, with its lower row in MX
-and its upper row in R0, so the write ports of all four meet in the middle
-channel, whose west mouth faces the crossings. The read data leave at the
-outer long edges. The SRAMs are placed as the following table shows
-(lower-left corners in um).
+west leg, the fast ring next to the fast band and the checker ring beside it
+across the ring channel. The checker column is mirrored (MY), so that the
+read port of both columns faces the channel: port 1's address pins lie on one
+short edge. Turned to the fabric area in R0, the checker column's top SRAM
+faced the notch channel as well, and global routing overflowed by 4,031
+tracks against 1,087 (grt-06, grt-07). The hold block is two by two next to
+the release strip, with its lower row in MX and its upper row in R0, so the
+write ports of all four meet in the middle channel, whose west mouth faces
+the fabric area. The read data leave at the outer long edges. The SRAMs are
+placed as the following table shows (lower-left corners in um).
 
 ==========================  ======  ========  ========
 Instance                    Orient  x         y
 ==========================  ======  ========  ========
-u_ring.g_ring[0].u_fast     R0      484.84    315.66
-u_ring.g_ring[1].u_fast     R0      484.84    867.66
-u_ring.g_ring[2].u_fast     R0      484.84    1419.66
-u_ring.g_ring[0].u_check    MY      1408.06   315.66
-u_ring.g_ring[1].u_check    MY      1408.06   867.66
-u_ring.g_ring[2].u_check    MY      1408.06   1419.66
-u_hold.g_bank[0].u_bank     MX      2491.36   136.26
-u_hold.g_bank[1].u_bank     MX      3234.72   136.26
-u_hold.g_bank[2].u_bank     R0      2491.36   619.26
-u_hold.g_bank[3].u_bank     R0      3234.72   619.26
+u_ring.g_ring[0].u_fast     R0      524.86    315.66
+u_ring.g_ring[1].u_fast     R0      524.86    867.66
+u_ring.g_ring[2].u_fast     R0      524.86    1419.66
+u_ring.g_ring[0].u_check    MY      1338.14   315.66
+u_ring.g_ring[1].u_check    MY      1338.14   867.66
+u_ring.g_ring[2].u_check    MY      1338.14   1419.66
+u_hold.g_bank[0].u_bank     MX      2461.46   177.66
+u_hold.g_bank[1].u_bank     MX      3204.82   177.66
+u_hold.g_bank[2].u_bank     R0      2461.46   660.66
+u_hold.g_bank[3].u_bank     R0      3204.82   660.66
 ==========================  ======  ========  ========
 
 Soft blockages keep global placement out of the gaps between SRAMs, and a
-routing obstruction covers the notch on every layer. The clock and reset
-controller is held in a 150 um square below the horizontal notch edge, next
-to the inner corner. Every SRAM read-data pin drives a buffer placed at the
-pin (``flow/sram_buffers.tcl``), so that the pin's own load stays within its
-27.56 fF limit whatever the distance to the registers it feeds.
+routing obstruction covers the notch on every layer. It stands off each
+notch edge by the spacing that the layer's rules ask next to a wide shape
+(0.17 um on li1, 0.28 um on met1 and met2, 0.4 um on met3 and met4 and 1.6
+um on met5), so the pins on the notch edges keep their spacing to it and no
+wire fits between. At 0.1 um each of the 30 pins there gave the router a
+marker (60 on route-43). The clock and reset controller is held in a 150 um
+square below the horizontal notch edge, next to the inner corner. Every SRAM
+read-data pin drives a buffer placed at the pin (``flow/sram_buffers.tcl``),
+so that the pin's own load stays within its 27.56 fF limit whatever the
+distance to the registers it feeds.
 
 6.3 Pins
 --------
@@ -1121,6 +1136,71 @@ selected and registered in cycle 1, and V + 1 is kept in a register per
 channel, so place-22 meets every placed target. The worst clk_a path ends at
 the clock gate enable of the stop logic, not in a fold tree. Routing, the
 clock trees and hold at the fast corner have not been run.
+
+7.7 Wire estimates
+------------------
+
+The wire estimates of the layout steps take their resistance and
+capacitance per micron from values fitted to the slow corner's extraction
+of route-44, the release run of release 1.0 (its layout equals route-43).
+For every routed net, ``scripts/rc_lengths.tcl`` measures the drawn length
+on each layer and the cuts on each cut layer in the final database, and
+``scripts/rc_fit.py`` fits by least squares over the nets the total
+capacitance of the net in the SPEF of the kit's max rules to the sum of
+c(layer) times length, and the sum of its resistors to the sum of r(layer)
+times length plus the cuts at the extraction's resistance per cut. Signal
+nets (154,460) and clock nets (1,543, of signal type CLOCK or reaching a
+clock pin) are fitted apart. li1 carries no routed wire and keeps the
+platform's value. The fitted table is in ``flow/rc.tcl``, and the method
+and all figures are in ``runs/rc_fit.rst``.
+
+=======  ==================  ==================  ==================  ===================
+Layer    r signal (ohm/um)   r clock (ohm/um)    c signal (fF/um)    c clock (fF/um)
+=======  ==================  ==================  ==================  ===================
+met1     1.6465              1.6250              0.2117              0.2000
+met2     1.6347              1.6092              0.2138              0.2328
+met3     0.2207              0.2276              0.2453              0.2082
+met4     0.2275              0.2277              0.2341              0.1774
+met5     0.0216              0.0204              0.2156              0.2920
+=======  ==================  ==================  ==================  ===================
+
+The layer values of ``set_layer_rc`` are the signal fit's. The placement
+estimate takes the values mixed by each class's share of routed length:
+0.9864 ohm/um and 0.2243 fF/um for signal wires, 0.8788 ohm/um and 0.2156
+fF/um for clock wires. Cuts keep the extraction's resistance: 9.3 ohm on
+mcon, 4.5 on via, 3.41 on via2 and via3, 0.38 on via4; fitted free they came
+out within 0.3 ohm of these. Resistance follows length to 1% of its RMS;
+capacitance to 17%. The median net lies 16% over its length's value, from
+the part of a short net that does not grow with length.
+
+Estimate against extraction on route-44 at ss_100C_1v60 (session rcfit-01):
+setup of the 100 worst ends, each path taken through the same start and end,
+and slew at the 863 pins of sign-off's slew report that the session's
+extraction also reads over 0.5 ns. Ratios are estimate over extraction.
+
+============================  ========  ===============  ==============  ==========
+Estimate                      WNS (ns)  Data-path delay  Slew ratio,     Of 863
+                                        ratio, mean      mean            over 0.5 ns
+============================  ========  ===============  ==============  ==========
+Extraction                    -3.240    1                1               863
+Placement, platform values    -1.477    0.878            0.372           49
+Placement, fitted values      -2.895    0.979            0.453           69
+Global route, platform        -3.703    1.005            0.567           172
+values
+Global route, fitted values   -6.119    1.162            0.723           253
+Global route with the rules   -3.577    1.006            0.567           152
+(platform values)
+Global route with the rules   -3.590    1.006            0.568           153
+(fitted values)
+============================  ========  ===============  ==============  ==========
+
+The placement stage uses the fitted values. The tree step and routing set
+the extraction rules after them and estimate from the rules, which read the
+global routes closer than values fitted to drawn length: a global route
+counts a gcell more per wire, so those values read short nets high and the
+delay 16% slow. Every estimate reads the slew at these pins under the
+extraction (0.45 of it at placement, 0.57 on global routes), mostly from
+detours that the estimates do not see.
 
 8 Power
 =======
