@@ -389,7 +389,12 @@ follow, with what was done about each.
        slot.
      - The assertion, seen to fail in ``backpressure`` on a copy whose
        arbiter ignores the pending count, and in the reviewer's bench at a
-       B latency of 80. A run at a B latency of 40 to 60 cycles is open.
+       B latency of 80. The unit testbench of ``rmu_release``
+       (``verif/rmu_release_tb.sv``, ``make unit-release``) runs B latencies
+       of 1 to 100 cycles with the queue full and AW and W empty for 22,639
+       cycles of seed 1, and fails on a copy whose arbiter ignores the
+       pending count and on one that allows 33 outstanding writes, which the
+       system testbench passes.
    * - DR-23
      - A mismatch registered at edge X with writes of the channel selected at
        X - 1 and X - 2.

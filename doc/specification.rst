@@ -38,13 +38,13 @@ Channels                        ``NUM_CHANNELS`` = 3 (P = R = 170),           fi
 Clocks                          clk_fab 100 MHz, clk_a 120 MHz, clk_b 60      --
                                 MHz, mutually asynchronous
 Memories                        10 x ``sky130_sram_2kbyte_1rw1r_32x512_8``    --
-Cells                           84,952 at the first synthesis, 90,747 in      synthesis
-                                the latest netlist (commit f26bd43)
+Cells                           84,952 at the first synthesis, 90,459 in      synthesis
+                                the latest netlist (commit 8192b7b)
 Held writes in and out          1000 and 1000 per 1,000 clk_fab cycles        testbench, workload
 Verdicts                        500 per 1,000 clk_fab cycles                  testbench, workload
 Release latency                 6 cycles, limit 8                             testbench, workload
 Outstanding AXI4 writes         32                                            --
-Outline                         L, box 4,591.72 x 2,067.20 um, 7.119 mm2      route-04
+Outline                         L, box 4,092.62 x 1,893.12 um, 7.748 mm2      floorplan
 Utilization                     35.5% (route-04), goal 55%                    routed layout
 ==============================  ============================================  ====================
 
@@ -97,8 +97,8 @@ RTL and script at each value are given below.
 
 Three channels give P = R = floor(512 / 3) = 170, which leaves two slots of
 each 512-entry SRAM group unused. The timing changes made to the RTL since then
-have brought the latest netlist at three channels (commit f26bd43) to 90,747
-cells. No per-module count of that netlist is recorded.
+have brought the latest netlist at three channels (commit 8192b7b) to 90,459
+cells and 17,340 registers. No per-module count of that netlist is recorded.
 
 SRAMs, clock gates and synchronizers are reached only through the wrappers
 ``rmu_sram``, ``rmu_clock_gate``, ``rmu_sync`` and ``rmu_reset_sync``.
@@ -911,6 +911,35 @@ the pads of the balance and the routed wires take up. Run cts-04 measured
 5.36, 4.91 and 3.64 ns on trial routes, so the designed trunk is not the
 flow's tree (``runs/clock_trunk.rst``).
 
+On the fabric floorplan the roots stay at the inner corner (2,166, 1,254 um),
+where the clock pins are, and the farthest sink of each domain lies as the
+following table gives, in Manhattan distance. A stage of the tree's upper
+levels takes 0.35 to 0.55 ns at ss_100C_1v60 (clkbuf_16 or clkbuf_8 on up to
+1 mm of met4 and met5, 0.2 pF), and a leaf about 0.35 ns. The count assumes
+one stage for each millimetre up to the last 0.5 mm, three local levels and
+the leaf, after the port's driving cell (0.19 ns) and the root gate (0.5 ns).
+
+==========  ================================  ========  ========  ==========  =====
+Domain      Farthest sinks                    Distance  Stages    Insertion   Cap
+                                                        (long,    estimate
+                                                        local,    (ns)
+                                                        leaf)
+==========  ================================  ========  ========  ==========  =====
+clk_fab     AXI output registers by the       3.2 mm    3, 3, 1   3.1 to 4.3  4.5
+            south-east corner
+clk_a       fast band, south-west corner      3.4 mm    3, 3, 1   3.1 to 4.3  4.0
+clk_b       checker band, west end            2.9 mm    3, 3, 1   3.1 to 4.3  4.0
+==========  ================================  ========  ========  ==========  =====
+
+The fast band lies at the far side of the west leg from the clock pins, so
+clk_a meets its cap of 4.0 ns only with stages nearer 0.35 ns than 0.55 ns,
+and the estimate leaves clk_fab and clk_b little room. The tree builder's trees on the fabric
+floorplan have 10 to 12 levels on clk_fab with leaf clusters of 30 (cts-19),
+close to the seven stages above plus the levels that balance the dense region
+against the far sinks. With clusters of 24 it built 18 to 26 levels and 5.5 to
+6.1 ns of latency on the same placement, and no skew bound or wire setting
+changed that (``runs/place_fabric.rst``).
+
 The leaf cluster follows from the 150 ps limit at tt_025C_1v80 with nominal
 RC. A clkbuf_16 leaf gives a 0.123 ns edge at 0.105 pF and 0.409 ns at 0.402
 pF, so with 15 ps kept for the leaf wire it may drive 0.115 pF. A sink with
@@ -1134,8 +1163,39 @@ stage, which selected the partner from the bypass or the SRAM, compared the
 record and updated V and the failed flag in one cycle. The partner is now
 selected and registered in cycle 1, and V + 1 is kept in a register per
 channel, so place-22 meets every placed target. The worst clk_a path ends at
-the clock gate enable of the stop logic, not in a fold tree. Routing, the
-clock trees and hold at the fast corner have not been run.
+the clock gate enable of the stop logic, not in a fold tree.
+
+These placed figures were read with the platform's wire values, which on
+route-44 read setup 1.8 ns better than the extraction (section 7.7). From
+place-38 on, placement uses the fitted values, and a floorplan is judged on
+the global routes, whose estimate by the max rules read 1.006 of the
+extracted delay. The following table gives the floorplan of release 1.0 and
+that of the fabric region on the same estimate (``runs/place_fabric.rst``).
+
+=====================  =====================  ===============  ===============
+Floorplan              Run                    clk_fab (ns)     Overflow
+                                                               (tracks)
+=====================  =====================  ===============  ===============
+release 1.0            route-44, global       -3.577           209
+                       routes of the routed
+                       layout
+fabric region, 7.748   grt-12                 -0.951           1,408
+mm2
+fabric region, 7.483   grt-14                 -0.522           1,629
+mm2
+=====================  =====================  ===============  ===============
+
+Most signals between regions leave a register and reach one through a gate
+or two: the hold SRAMs' addresses and data, the match and failed flags into
+the register block's counters, and the Gray counts to the intakes. Three
+kinds do not. The crossings' read multiplexers take a register, the
+multiplexer and a long wire into the head register. The release arbiter
+reads the skid count of the AXI side and drives the hold pointers in the same
+cycle. A RESTART write from the register block passes the rollback
+sequencer's state logic before the failed flags. At the fitted values a
+millimetre of met4 or met5 with a repeater takes about 0.5 ns at
+ss_100C_1v60 (section 6.4), so the 2.4 mm from the fabric region to the
+south-east corner fits in a cycle with room for a few levels of logic.
 
 7.7 Wire estimates
 ------------------
@@ -1419,7 +1479,31 @@ of channel 0 where the bench counted 23 requests. That run passes on the RTL
 and bench both before and after these changes, and its cause was not found.
 
 The release rule is also held by the assertion in ``rmu_hold`` on the
-boundary mark (section 3.5).
+boundary mark (section 3.5), and the release pipeline by the checker modules
+of section 3.4 and 3.5 (``rmu_capture_checks``, ``rmu_release_select_checks``,
+``rmu_release_queue_checks``).
+
+The system testbench returns B responses within 24 cycles, so the 32
+outstanding writes never bind there. A unit testbench of ``rmu_release``
+(``verif/rmu_release_tb.sv``, ``make unit-release``) stands in for the hold
+buffer and checks every selected write on AW and W once and in order, at most
+five writes selected and not yet accepted, at most 32 outstanding, the
+rate of one write a cycle up to a B latency of 29, the error events and
+bready around a stop. It runs B latencies of 1 to 100 cycles with AW and W
+stalled up to 80% of cycles, at seeds 1 to 3, with the assertions live. Its
+figures at seed 1 are given below.
+
+==========================  ==============
+Figure                      Seed 1
+==========================  ==============
+writes                      36,467
+cycles                      101,198
+rate at B latency 4 and 29  1000 per 1000
+rate at B latency 30        969 per 1000
+rate at B latency 100       309 per 1000
+most writes in flight       5
+most writes outstanding     32
+==========================  ==============
 
 9.3 Protocol models
 -------------------
