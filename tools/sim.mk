@@ -183,3 +183,51 @@ sim-channels-selftest: $(SIM_DIR)/poppy.f
 	else \
 	  echo "rejected  vectors for P 170 at N 2: $$(grep -m1 'written for N 2' $(SIM_DIR)/channels-selftest/n2/autoclose.log)"; \
 	fi
+
+# ============================================================================
+# Unit testbench of the release block, in Verilator with assertions and Poppy
+# ============================================================================
+
+# Only the release files of the design list are read, because the others
+# need the cell models. UNIT_RELEASE_RTL_DIR points the run at a changed copy.
+UNIT_RELEASE_RTL_DIR ?= rtl
+UNIT_RELEASE_DIR     ?= $(SIM_DIR)/unit-release
+UNIT_RELEASE_SEEDS   ?= 1 2 3
+UNIT_RELEASE_RTL     := $(patsubst rtl/%,$(UNIT_RELEASE_RTL_DIR)/%, \
+                          $(filter rtl/rmu_release_queue_checks.sv rtl/rmu_release.sv,$(SIM_RTL)))
+UNIT_RELEASE_SOURCES := $(UNIT_RELEASE_RTL) verif/rmu_release_tb.sv
+UNIT_RELEASE_BINARY  := $(UNIT_RELEASE_DIR)/verilator/Vrmu_release_tb
+
+$(UNIT_RELEASE_BINARY): $(UNIT_RELEASE_SOURCES)
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module rmu_release_tb -j $(SIM_JOBS) --threads 1 \
+	  --Mdir $(@D) -o Vrmu_release_tb $(UNIT_RELEASE_SOURCES)
+
+$(UNIT_RELEASE_DIR)/poppy.f: $(UNIT_RELEASE_SOURCES)
+	@mkdir -p $(@D)
+	@printf "%s\n" $(UNIT_RELEASE_SOURCES) > $@
+
+# The error limit is raised so that the bench reaches its summary line.
+# Verilator then exits 0 after an error, so its log is searched as well.
+.PHONY: unit-release
+unit-release: $(UNIT_RELEASE_BINARY) $(UNIT_RELEASE_DIR)/poppy.f
+	@status=0; \
+	for seed in $(UNIT_RELEASE_SEEDS); do \
+	  log=$(UNIT_RELEASE_DIR)/verilator-$$seed.log; rc=0; \
+	  $(UNIT_RELEASE_BINARY) +verilator+seed+$$seed +verilator+error+limit+1000000 > $$log 2>&1 || rc=$$?; \
+	  result=$$(grep -E '^BENCH' $$log | tail -n 1); \
+	  echo "verilator seed $$seed: $${result:-no bench result}, exit $$rc"; \
+	  if [ $$rc -ne 0 ] || [ "$$result" != "BENCH PASS" ] || grep -q '%Error' $$log; then \
+	    status=1; grep -E '%Error' $$log | head -n 3 | sed 's/^/  /'; \
+	  fi; \
+	  log=$(UNIT_RELEASE_DIR)/poppy-$$seed.log; rc=0; \
+	  $(POPPY) sim -f $(UNIT_RELEASE_DIR)/poppy.f --top rmu_release_tb --seed $$seed \
+	    --cache $(UNIT_RELEASE_DIR)/poppy-cache > $$log 2>&1 || rc=$$?; \
+	  result=$$(grep -E '^BENCH' $$log | tail -n 1); \
+	  echo "poppy seed $$seed: $${result:-no bench result}, exit $$rc"; \
+	  if [ $$rc -ne 0 ] || [ "$$result" != "BENCH PASS" ]; then \
+	    status=1; grep -E '^ERROR' $$log | head -n 3 | sed 's/^/  /'; \
+	  fi; \
+	done; \
+	exit $$status
