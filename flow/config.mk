@@ -78,11 +78,15 @@ export HOLD_MACROS         = *u_hold*
 export CLKRST_INSTANCES    = u_clkrst*
 export COMPARE_INSTANCES   = u_compare*
 # Fabric region: the logic of a clk_fab cycle's decision. The release
-# arbiter is known by its registers; its logic follows them.
-export FABRIC_INSTANCES    = u_compare* u_ring* u_hold* u_release.above_q* u_release.pending_q*
+# arbiter is known by its registers; its logic follows them. The checker
+# FIFO words may join it (FABRIC_CHECK_WORDS = 1); with them and the pending
+# count in the region the global routes overflowed by 1,054 tracks against
+# 816 (grt-11, grt-09).
+export FABRIC_INSTANCES    = u_compare* u_ring* u_hold* u_release.above_q*
 export FABRIC_CLOCK        = clk_fab
 export CHECK_CDC_INSTANCES = g_channel*u_check_cdc*
 export CHECK_CLOCK         = clk_b
+export FABRIC_CHECK_WORDS  = 0
 export FAST_INTAKE_INSTANCES = g_channel*u_fast_intake*
 export FAST_CLOCK          = clk_a
 export FAST_CDC_INSTANCES  = g_channel*u_fast_cdc*
@@ -181,11 +185,14 @@ export CTS_MAX_SKEW        = 0.4
 # stage read clk_fab -3.233 ns against -3.688 ns.
 export CTS_MAX_SLEW        = 0.15
 export CTS_BUF_DISTANCE    = 1500
-# On the fabric floorplan clusters of 24 gave clk_fab trees of 18 to 26
+# On the fabric floorplan clusters of 24 give clk_fab trees of 18 to 26
 # levels and 5.5 to 6.1 ns of latency, whatever the skew bound or the clock
-# wire values (cts-11 to cts-14); clusters of 30, 32 and 40 gave the same
-# trees of 10 to 12 levels and 3.5 to 4.3 ns (cts-16, cts-18, cts-19).
-export CTS_CLUSTER_SIZE    = 30
+# wire values (cts-11 to cts-14). Clusters of 30, 32 and 40 gave trees of 10
+# to 12 levels and 3.5 to 4.3 ns (cts-16, cts-18, cts-19), but 0.84 ns of
+# skew, and the global routes overflowed by 1,408 tracks against 1,054
+# (grt-12, grt-11); with them detailed routing stopped at 3,044 violations
+# (route-47).
+export CTS_CLUSTER_SIZE    = 24
 # Setup is repaired after the tree on propagated clocks and again on the
 # global routes. With the clk_fab logic spread over 2 mm this put 14,429
 # buffers into the outline (route-17), and both repairs were off until the

@@ -206,14 +206,14 @@ if {$fabric_cdc == 0} {
 # clk_b, with over 2 ns to spare at global routing, while from the checker
 # band the read multiplexer missed clk_fab by 0.8 ns.
 set check_words 0
-foreach cell [all_registers -clock [get_clocks $::env(CHECK_CLOCK)] -cells] {
+foreach cell [expr {$::env(FABRIC_CHECK_WORDS) ? [all_registers -clock [get_clocks $::env(CHECK_CLOCK)] -cells] : {}}] {
   set name [get_full_name $cell]
   if {[string match $::env(CHECK_CDC_INSTANCES) $name] && [string match $::env(FAST_CDC_MEMORY) $name]} {
     $fabric_group addInst [sta::sta_to_db_inst $cell]
     incr check_words
   }
 }
-if {$check_words == 0} {
+if {$::env(FABRIC_CHECK_WORDS) && $check_words == 0} {
   error "no FIFO word of the checker crossings matches"
 }
 puts "region: fabric   $fabric_count instances, $fabric_cdc crossing registers and $check_words checker FIFO words"
