@@ -755,12 +755,11 @@ hold strips                    170 um        south and north of the hold block
 
 The logic that forms each clk_fab cycle's decision is held in one placement
 region, the fabric region: the compare stage, the ring pipeline, the hold
-block's pointers, walk, boundary and marks, the release arbiter's registers,
-every clk_fab register of the six crossings, and the checker crossings' FIFO
-words. It covers the fabric area up to the clock and reset controller and
-the strip of the corridor from the fast column to the hold block, 0.45 mm2
-in all, and its members took 0.27 mm2 (61%) after repair on the global
-routes of grt-10. The hold SRAMs' write ports and the mouth of the ring
+block's pointers, walk, boundary and marks, the release arbiter's registers
+and every clk_fab register of the six crossings. It covers the fabric area
+up to the clock and reset controller and the strip of the corridor from the
+fast column to the hold block, 0.45 mm2 in all, and its members took 0.23
+mm2 (50%) after repair on the global routes of grt-09. The hold SRAMs' write ports and the mouth of the ring
 channel face it. Release 1.0 held only the compare stage in a region of the
 compare gap, and placement spread the ring stage and the hold pointers over
 2.1 mm, so that the compare stage's capture waited on a term formed 2.1 mm
@@ -776,9 +775,13 @@ channel's crossings other than the FIFO words (the synchronizers and the
 registers that decode them). The fast FIFO words stay outside the fences,
 because with them inside every entry bit left the band on its own wire and
 the band's edge overflowed. The checker FIFO words are written on clk_b,
-whose paths have over 2 ns to spare, so they join the fabric region beside
-their read multiplexer, which missed clk_fab by 0.8 ns from the checker band
-(grt-09).
+whose paths have over 2 ns to spare, and from the checker band their read
+multiplexer missed clk_fab by 0.8 ns (grt-09). In the fabric region they
+took that path off the worst ends, but with them (and the pending count of
+the release arbiter) the global routes overflowed by 1,054 tracks against
+816 (grt-11), and a build of that floorplan stopped detailed routing at
+3,044 violations (route-47), so they stay outside
+(``FABRIC_CHECK_WORDS``).
 
 The six ring SRAMs form two columns of three that hang from the top of the
 west leg, the fast ring next to the fast band and the checker ring beside it
@@ -933,12 +936,14 @@ clk_b       checker band, west end            2.9 mm    3, 3, 1   3.1 to 4.3  4.
 
 The fast band lies at the far side of the west leg from the clock pins, so
 clk_a meets its cap of 4.0 ns only with stages nearer 0.35 ns than 0.55 ns,
-and the estimate leaves clk_fab and clk_b little room. The tree builder's trees on the fabric
-floorplan have 10 to 12 levels on clk_fab with leaf clusters of 30 (cts-19),
-close to the seven stages above plus the levels that balance the dense region
-against the far sinks. With clusters of 24 it built 18 to 26 levels and 5.5 to
-6.1 ns of latency on the same placement, and no skew bound or wire setting
-changed that (``runs/place_fabric.rst``).
+and the estimate leaves clk_fab and clk_b little room. The tree builder does
+not build to this count on the fabric floorplan. With leaf clusters of 24 it
+built 17 to 26 levels on clk_fab and 5.3 to 6.1 ns of latency, and no skew
+bound or wire setting changed that. Clusters of 30 to 40 gave 10 to 12
+levels, close to the seven stages above plus the levels that balance the
+dense region against the far sinks, but 0.84 ns of skew and more overflow on
+the global routes, so the flow keeps clusters of 24
+(``runs/place_fabric.rst``).
 
 The leaf cluster follows from the 150 ps limit at tt_025C_1v80 with nominal
 RC. A clkbuf_16 leaf gives a 0.123 ns edge at 0.105 pF and 0.409 ns at 0.402
@@ -1179,7 +1184,7 @@ Floorplan              Run                    clk_fab (ns)     Overflow
 release 1.0            route-44, global       -3.577           209
                        routes of the routed
                        layout
-fabric region, 7.748   grt-12                 -0.951           1,408
+fabric region, 7.748   grt-09                 -0.694           816
 mm2
 fabric region, 7.483   grt-14                 -0.522           1,629
 mm2

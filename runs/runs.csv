@@ -87,3 +87,46 @@ route-44,2026-12-26,ddd8b25,1d766de,final (release run of release 1.0: make sign
 mend-05,2026-12-26,uncommitted,1d766de,last repair stage with a slew round without a room check on route-44's routed design; stopped in routing (577 nets routed again),-,-,-,-,-,-,-,6.4447,-
 mend-06,2026-12-26,ea4de2c,1d766de,last repair stage with a slew round sizing in the row's room on route-44's routed design; stopped in routing (189 nets routed again),-,-,-,-,-,-,-,6.4447,-
 route-45,2026-12-26,15c723e,1d766de,route-44's tree step routed with a 30% slew and 20% load margin on the global routes; detailed route stopped,-,-,-,-,-,214,-,6.4447,-
+place-36,2026-12-26,uncommitted,uncommitted,place (U fabric region; platform wire values),0.229,0.816,6.028,0.0,0.135,589,-,6.4447,-
+grt-01,2026-12-26,uncommitted,uncommitted,global route of place-36,-1.338,-0.828,3.511,-136.5,0.075,4658,-,6.4447,-
+place-37,2026-12-26,uncommitted,uncommitted,place (U fabric region; crossing area 230 um),-1.336,0.643,5.283,-67.0,0.135,3835,-,6.2451,-
+place-38,2026-12-26,uncommitted,uncommitted,place (U fabric region; fitted wire values),-0.570,-0.174,3.994,-16.0,0.136,1671,-,6.4447,-
+grt-02,2026-12-26,uncommitted,uncommitted,global route of place-38; legalization failed (9220 sites short in the fast fences),-,-,-,-,-,-,-,6.4447,-
+place-39,2026-12-26,uncommitted,uncommitted,place (fabric in gap and corridor; hold block 140 um from the checker column),-2.841,-0.611,4.594,-456.5,0.136,6136,-,6.1400,-
+place-40,2026-12-26,uncommitted,34f276f,place (U fabric region; fast fences 30 um from the rings),-1.170,-1.710,4.729,-21.9,0.158,8657,-,6.4447,-
+grt-03,2026-12-26,uncommitted,34f276f,global route of place-40,-2.328,-1.853,3.210,-292.9,0.035,21254,-,6.4447,-
+place-41,2026-12-26,uncommitted,34f276f,place (compare gap 400 um holding the fabric region),-2.121,-2.984,1.727,-332.0,0.149,11278,-,6.5601,-
+place-42,2026-12-26,uncommitted,34f276f,place (U fabric region; fast band 520 um),-1.187,-0.932,1.750,-78.5,0.138,1636,-,6.5204,-
+grt-04,2026-12-26,uncommitted,34f276f,global route of place-42,-3.090,-1.953,1.095,-92.6,0.063,4091,-,6.5204,-
+place-43,2026-12-26,uncommitted,34f276f,place (hold logic in the crossing area on its own),-8.383,-0.174,4.938,-1264.0,0.136,1924,-,6.5204,-
+grt-05,2026-12-26,uncommitted,34f276f,global route of place-43,-3.369,-0.552,0.648,-425.6,-0.133,14621,-,6.5204,-
+place-44,2026-12-26,uncommitted,34f276f,place (ring columns side by side; fabric area; checker column R0),-0.736,0.259,4.020,-9.6,0.135,1861,-,6.4293,-
+grt-06,2026-12-26,uncommitted,34f276f,global route of place-44,-1.306,0.061,2.152,-9.4,0.059,4031,-,6.4293,-
+place-45,2026-12-26,uncommitted,34f276f,place (ring columns side by side; fabric area; checker column MY),-0.651,-0.422,5.597,-13.1,0.137,717,-,6.4293,-
+grt-07,2026-12-26,uncommitted,34f276f,global route of place-45,-0.532,-0.441,3.521,-7.2,0.063,1087,-,6.4293,-
+place-46,2026-12-26,uncommitted,34f276f,place (as place-45; hold strips 170 um; fabric area 500 um),-1.264,-2.488,4.974,-76.5,0.138,374,-,6.5914,-
+grt-08,2026-12-26,uncommitted,34f276f,global route of place-46,-1.577,-0.790,1.847,-34.2,0.091,891,-,6.5914,-
+place-47,2026-12-26,uncommitted,34f276f,place (as place-46; fabric area 440 um),-0.458,-2.470,5.191,-6.6,0.136,283,-,6.5164,-
+grt-09,2026-12-26,uncommitted,34f276f,global route of place-47,-0.694,-0.180,2.788,-5.2,0.064,816,-,6.5164,-
+place-48,2026-12-26,uncommitted,34f276f,place (as place-47; checker FIFO words in the fabric region),-0.486,-0.046,5.550,-6.9,0.138,104,-,6.5164,-
+grt-10,2026-12-26,uncommitted,34f276f,global route of place-48,-1.322,-2.477,3.194,-62.3,0.053,713,-,6.5164,-
+place-49,2026-12-26,uncommitted,34f276f,place (as place-48; pending count in the fabric region; the placement of commit f57c0c5),-0.650,-0.757,4.431,-19.6,0.139,248,-,6.5164,-
+cts-11,2026-12-26,uncommitted,34f276f,tree step on place-49 with a skew bound of 0.6 ns (trees of 18 to 26 levels as with 0.4 ns),-,-,-,-,-,-,-,6.5164,-
+cts-12,2026-12-26,uncommitted,34f276f,tree step on place-49 with a skew bound of 1.0 ns (trees of 18 to 26 levels as with 0.4 ns),-,-,-,-,-,-,-,6.5164,-
+cts-13,2026-12-26,uncommitted,34f276f,tree step on place-49 with clock wire estimates of met4 (trees of 18 to 26 levels),0.119,0.079,4.634,0.0,0.053,-,-,6.5164,-
+cts-14,2026-12-26,uncommitted,34f276f,tree step on place-49 with clock wire estimates of met5 (trees of 18 to 26 levels),0.119,0.079,4.634,0.0,0.053,-,-,6.5164,-
+cts-15,2026-12-26,uncommitted,34f276f,tree step on place-49 without a slew aim at the leaves (11 to 18 levels),0.172,0.329,5.687,0.0,0.053,-,-,6.5164,-
+cts-16,2026-12-26,uncommitted,34f276f,tree step on place-49 with leaf clusters of 40 (10 to 12 levels),0.328,0.291,5.671,0.0,0.055,-,-,6.5164,-
+cts-17,2026-12-26,uncommitted,34f276f,tree step on place-49 with buffers every 600 um (20 to 29 levels),0.017,0.143,4.646,0.0,0.050,-,-,6.5164,-
+cts-18,2026-12-26,uncommitted,34f276f,tree step on place-49 with leaf clusters of 32 (10 to 12 levels),0.328,0.291,5.671,0.0,0.055,-,-,6.5164,-
+cts-19,2026-12-26,uncommitted,34f276f,tree step on place-49 with leaf clusters of 30 (10 to 12 levels),0.328,0.291,5.671,0.0,0.055,-,-,6.5164,-
+grt-11,2026-12-26,uncommitted,34f276f,global route of place-49 with leaf clusters of 24,-1.153,-0.121,3.653,-50.1,0.065,1054,-,6.5164,-
+grt-12,2026-12-26,uncommitted,34f276f,global route of place-49 with leaf clusters of 30 (the settings of commit f57c0c5),-0.951,-0.352,3.115,-20.2,0.073,1408,-,6.5164,-
+place-50,2026-12-26,uncommitted,34f276f,place (as place-49; fabric region 100 um from the hold block),-4.822,-3.293,4.119,-191.6,0.138,899,-,6.5164,-
+grt-13,2026-12-26,uncommitted,34f276f,global route of place-50,-2.026,-0.327,1.372,-79.9,-0.014,6995,-,6.5164,-
+route-46,2026-12-26,uncommitted,34f276f,detailed route of grt-09; stopped after 14 passes at 649 violations,-,-,-,-,-,-,649,6.5164,-
+place-51,2026-12-26,uncommitted,34f276f,place (outline within the bound: 3952.78 x 1893.12 um box of 7.483 mm2; fast band 500 um; ring channel 110 um; fabric area 380 um; release strip 160 um),-1.276,-2.525,3.071,-15.9,0.137,923,-,6.3155,-
+grt-14,2026-12-26,uncommitted,34f276f,global route of place-51,-0.522,-0.485,3.034,-9.4,0.077,1629,-,6.3155,-
+route-47,2026-12-26,f57c0c5,8192b7b,make signoff from an empty build (stages as place-49 and grt-12); detailed routing stopped its first call at 3044 violations and the run was stopped in its second,-,-,-,-,-,1408,8776,6.5164,-
+route-49,2026-12-26,9342e54,8192b7b,make signoff from an empty build with every fabric cell padded by a site and the region 80 um below the clock and reset controller; stopped in detailed routing,-8.771,0.266,3.285,-383.4,0.069,6384,-,6.5164,-
+rcfit-01,2026-12-26,uncommitted,1d766de,timer session on route-44's final database: wire estimates at placement and on global routes against the extraction (runs/rc_fit.rst),-3.240,-,-,-,-,-,-,6.4447,-
