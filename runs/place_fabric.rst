@@ -215,9 +215,14 @@ route-47  8        f57c0c5: checker FIFO words and  stages up to global routing 
                                                     checker column's foot; after antenna
                                                     repair its second call rose from 3,623
                                                     to 8,776, and the run was stopped
-route-48  6        1952927: the settings of         the run of record
-                   grt-09 (commit a7234fa on the    (``runs/signoff_route48.rst``)
-                   main line)
+route-48  6        1952927: the settings of         stages up to global routing as grt-09;
+                   grt-09 (commit a7234fa on the    detailed routing ended its first call at
+                   main line)                       552 violations and, after antenna repair,
+                                                    its second at 1,191; the repair rounds on
+                                                    the routed wires then routed again near
+                                                    1,000 violations for over 30 minutes, and
+                                                    the run was still there when this record
+                                                    was written
 route-49  8        9342e54: as route-48 with every  placed clk_fab -1.071 ns, tree step
                    fabric cell padded by a site on  -2.972 ns, global routes -8.771 ns with
                    each side and the region kept    6,384 tracks over; stopped in detailed
@@ -232,9 +237,12 @@ SRAMs' corner was not cured by spreading the region's own cells.
 7 Not Checked
 =============
 
-No floorplan of this record was extracted or signed off; the layout of
-record is built by ``make signoff`` from a clean checkout
-(``runs/signoff_route48.rst``). The same settings placed at different thread
+No floorplan of this record was extracted or signed off, and none routed
+clean. Of the 961 markers in the router's report of route-48 during its
+repair rounds, most lay at the hold SRAMs' west corners (about 150 within 100 um of (2,400, 1,000) and 250
+along the south strip), at the east edge of the fast fences (about 300
+between y = 600 and 900) and at the checker column's foot (about 80). None
+lay at the notch edges. The same settings placed at different thread
 counts or after unrelated changes moved placed clk_fab by up to a nanosecond
 (place-46 against place-47), so single differences under that are not read
 as causes. The fast FIFO words stay outside the fences, where the placer puts
