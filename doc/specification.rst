@@ -826,21 +826,21 @@ distance to the registers it feeds.
 --------
 
 Port names begin with the prefix of their interface, and the locked limits
-match these prefixes. The pins of each edge at N = 3, as placed in run
-route-22, are shown below. Each group is spread evenly over its stretch, in
-channel-major order.
+match these prefixes. The pins of each edge at N = 3, as placed on the
+fabric floorplan (route-48), are shown below. Each group is spread evenly
+over its stretch, in channel-major order.
 
 =====================  ===================================  =====  =====  =======
 Prefix                 Edge and stretch (um)                Layer  Pins   Pitch
 =====================  ===================================  =====  =====  =======
 ``fast_``              west, y 20 to 1,873.12               met3   720    2.57 um
-``chk_``               south, x 484.84 to 2,491.36          met2   390    5.14 um
-``axi_``, ``ahb_``,    east of the lower leg, y 20 to       met3   272    4.16 um
-``fab_``               1,152.32
-``clk_``, ``rst_``,    horizontal notch edge, x 2,256.06    met2   12     5.00 um
-``stop_``              to 2,316.06
-``scan_``,             vertical notch edge, y 1,192.32      met3   18     5.00 um
-``test_mode``          to 1,282.32
+``chk_``               south, x 524.86 to 2,461.46          met2   390    4.97 um
+``axi_``, ``ahb_``,    east of the lower leg, y 20 to       met3   272    4.46 um
+``fab_``               1,233.92
+``clk_``, ``rst_``,    horizontal notch edge, x 2,186.14    met2   12     5.00 um
+``stop_``              to 2,246.14
+``scan_``,             vertical notch edge, y 1,273.92      met3   18     5.00 um
+``test_mode``          to 1,363.92
 =====================  ===================================  =====  =====  =======
 
 Each fast channel has 240 pins and takes one third of the west edge, with
