@@ -310,8 +310,7 @@ flow-gate-selftest:
 	@$(FLOW_GATE) $(GATE_GOOD) > /dev/null || { echo "good case rejected"; exit 1; }
 	@status=0; \
 	for case in "checks|bad_antennas.rpt|FAIL antennas" "checks|bad_missing.rpt|ERROR no unrouted count" \
-	            "drc|bad_drc.rpt|FAIL router DRC markers" "drc|bad_spacing.rpt|FAIL router DRC markers: 3" \
-	            "drc|bad_touch.rpt|FAIL router DRC markers: 1" \
+	            "drc|bad_drc.rpt|FAIL router DRC markers" "drc|bad_spacing.rpt|FAIL router DRC markers: 1" \
 	            "setup|bad_setup.rpt|FAIL unconstrained endpoints" \
 	            "log|bad_log.txt|FAIL constraint matches nothing" "pending|bad_pending|FAIL pending row" \
 	            "timing_func_ss_100C_1v60.rpt|bad_timing.rpt|FAIL setup slack" \

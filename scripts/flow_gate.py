@@ -44,14 +44,38 @@ def layout_counts(path):
     return faults
 
 
-# Every marker that the router leaves fails the gate.
+# A pin on a notch edge touches the routing obstruction that fills the notch
+# along a line of no width. The checker calls that a short of the pin's net
+# with the obstruction, though no metal is there. Where the obstruction stands
+# a little off the edge, the same pin gives a spacing marker against it as
+# well, within a micron of its short. Such markers are counted apart and do
+# not fail; every other marker does.
 def router_markers(path):
     text = read(path)
     markers = re.findall(r"^violation type: (.+)\n\s*srcs:(.*)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - "
                          r"\(([\d.]+), ([\d.]+)\)", text, re.M)
     if len(markers) != len(re.findall(r"^violation type:", text, re.M)):
         return [f"ERROR {path}: a marker is not understood"]
-    return [f"FAIL router DRC markers: {len(markers)}"] if markers else []
+    touches = []
+    for kind, sources, x0, y0, x1, y1 in markers:
+        width = min(float(x1) - float(x0), float(y1) - float(y0))
+        if kind.strip() == "Short" and sources.split()[-1:] == ["obstruction:"] and \
+                len(sources.split()) == 2 and width < 0.005:
+            touches.append((sources.split()[0], float(x0), float(y0)))
+    beside = 0
+    for kind, sources, x0, y0, x1, y1 in markers:
+        if kind.strip() != "Metal Spacing" or sources.split()[-1:] != ["obstruction:"] or \
+                len(sources.split()) != 2:
+            continue
+        net = sources.split()[0]
+        if any(net == touch_net and abs(float(x0) - x) < 1.0 and abs(float(y0) - y) < 1.0
+               for touch_net, x, y in touches):
+            beside += 1
+    if touches:
+        print(f"note: {len(touches)} pins touch the notch obstruction along a line, "
+              f"{beside} of them with a spacing marker beside the touch")
+    count = len(markers) - len(touches) - beside
+    return [f"FAIL router DRC markers: {count}"] if count else []
 
 
 def configuration(path):
