@@ -816,7 +816,10 @@ notch edge by the spacing that the layer's rules ask next to a wide shape
 (0.17 um on li1, 0.28 um on met1 and met2, 0.4 um on met3 and met4 and 1.6
 um on met5), so the pins on the notch edges keep their spacing to it and no
 wire fits between. At 0.1 um each of the 30 pins there gave the router a
-marker (60 on route-43). The clock and reset controller is held in a 150 um
+spacing marker and a touch (60 on route-43). The touch remains: the router's
+final check reports each pin as touching the blocked area at the notch edge
+along a line of no width (30 on route-48), and the layout gate counts these
+apart. The clock and reset controller is held in a 150 um
 square below the horizontal notch edge, next to the inner corner. Every SRAM
 read-data pin drives a buffer placed at the pin (``flow/sram_buffers.tcl``),
 so that the pin's own load stays within its 27.56 fF limit whatever the

@@ -219,10 +219,11 @@ route-48  6        1952927: the settings of         stages up to global routing 
                    grt-09 (commit a7234fa on the    detailed routing ended its first call at
                    main line)                       552 violations and, after antenna repair,
                                                     its second at 1,191; the repair rounds on
-                                                    the routed wires then routed again near
-                                                    1,000 violations for over 30 minutes, and
-                                                    the run was still there when this record
-                                                    was written
+                                                    the routed wires stayed near 1,000, and
+                                                    the stage ended with 764 router markers
+                                                    and 152 antenna violations; its
+                                                    extraction refused the layout (677
+                                                    faults, RCX-0577) and the run stopped
 route-49  8        9342e54: as route-48 with every  placed clk_fab -1.071 ns, tree step
                    fabric cell padded by a site on  -2.972 ns, global routes -8.771 ns with
                    each side and the region kept    6,384 tracks over; stopped in detailed
@@ -242,7 +243,9 @@ clean. Of the 961 markers in the router's report of route-48 during its
 repair rounds, most lay at the hold SRAMs' west corners (about 150 within 100 um of (2,400, 1,000) and 250
 along the south strip), at the east edge of the fast fences (about 300
 between y = 600 and 900) and at the checker column's foot (about 80). None
-lay at the notch edges. The same settings placed at different thread
+lay at the notch edges in that report. The routing stage's final report
+(1,064 markers) gave one at each of the 30 notch pins, a touch of the
+blocked area along the edge, and no spacing marker there. The same settings placed at different thread
 counts or after unrelated changes moved placed clk_fab by up to a nanosecond
 (place-46 against place-47), so single differences under that are not read
 as causes. The fast FIFO words stay outside the fences, where the placer puts

@@ -130,4 +130,4 @@ grt-14,2026-12-26,uncommitted,34f276f,global route of place-51,-0.522,-0.485,3.0
 route-47,2026-12-26,f57c0c5,8192b7b,make signoff from an empty build (stages as place-49 and grt-12); detailed routing stopped its first call at 3044 violations and the run was stopped in its second,-,-,-,-,-,1408,8776,6.5164,-
 route-49,2026-12-26,9342e54,8192b7b,make signoff from an empty build with every fabric cell padded by a site and the region 80 um below the clock and reset controller; stopped in detailed routing,-8.771,0.266,3.285,-383.4,0.069,6384,-,6.5164,-
 rcfit-01,2026-12-26,uncommitted,1d766de,timer session on route-44's final database: wire estimates at placement and on global routes against the extraction (runs/rc_fit.rst),-3.240,-,-,-,-,-,-,6.4447,-
-route-48,2026-12-26,1952927,8192b7b,make signoff from an empty build at six threads (stages as place-47 and grt-09); detailed routing ended its calls at 552 and 1191 violations and was still in the repair rounds on the routed wires when recorded,-,-,-,-,-,816,1191,6.5164,-
+route-48,2026-12-26,1952927,8192b7b,make signoff from an empty build at six threads (stages as place-47 and grt-09); detailed routing ended its calls at 552 and 1191 violations and the routing stage at 764 markers and 152 antenna violations; its extraction refused the layout (677 faults) and the run stopped,-,-,-,-,-,816,764,6.5164,-
