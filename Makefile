@@ -22,6 +22,7 @@ endif
 -include tools/sim.mk
 -include tools/gatesim.mk
 -include model/model.mk
+include verif/reset_crossings.mk
 
 include flow/config.mk
 
