@@ -231,3 +231,54 @@ unit-release: $(UNIT_RELEASE_BINARY) $(UNIT_RELEASE_DIR)/poppy.f
 	  fi; \
 	done; \
 	exit $$status
+
+# ============================================================================
+# Directed testbench of counter events around a clk_fab stop, in Verilator
+# with assertions and Poppy
+# ============================================================================
+
+# The design list and RTL are read from UNIT_STOP_RTL_ROOT, so the run can be
+# pointed at another copy of the repository. The list file is rewritten only
+# when it changes, which rebuilds the bench when the root is switched.
+UNIT_STOP_RTL_ROOT ?= $(CURDIR)
+UNIT_STOP_DIR      ?= $(SIM_DIR)/unit-stop
+UNIT_STOP_RTL      := $(addprefix $(UNIT_STOP_RTL_ROOT)/,$(shell $(PYTHON) -c \
+                        'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                        $(UNIT_STOP_RTL_ROOT)/design.json))
+UNIT_STOP_SOURCES  := $(SIM_CELLS) $(SIM_MACROS) $(UNIT_STOP_RTL) verif/rmu_stop_events_tb.sv
+UNIT_STOP_LIST     := $(UNIT_STOP_DIR)/sources.f
+UNIT_STOP_BINARY   := $(UNIT_STOP_DIR)/verilator/Vrmu_stop_events_tb
+
+$(UNIT_STOP_LIST): FORCE
+	@mkdir -p $(@D)
+	@printf "%s\n" $(SIM_DEFINES) $(UNIT_STOP_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(UNIT_STOP_BINARY): $(UNIT_STOP_LIST) $(UNIT_STOP_SOURCES)
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
+	  -f $(UNIT_STOP_LIST) --top-module rmu_stop_events_tb -j $(SIM_JOBS) --threads 1 \
+	  --Mdir $(@D) -o Vrmu_stop_events_tb
+
+# As in unit-release, Verilator runs on past an error, so its log is searched
+.PHONY: unit-stop
+unit-stop: $(UNIT_STOP_BINARY) $(UNIT_STOP_LIST)
+	@echo "RTL from $(UNIT_STOP_RTL_ROOT)"
+	@status=0; \
+	log=$(UNIT_STOP_DIR)/verilator.log; rc=0; \
+	$(UNIT_STOP_BINARY) +verilator+error+limit+1000000 > $$log 2>&1 || rc=$$?; \
+	result=$$(grep -E '^BENCH' $$log | tail -n 1); \
+	echo "verilator: $${result:-no bench result}, exit $$rc"; \
+	if [ $$rc -ne 0 ] || [ "$$result" != "BENCH PASS" ] || grep -q '%Error' $$log; then \
+	  status=1; grep -E '%Error' $$log | head -n 6 | sed 's/^/  /'; \
+	fi; \
+	log=$(UNIT_STOP_DIR)/poppy.log; rc=0; \
+	$(POPPY) sim -f $(UNIT_STOP_LIST) --top rmu_stop_events_tb --seed $(SIM_SEED) \
+	  --threads 1 --build-threads $(SIM_JOBS) \
+	  --cache $(UNIT_STOP_DIR)/poppy-cache > $$log 2>&1 || rc=$$?; \
+	result=$$(grep -E '^BENCH' $$log | tail -n 1); \
+	echo "poppy: $${result:-no bench result}, exit $$rc"; \
+	if [ $$rc -ne 0 ] || [ "$$result" != "BENCH PASS" ]; then \
+	  status=1; grep -E '^ERROR' $$log | head -n 6 | sed 's/^/  /'; \
+	fi; \
+	exit $$status
