@@ -720,7 +720,8 @@ CTS_CLOCK_ARGS = CLOCK_TREE_NETLIST=$(CTS_NETLIST) \
 ci:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants,coverage \
 	  --out $(BUILD)/signoff_function
-	$(MAKE) sim-channels sim-channels-selftest unit-release
+	$(MAKE) sim-channels sim-channels-selftest unit-release unit-stop
+	$(MAKE) reset-crossings reset-crossings-selftest
 	$(MAKE) cts
 	$(MAKE) early check-floorplan check-floorplan-selftest utilization
 	$(MAKE) flow-gate-selftest metal-holes-selftest

@@ -113,8 +113,8 @@ module rmu
   logic a_rst_n;
   logic b_rst_n;
   logic fab_root_rst_n;
-  logic a_rst_in_fab_n;
-  logic b_rst_in_fab_n;
+  logic a_rst_fab_sync_n;
+  logic b_rst_fab_sync_n;
   logic fab_rst_in_a_n;
   logic fab_rst_in_b_n;
   logic fab_stopping;
@@ -146,8 +146,8 @@ module rmu
     .a_rst_n        (a_rst_n),
     .b_rst_n        (b_rst_n),
     .fab_root_rst_n (fab_root_rst_n),
-    .a_rst_in_fab_n (a_rst_in_fab_n),
-    .b_rst_in_fab_n (b_rst_in_fab_n),
+    .a_rst_fab_sync_n (a_rst_fab_sync_n),
+    .b_rst_fab_sync_n (b_rst_fab_sync_n),
     .fab_rst_in_a_n (fab_rst_in_a_n),
     .fab_rst_in_b_n (fab_rst_in_b_n),
     .fab_stopping   (fab_stopping),
@@ -159,16 +159,12 @@ module rmu
     .stop_b_ack     (stop_b_ack)
   );
 
-  // Combined crossing resets
+  // Intake-side resets
   logic fast_side_rst_n;
   logic check_side_rst_n;
-  logic fab_fast_rst_n;
-  logic fab_check_rst_n;
 
   assign fast_side_rst_n  = a_rst_n & fab_rst_in_a_n;
   assign check_side_rst_n = b_rst_n & fab_rst_in_b_n;
-  assign fab_fast_rst_n   = fab_rst_n & a_rst_in_fab_n;
-  assign fab_check_rst_n  = fab_rst_n & b_rst_in_fab_n;
 
   // ==========================================================================
   // Intakes and crossings
@@ -261,8 +257,8 @@ module rmu
       .rb_wseq_a     (fast_rb_wseq),
       .rb_ack_a      (fast_rb_ack_a),
       .clk_fab       (gclk_fab),
-      .rst_fab_n     (fab_fast_rst_n),
-      .rst_return_n  (fab_rst_n),
+      .rst_fab_n     (fab_rst_n),
+      .clear_n       (a_rst_fab_sync_n),
       .rd_valid      (fast_rd_valid[c]),
       .rd_entry      (fast_rd_entry[c*FB +: FB]),
       .rd_pop        (fast_rd_pop[c]),
@@ -315,8 +311,8 @@ module rmu
       .rb_interval_b (check_rb_interval),
       .rb_ack_b      (check_rb_ack_b),
       .clk_fab       (gclk_fab),
-      .rst_fab_n     (fab_check_rst_n),
-      .rst_return_n  (fab_rst_n),
+      .rst_fab_n     (fab_rst_n),
+      .clear_n       (b_rst_fab_sync_n),
       .rd_valid      (check_rd_valid[c]),
       .rd_entry      (check_rd_entry[c*CB +: CB]),
       .rd_pop        (check_rd_pop[c]),
@@ -420,8 +416,8 @@ module rmu
   ) u_compare (
     .clk               (gclk_fab),
     .rst_n             (fab_rst_n),
-    .a_rst_in_fab_n    (a_rst_in_fab_n),
-    .b_rst_in_fab_n    (b_rst_in_fab_n),
+    .a_rst_sync_n      (a_rst_fab_sync_n),
+    .b_rst_sync_n      (b_rst_fab_sync_n),
     .pair_valid        (pair_valid),
     .pair_channel      (pair_channel),
     .pair_side         (pair_side),

@@ -25,8 +25,8 @@ module rmu_clkrst (
   output logic a_rst_n,
   output logic b_rst_n,
   output logic fab_root_rst_n,
-  output logic a_rst_in_fab_n,
-  output logic b_rst_in_fab_n,
+  output logic a_rst_fab_sync_n,
+  output logic b_rst_fab_sync_n,
   output logic fab_rst_in_a_n,
   output logic fab_rst_in_b_n,
   output logic fab_stopping,
@@ -49,8 +49,10 @@ module rmu_clkrst (
 
   // The gate stays open for this many cycles after stopping rises before idle
   // is trusted. It covers a beat or a RESTART pulse that was already under way
-  // when stopping rose, which must reach its unit before the clock stops.
-  localparam logic [1:0] DRAIN_CYCLES = 2'd3;
+  // when stopping rose, which must reach its unit before the clock stops. The
+  // intake domains see their idle two cycles late, so they wait two more.
+  localparam logic [2:0] FAB_DRAIN_CYCLES    = 3'd3;
+  localparam logic [2:0] INTAKE_DRAIN_CYCLES = 3'd5;
 
   typedef enum logic [2:0] {
     RUN,
@@ -90,9 +92,10 @@ module rmu_clkrst (
   for (genvar domain = 0; domain < NUM_DOMAINS; domain++) begin : g_domain
 
     stop_state_t state;
-    logic [1:0]  drain_count;
+    logic [2:0]  drain_count;
     logic        gate_enable;
     logic        request;
+    logic        idle_seen;
 
     // Ungated clock reset
     rmu_reset_sync u_root_reset_sync (
@@ -113,6 +116,23 @@ module rmu_clkrst (
       .q     (request)
     );
 
+    // An intake's idle flag is cleared by a clk_fab reset, which this logic
+    // does not take, so it is sampled through a synchronizer. The clk_fab
+    // idle is cleared only by the reset that clears this logic as well.
+    if (domain == FAB) begin : g_idle_direct
+      assign idle_seen = domain_idle[domain];
+    end else begin : g_idle_sync
+      rmu_sync #(
+        .WIDTH       (1),
+        .RESET_VALUE (1'b0)
+      ) u_idle_sync (
+        .clk   (root_clock[domain]),
+        .rst_n (root_reset_n[domain]),
+        .d     (domain_idle[domain]),
+        .q     (idle_seen)
+      );
+    end
+
     // Stop handshake
     always_ff @(posedge root_clock[domain] or negedge root_reset_n[domain]) begin
       if (!root_reset_n[domain]) begin
@@ -126,7 +146,7 @@ module rmu_clkrst (
           RUN: begin
             if (request) begin
               state            <= DRAIN;
-              drain_count      <= DRAIN_CYCLES;
+              drain_count      <= (domain == FAB) ? FAB_DRAIN_CYCLES : INTAKE_DRAIN_CYCLES;
               stopping[domain] <= 1'b1;
             end
           end
@@ -136,8 +156,8 @@ module rmu_clkrst (
               state            <= RUN;
               stopping[domain] <= 1'b0;
             end else if (drain_count != '0) begin
-              drain_count <= drain_count - 2'd1;
-            end else if (domain_idle[domain]) begin
+              drain_count <= drain_count - 3'd1;
+            end else if (idle_seen) begin
               state       <= CLOSING;
               gate_enable <= 1'b0;
             end
@@ -195,6 +215,9 @@ module rmu_clkrst (
   // Cross-domain reset reports
   // ==========================================================================
 
+  logic a_rst_in_fab_n;
+  logic b_rst_in_fab_n;
+
   rmu_reset_sync u_a_in_fab_sync (
     .clk       (gated_clock[FAB]),
     .rst_in_n  (rst_a_n),
@@ -221,6 +244,19 @@ module rmu_clkrst (
     .rst_in_n  (rst_fab_n),
     .test_mode (test_mode),
     .rst_out_n (fab_rst_in_b_n)
+  );
+
+  // The clk_fab side of each crossing is cleared through a second
+  // synchronizer, so that a report's asynchronous assertion never reaches
+  // the arbiter and the registers behind it in the middle of a cycle.
+  rmu_sync #(
+    .WIDTH       (2),
+    .RESET_VALUE (2'b00)
+  ) u_other_in_fab_sync (
+    .clk   (gated_clock[FAB]),
+    .rst_n (domain_reset_n[FAB]),
+    .d     ({b_rst_in_fab_n, a_rst_in_fab_n}),
+    .q     ({b_rst_fab_sync_n, a_rst_fab_sync_n})
   );
 
   // ==========================================================================

@@ -10,8 +10,8 @@ module rmu_compare
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
-  input  logic                                a_rst_in_fab_n,
-  input  logic                                b_rst_in_fab_n,
+  input  logic                                a_rst_sync_n,
+  input  logic                                b_rst_sync_n,
 
   // Record pair from the ring
   input  logic                                pair_valid,
@@ -82,22 +82,9 @@ module rmu_compare
   // Resets of the other domains
   // ==========================================================================
 
-  // The reset synchronizer outputs assert asynchronously, so they are
-  // resampled before any logic uses them
-  logic [1:0] other_rst_n;
-  logic       other_in_reset;
+  logic other_in_reset;
 
-  rmu_sync #(
-    .WIDTH       (2),
-    .RESET_VALUE (2'b00)
-  ) u_other_rst_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     ({b_rst_in_fab_n, a_rst_in_fab_n}),
-    .q     (other_rst_n)
-  );
-
-  assign other_in_reset = ~&other_rst_n;
+  assign other_in_reset = ~(a_rst_sync_n & b_rst_sync_n);
 
   // ==========================================================================
   // Compare
@@ -392,6 +379,8 @@ module rmu_compare
   assign verdict_interval = trace_interval_q;
   assign verdict_match    = trace_match_q;
 
-  assign idle = ~judged_q & ~trace_valid_q & ~|rollback_event_q;
+  // A capture in the last edge before the gate closes would leave its event
+  // high through the stop, so the domain is not idle in that cycle.
+  assign idle = ~judged_q & ~trace_valid_q & ~|rollback_event_q & ~|capture;
 
 endmodule

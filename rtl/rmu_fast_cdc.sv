@@ -26,7 +26,7 @@ module rmu_fast_cdc
   // clk_fab side
   input  logic                       clk_fab,
   input  logic                       rst_fab_n,
-  input  logic                       rst_return_n,
+  input  logic                       clear_n,
   output logic                       rd_valid,
   output logic [FAST_ENTRY_BITS-1:0] rd_entry,
   input  logic                       rd_pop,
@@ -110,17 +110,34 @@ module rmu_fast_cdc
     .q     (write_gray_fab)
   );
 
+  // A pointer that the clk_a reset clears in the middle of a cycle
+  // can be taken apart by the synchronizer. The third stage keeps it from
+  // the read side until the clear, which comes through two stages, holds.
+  logic [PTR_BITS-1:0] write_gray_late;
+
+  always_ff @(posedge clk_fab or negedge rst_fab_n) begin
+    if (!rst_fab_n) begin
+      write_gray_late <= '0;
+    end else begin
+      write_gray_late <= write_gray_fab;
+    end
+  end
+
   // The head entry is held in a register, so that the arbiter behind it
   // starts from flops. A slot is freed when its entry moves into the head.
   logic memory_valid;
   logic head_load;
 
-  assign memory_valid = (read_gray != write_gray_fab);
+  assign memory_valid = (read_gray != write_gray_late) & clear_n;
   assign head_load    = memory_valid & (~rd_valid | rd_pop);
   assign read_next    = read_pointer + PTR_BITS'(1);
 
   always_ff @(posedge clk_fab or negedge rst_fab_n) begin
     if (!rst_fab_n) begin
+      read_pointer <= '0;
+      read_gray    <= '0;
+      rd_valid     <= 1'b0;
+    end else if (!clear_n) begin
       read_pointer <= '0;
       read_gray    <= '0;
       rd_valid     <= 1'b0;
@@ -151,8 +168,8 @@ module rmu_fast_cdc
   // The Gray registers follow rel_seq and V, which only rst_fab_n clears.
   // A clk_a reset must leave them running, because held at their reset
   // value they would jump by many bits at its release.
-  always_ff @(posedge clk_fab or negedge rst_return_n) begin
-    if (!rst_return_n) begin
+  always_ff @(posedge clk_fab or negedge rst_fab_n) begin
+    if (!rst_fab_n) begin
       rel_gray      <= '0;
       verified_gray <= VERIFIED_GRAY_RESET;
     end else begin
@@ -238,6 +255,8 @@ module rmu_fast_cdc
     end
   end
 
+  logic ack_fab;
+
   rmu_sync #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
@@ -245,7 +264,17 @@ module rmu_fast_cdc
     .clk   (clk_fab),
     .rst_n (rst_fab_n),
     .d     (rb_ack_a),
-    .q     (rb_ack)
+    .q     (ack_fab)
   );
+
+  // One stage more, as on the write pointer, so that the acknowledge still
+  // trails the last entry that the intake wrote
+  always_ff @(posedge clk_fab or negedge rst_fab_n) begin
+    if (!rst_fab_n) begin
+      rb_ack <= 1'b0;
+    end else begin
+      rb_ack <= ack_fab;
+    end
+  end
 
 endmodule

@@ -33,8 +33,6 @@ set libs         [setting LIBS [list \
 set synchronizers [setting RESET_SYNCS {
   clk_fab=u_clkrst.g_domain[0].u_reset_sync.stage2*
   clk_fab=u_clkrst.g_domain[0].u_root_reset_sync.stage2*
-  clk_fab=u_clkrst.u_a_in_fab_sync.stage2*
-  clk_fab=u_clkrst.u_b_in_fab_sync.stage2*
   clk_a=u_clkrst.g_domain[1].u_reset_sync.stage2*
   clk_a=u_clkrst.g_domain[1].u_root_reset_sync.stage2*
   clk_a=u_clkrst.u_fab_in_a_sync.stage2*
