@@ -40,26 +40,17 @@ export VIA_RESISTANCE      = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 export PLACE_SITE          = unithd
 export CORE_MARGIN_SITES   = 10
 export CORE_MARGIN_ROWS    = 2
-# At 480 um the fast fences were 89 to 93% full after placement, and setup
-# repair on the global routes left no room to legalize (9,220 sites short,
-# grt-02).
-export FAST_BAND_WIDTH     = 520
+export FAST_BAND_WIDTH     = 480
 export CHECK_BAND_HEIGHT   = 150
-# The ring columns stand side by side with their read ports facing each
-# other across the ring channel. Apart by a 240 um compare gap with the
-# compare stage in it, the hold pointers were 2.1 mm away (signoff-07).
-export RING_CHANNEL        = 130
+export COMPARE_GAP         = 240
 export MACRO_CHANNEL       = 60
 export NOTCH_CHANNEL       = 140
 export MACRO_SPACING       = 60
 export RING_SPACING        = 130
 export RING_TOP_MARGIN     = 50
 export CORRIDOR_HEIGHT     = 310
-export FABRIC_WIDTH        = 440
-# The hold strips carry the read data of the hold SRAMs to the release strip.
-# At 130 um their west ends overflowed global routing (grt-07). Widened
-# toward the notch, they leave the bounding box as it is.
-export HOLD_MARGIN         = 170
+export CROSSING_WIDTH      = 400
+export HOLD_MARGIN         = 130
 export RELEASE_STRIP_WIDTH = 200
 export CLKRST_REGION_SIZE  = 150
 
@@ -68,25 +59,15 @@ export MACRO_TOP_GRID      = 6.9
 export MACRO_TOP_OFFSET    = 0.8
 export MACRO_PLACE_HALO    = 2 2
 
-# Depth (um) of the strip under the rings kept free in global placement. At
-# 100 um it left the fabric region 60 um of the corridor.
-export MOUTH_DEPTH         = 50
+# Depth (um) of the strip under the rings kept free in global placement
+export MOUTH_DEPTH         = 100
 
 export RING_FAST_MACROS    = *u_ring*fast*
 export RING_CHECK_MACROS   = *u_ring*check*
 export HOLD_MACROS         = *u_hold*
 export CLKRST_INSTANCES    = u_clkrst*
 export COMPARE_INSTANCES   = u_compare*
-# Fabric region: the logic of a clk_fab cycle's decision. The release
-# arbiter is known by its registers; its logic follows them. The checker
-# FIFO words may join it (FABRIC_CHECK_WORDS = 1); with them and the pending
-# count in the region the global routes overflowed by 1,054 tracks against
-# 816 (grt-11, grt-09).
-export FABRIC_INSTANCES    = u_compare* u_ring* u_hold* u_release.above_q*
-export FABRIC_CLOCK        = clk_fab
-export CHECK_CDC_INSTANCES = g_channel*u_check_cdc*
-export CHECK_CLOCK         = clk_b
-export FABRIC_CHECK_WORDS  = 0
+export COMPARE_REGION_HEIGHT = 900
 export FAST_INTAKE_INSTANCES = g_channel*u_fast_intake*
 export FAST_CLOCK          = clk_a
 export FAST_CDC_INSTANCES  = g_channel*u_fast_cdc*
@@ -95,10 +76,6 @@ export FAST_FENCE_GAP      = 80
 # Strip (um) between the west core edge and the fast fences, where the pins'
 # buffers and port registers stay beside their pins
 export FAST_FENCE_EDGE     = 20
-
-# Gap (um) between each layer's notch obstruction and the notch edges: the
-# spacing that the technology LEF's table asks next to a shape over 3 um wide
-export NOTCH_OBSTRUCTION_GAPS = li1:0.17 met1:0.28 met2:0.28 met3:0.4 met4:0.4 met5:1.6
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -185,20 +162,12 @@ export CTS_MAX_SKEW        = 0.4
 # stage read clk_fab -3.233 ns against -3.688 ns.
 export CTS_MAX_SLEW        = 0.15
 export CTS_BUF_DISTANCE    = 1500
-# On the fabric floorplan clusters of 24 give clk_fab trees of 18 to 26
-# levels and 5.5 to 6.1 ns of latency, whatever the skew bound or the clock
-# wire values (cts-11 to cts-14). Clusters of 30, 32 and 40 gave trees of 10
-# to 12 levels and 3.5 to 4.3 ns (cts-16, cts-18, cts-19), but 0.84 ns of
-# skew, and the global routes overflowed by 1,408 tracks against 1,054
-# (grt-12, grt-11); with them detailed routing stopped at 3,044 violations
-# (route-47).
 export CTS_CLUSTER_SIZE    = 24
-# Setup is repaired after the tree on propagated clocks and again on the
-# global routes. With the clk_fab logic spread over 2 mm this put 14,429
-# buffers into the outline (route-17), and both repairs were off until the
-# fabric region; without them placement read +0.316 ns where sign-off read
-# -3.237 ns (route-44).
-export CTS_REPAIR_SETUP    = 1
+# Setup repair at the tree step, on estimates from the kit's max rules, put
+# 14,429 buffers into the outline and detailed routing stalled at 1,268
+# violations (route-17; route-16 with 7,641 buffers routed). Setup is left to
+# the repair on the routed, extracted wires, as at global routing.
+export CTS_REPAIR_SETUP    = 0
 
 # Designed trunk: taps over clusters of at most this many sinks and span
 # (um), repeaters at most CTS_TRUNK_STEP (um) apart, trees below the taps
@@ -227,7 +196,7 @@ export HOLD_SLACK_MARGIN   = 0.15
 # are cut, which kept met5 wires within the side-area rule.
 export MIN_ROUTING_LAYER   = met1
 export MAX_ROUTING_LAYER   = met5
-export ROUTE_REPAIR_SETUP  = 1
+export ROUTE_REPAIR_SETUP  = 0
 # Two rounds of repair on the routed wires ended short of their target; a
 # round takes about a minute.
 export ROUTED_REPAIR_ROUNDS = 6

@@ -62,18 +62,18 @@ proc macro_row_y {y} {
 # ----------------------------------------------------------------------------
 # Macro stacks
 # ----------------------------------------------------------------------------
-# West leg: fast band, fast ring column, ring channel, checker ring column and
+# West leg: fast band, fast ring column, compare gap, checker ring column and
 # the channel to the notch edge.
 set fast_x   [snap_up [expr {$margin_x + $::env(FAST_BAND_WIDTH)}] $site_width]
-set check_x  [snap_up [expr {$fast_x + $sram_width + $::env(RING_CHANNEL)}] $site_width]
+set check_x  [snap_up [expr {$fast_x + $sram_width + $::env(COMPARE_GAP)}] $site_width]
 set notch_core_x [snap_up [expr {$check_x + $sram_width + $::env(NOTCH_CHANNEL)}] $site_width]
 
 # Lower leg: hold block of two rows with margins to the south and notch edges,
-# east of the fabric area and west of the release strip.
+# east of the crossing area and west of the release strip.
 set hold_y0 [macro_row_y [expr {$margin_y + $::env(HOLD_MARGIN)}]]
 set hold_y1 [macro_row_y [expr {$hold_y0 + $sram_height + $::env(MACRO_SPACING)}]]
 set notch_core_y [expr {$margin_y + [snap_up [expr {$hold_y1 + $sram_height + $::env(HOLD_MARGIN) - $margin_y}] $row_height]}]
-set hold_x0 [snap_up [expr {$check_x + $sram_width + $::env(FABRIC_WIDTH)}] $site_width]
+set hold_x0 [snap_up [expr {$check_x + $sram_width + $::env(CROSSING_WIDTH)}] $site_width]
 set hold_x1 [snap_up [expr {$hold_x0 + $sram_width + $::env(MACRO_SPACING)}] $site_width]
 set core_urx [snap_up [expr {$hold_x1 + $sram_width + $::env(RELEASE_STRIP_WIDTH)}] $site_width]
 
@@ -111,12 +111,11 @@ initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site $::en
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 
 # The notch belongs to the chip around the block, so no wire may cross it.
-# The obstruction of each layer stands that layer's spacing to a wide shape off the
-# notch edges. Flush with them, every pin on a notch edge touched it, and at
-# 0.1 um each gave a spacing marker (60 on route-43); the strip left is too
-# narrow for any wire.
-foreach entry $::env(NOTCH_OBSTRUCTION_GAPS) {
-  lassign [split $entry :] layer_name notch_gap
+# The obstruction stands 0.1 um off the notch edges: flush with them, every
+# pin on the notch edge touched it, and the router counted 60 shorts there
+# that no rerouting cleared. The strip left is too narrow for any wire.
+set notch_gap 0.1
+foreach layer_name {li1 met1 met2 met3 met4 met5} {
   set layer [[$db getTech] findLayer $layer_name]
   odb::dbObstruction_create $block $layer [expr {round(($notch_x + $notch_gap) * $dbu)}] \
     [expr {round(($notch_y + $notch_gap) * $dbu)}] [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]

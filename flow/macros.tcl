@@ -46,12 +46,9 @@ if {[llength $all_rams] != 10} {
 # ----------------------------------------------------------------------------
 # Ring columns
 # ----------------------------------------------------------------------------
-# Each ring is one column of three SRAMs, with the ring channel between them.
+# Each ring is one column of three SRAMs with the compare gap between them.
 # The checker column is mirrored, so that the read ports of both columns,
-# whose addresses enter at one short edge, face the channel. Turned the other
-# way, toward the fabric area, its read ports faced the notch channel too,
-# and global routing overflowed by 4,031 tracks against 1,087 (grt-06,
-# grt-07).
+# whose addresses enter at one short edge, face the gap.
 foreach name $fast_rams y $ring_y {
   place_sram $name $fast_x $y R0
 }
@@ -63,11 +60,11 @@ foreach name $check_rams y $ring_y {
 # Hold block
 # ----------------------------------------------------------------------------
 # The lower row is mirrored, so write data of all four meet in the middle
-# gap, whose west mouth faces the fabric area. Read data leave at the outer
-# long edges, next to their registers, toward the release strip on the east.
-set fabric_width [expr {$hold_x0 - $check_x - $sram_width}]
-if {$fabric_width < 2 * $::env(MACRO_CHANNEL)} {
-  error [format "fabric area between checker ring and hold block is %.2f um" $fabric_width]
+# gap, whose west mouth faces the crossings. Read data leave at the outer long
+# edges, next to their registers, toward the release strip on the east.
+set crossing_width [expr {$hold_x0 - $check_x - $sram_width}]
+if {$crossing_width < 2 * $::env(MACRO_CHANNEL)} {
+  error [format "crossing area between checker ring and hold block is %.2f um" $crossing_width]
 }
 
 place_sram [lindex $hold_rams 0] $hold_x0 $hold_y0 MX
@@ -75,9 +72,9 @@ place_sram [lindex $hold_rams 1] $hold_x1 $hold_y0 MX
 place_sram [lindex $hold_rams 2] $hold_x0 $hold_y1 R0
 place_sram [lindex $hold_rams 3] $hold_x1 $hold_y1 R0
 
-puts [format "bands: fast %.2f um, corridor under the rings %.2f um, ring channel %.2f um, fabric area %.2f um, release strip %.2f um" \
+puts [format "bands: fast %.2f um, corridor under the rings %.2f um, compare gap %.2f um, crossing area %.2f um, release strip %.2f um" \
   [expr {$fast_x - $margin_x}] [expr {[lindex $ring_y 0] - $margin_y}] [expr {$check_x - $fast_x - $sram_width}] \
-  $fabric_width [expr {$core_urx - $hold_x1 - $sram_width}]]
+  $crossing_width [expr {$core_urx - $hold_x1 - $sram_width}]]
 
 # ----------------------------------------------------------------------------
 # Channel blockages
@@ -95,12 +92,12 @@ channel_blockage [expr {$check_x + $sram_width}] $ring_bottom $notch_core_x $rin
 channel_blockage $hold_x0 [expr {$hold_y0 + $sram_height}] [expr {$hold_x1 + $sram_width}] $hold_y1
 channel_blockage [expr {$hold_x0 + $sram_width}] $hold_y0 $hold_x1 [expr {$hold_y1 + $sram_height}]
 
-# The ring channel and the strip under the rings are where the ring logic
-# meets the SRAM pins. Filled by repair, they overflowed global routing, so
-# global placement keeps out of them too. A density limit in place of these
-# would also bar the taps there.
+# The compare gap above the compare region and the strip under the rings
+# are where the ring logic meets the SRAM pins. Filled by repair, they
+# overflowed global routing, so global placement keeps out of them too. A
+# density limit in place of these would also bar the taps there.
 set gap_x0 [expr {$fast_x + $sram_width}]
-channel_blockage $gap_x0 $ring_bottom $check_x $ring_top
+channel_blockage $gap_x0 [expr {$ring_bottom + $::env(COMPARE_REGION_HEIGHT)}] $check_x $ring_top
 channel_blockage $fast_x [expr {$ring_bottom - $::env(MOUTH_DEPTH)}] [expr {$check_x + $sram_width}] $ring_bottom
 
 # ----------------------------------------------------------------------------
@@ -145,78 +142,14 @@ set region_size $::env(CLKRST_REGION_SIZE)
 instance_region clkrst $::env(CLKRST_INSTANCES) 0 $notch_core_x [expr {$notch_core_y - $region_size}] \
   [expr {$notch_core_x + $region_size}] $notch_core_y
 
-# Fabric region
-#
-# The logic that forms a clk_fab cycle's decision is held in one region: the
-# fabric area between the checker column and the hold block, and the strip
-# of the corridor under the checker column. The hold SRAMs' write ports face
-# it, and the ring columns' read ports face the ring channel, whose foot
-# opens onto the strip. Left free, the ring stage and the hold pointers were
-# placed up to 2.1 mm from the compare stage (signoff-07). The compare
-# stage's trace registers drive the verdict pins and are left free.
-set band_top  [expr {$margin_y + $::env(CHECK_BAND_HEIGHT)}]
-set mouth_low [expr {$ring_bottom - $::env(MOUTH_DEPTH)}]
-set fabric_x1 [expr {$hold_x0 - $::env(MACRO_CHANNEL)}]
-set fabric_boxes [list \
-  [list $gap_x0 $band_top $fabric_x1 $mouth_low] \
-  [list [expr {$check_x + $sram_width}] $mouth_low $fabric_x1 [expr {$notch_core_y - $::env(CLKRST_REGION_SIZE)}]]]
-
-set fabric_region [odb::dbRegion_create $block fabric]
-foreach box $fabric_boxes {
-  lassign $box x0 y0 x1 y1
-  odb::dbBox_create $fabric_region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  puts [format "region: fabric   box %.2f %.2f %.2f %.2f" $x0 $y0 $x1 $y1]
+# The compare stage stays in the foot of the gap between the two rings,
+# which its outputs would otherwise pull toward the east edge. Its trace
+# registers drive the verdict pins there and are left free. The rest of the
+# gap is left to the ring logic.
+if {$::env(COMPARE_REGION_HEIGHT) > 0} {
+  instance_region compare $::env(COMPARE_INSTANCES) 1 [expr {$fast_x + $sram_width}] $ring_bottom \
+    $check_x [expr {$ring_bottom + $::env(COMPARE_REGION_HEIGHT)}]
 }
-set fabric_group [odb::dbGroup_create $fabric_region fabric]
-
-set fabric_count 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set name [$inst getName]
-  foreach pattern $::env(FABRIC_INSTANCES) {
-    if {[string match $pattern $name] && !([string match $::env(COMPARE_INSTANCES) $name] && [port_cell $inst])} {
-      $fabric_group addInst $inst
-      incr fabric_count
-      break
-    }
-  }
-}
-if {$fabric_count == 0} {
-  error "no instance matches $::env(FABRIC_INSTANCES)"
-}
-
-# The read sides of the crossings join the region, registers only: their
-# logic is shared with the FIFO words and the write sides.
-set fabric_cdc 0
-foreach cell [all_registers -clock [get_clocks $::env(FABRIC_CLOCK)] -cells] {
-  set name [get_full_name $cell]
-  if {[string match $::env(FAST_CDC_INSTANCES) $name] || [string match $::env(CHECK_CDC_INSTANCES) $name]} {
-    $fabric_group addInst [sta::sta_to_db_inst $cell]
-    incr fabric_cdc
-  }
-}
-if {$fabric_cdc == 0} {
-  error "no $::env(FABRIC_CLOCK) register of the crossings matches"
-}
-
-# The checker crossings' FIFO words join them. Their write side runs on
-# clk_b, with over 2 ns to spare at global routing, while from the checker
-# band the read multiplexer missed clk_fab by 0.8 ns.
-set check_words 0
-foreach cell [expr {$::env(FABRIC_CHECK_WORDS) ? [all_registers -clock [get_clocks $::env(CHECK_CLOCK)] -cells] : {}}] {
-  set name [get_full_name $cell]
-  if {[string match $::env(CHECK_CDC_INSTANCES) $name] && [string match $::env(FAST_CDC_MEMORY) $name]} {
-    $fabric_group addInst [sta::sta_to_db_inst $cell]
-    incr check_words
-  }
-}
-if {$::env(FABRIC_CHECK_WORDS) && $check_words == 0} {
-  error "no FIFO word of the checker crossings matches"
-}
-puts "region: fabric   $fabric_count instances, $fabric_cdc crossing registers and $check_words checker FIFO words"
 
 # Each fast intake is held in the stretch of the fast band beside its own
 # pins, which are placed channel by channel along the west edge. Left free,
