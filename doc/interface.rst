@@ -416,7 +416,9 @@ Every reset must be held low for at least two periods of its own clock (20 ns
 for rst_fab_n, 17 ns for rst_a_n and 34 ns for rst_b_n), with that clock
 running or stopped. Assertion clears every control register and every
 synchronizer that reports the reset to the other domains at once, so no clock
-has to run during reset. The length covers the release of the domain's
+has to run during reset. The clk_fab side of the crossings of clk_a or clk_b
+is cleared at the third or fourth clk_fab edge after that domain's reset
+asserts, or once clk_fab runs again. The length covers the release of the domain's
 synchronizer and the reset tree behind it, so that release reaches the whole
 domain in one cycle. A reset may start and end in any cycle of a transfer
 between clocks.

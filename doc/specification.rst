@@ -38,13 +38,13 @@ Channels                        ``NUM_CHANNELS`` = 3 (P = R = 170),           fi
 Clocks                          clk_fab 100 MHz, clk_a 120 MHz, clk_b 60      --
                                 MHz, mutually asynchronous
 Memories                        10 x ``sky130_sram_2kbyte_1rw1r_32x512_8``    --
-Cells                           84,952 at the first synthesis, 90,459 in      synthesis
-                                the latest netlist (commit 8192b7b)
+Cells                           84,952 at the first synthesis, 90,695 in      synthesis
+                                the latest netlist (commit 4673b86)
 Held writes in and out          1000 and 1000 per 1,000 clk_fab cycles        testbench, workload
 Verdicts                        500 per 1,000 clk_fab cycles                  testbench, workload
 Release latency                 6 cycles, limit 8                             testbench, workload
 Outstanding AXI4 writes         32                                            --
-Outline                         L, box 4,092.62 x 1,893.12 um, 7.748 mm2      floorplan
+Outline                         L, box 4,122.52 x 1,893.12 um, 7.804 mm2      floorplan
 Utilization                     35.5% (route-04), goal 55%                    routed layout
 ==============================  ============================================  ====================
 
@@ -97,8 +97,8 @@ RTL and script at each value are given below.
 
 Three channels give P = R = floor(512 / 3) = 170, which leaves two slots of
 each 512-entry SRAM group unused. The timing changes made to the RTL since then
-have brought the latest netlist at three channels (commit 8192b7b) to 90,459
-cells and 17,340 registers. No per-module count of that netlist is recorded.
+have brought the latest netlist at three channels (commit 4673b86) to 90,695
+cells and 17,374 registers. No per-module count of that netlist is recorded.
 
 SRAMs, clock gates and synchronizers are reached only through the wrappers
 ``rmu_sram``, ``rmu_clock_gate``, ``rmu_sync`` and ``rmu_reset_sync``.
@@ -215,9 +215,11 @@ crossing, so it does not hold off a clock stop.
 
 Every crossing into clk_fab is an asynchronous FIFO with Gray-coded pointers
 and two-flop synchronizers (``rmu_sync``). The write side updates its Gray
-pointer in the same edge as it writes the entry. The read side holds its head
-entry in a register, so the arbiters behind it start from flops, and a slot is
-freed when its entry moves into the head. The fast side of each channel has
+pointer in the same edge as it writes the entry. The write pointer takes a
+third register in clk_fab, and the rollback acknowledge one more as well, for
+the reset case given in section 5.2. The read side holds its head entry in a
+register, so the arbiters behind it start from flops, and a slot is freed when
+its entry moves into the head. The fast side of each channel has
 one FIFO that carries held writes and records in program order, so a record
 reaches the ring only after every held write of its interval is in the hold
 buffer. The checker side has one record FIFO a channel.
@@ -246,13 +248,13 @@ Held write   Field                     Record       Field
 127:112      interval number
 ===========  ========================  ===========  ========================
 
-The fast FIFO has 8 entries and the checker FIFO 4. A pointer takes about
-three cycles of the reading clock to cross and three of the writing clock to
-return, and the head register adds one clk_fab cycle. For the fast FIFO the
-round trip is 4 x 10 + 3 x 8.333 = 65 ns, in which clk_fab can take 6.5
-entries, so 8 entries sustain one entry a clk_fab cycle from a single
-channel. For the checker FIFO it is 4 x 10 + 3 x 16.667 = 90 ns, so 4 entries
-carry one record every 22.5 ns a channel. The verdict rate needs one checker
+The fast FIFO has 8 entries and the checker FIFO 4. The write pointer takes
+about four clk_fab cycles to cross and the read pointer three cycles of the
+writing clock to return, and the head register adds one clk_fab cycle. For the
+fast FIFO the round trip is 5 x 10 + 3 x 8.333 = 75 ns, in which clk_fab can
+take 7.5 entries, so 8 entries sustain one entry a clk_fab cycle from a single
+channel. For the checker FIFO it is 5 x 10 + 3 x 16.667 = 100 ns, so 4
+entries carry one record every 25 ns a channel. The verdict rate needs one checker
 record every 20 ns over all channels, which three channels cover. The
 workload run measured the full rates (section 9.2).
 
@@ -603,19 +605,44 @@ Output                Clock           Resets
                                       ``fab_rst_in_a_n``
 ``b_rst_n``           gated clk_b     checker intakes and checker crossing write sides,
                                       with ``fab_rst_in_b_n``
-``a_rst_in_fab_n``    gated clk_fab   fab sides of the fast crossings, with ``fab_rst_n``,
-                                      and the rollback of every channel
-``b_rst_in_fab_n``    gated clk_fab   fab sides of the checker crossings, with
-                                      ``fab_rst_n``, and the rollback of every channel
+``a_rst_in_fab_n``    gated clk_fab   only the second synchronizer below
+``b_rst_in_fab_n``    gated clk_fab   only the second synchronizer below
 ``fab_rst_in_a_n``    gated clk_a     fast intakes and write sides, with ``a_rst_n``
 ``fab_rst_in_b_n``    gated clk_b     checker intakes and write sides, with ``b_rst_n``
 ====================  ==============  ===================================================
 
+No clk_fab register is cleared by ``a_rst_in_fab_n`` or ``b_rst_in_fab_n``
+directly. The record arbiter forms every channel's pop from all the crossing
+heads, so a head cleared in the middle of a cycle would change, in that edge,
+the pointers of other crossings, the ring, the hold buffer and the compare
+state. Each report therefore passes a second two-flop synchronizer
+(``u_other_in_fab_sync``) on the gated clk_fab, reset by ``fab_rst_n``. Its
+outputs clear the read side of the channel's crossings (read pointer, Gray
+pointer and head valid) synchronously and hold it clear until the report is
+released, and they are the compare's view of the other domain's reset. The
+read side is cleared at the third or fourth clk_fab edge after assertion, or
+once clk_fab runs again when it is stopped. The intake, whose rollback
+state keeps it from writing into the crossing, leaves reset later than that.
+
+The intake's reset clears its crossing write pointer at the assertion, so the
+synchronizer can take the pointer apart in that cycle. The write pointer
+therefore passes a third register in clk_fab before the read side uses it.
+A pointer taken apart at the first or second edge after the assertion reaches
+the read side no earlier than the edge at which the clear holds, provided that
+the assertion reaches the report's first stage less than one clk_fab period
+after it reaches the write pointer. The rollback acknowledge takes a third
+register as well, so that it trails the intake's last entry as before.
+
 The clk_fab registers that send ``rel_seq`` and V to the intakes in Gray code
-are reset by ``fab_rst_n`` alone, like the values they carry, and not by
-``a_rst_in_fab_n`` or ``b_rst_in_fab_n``. Held at their reset value through
-an intake reset, they would jump by many bits at its release, in the same
-cycles as the rollback request reaches the intake.
+are reset by ``fab_rst_n`` alone, like the values they carry. Held at their
+reset value through an intake reset, they would jump by many bits at its
+release, in the same cycles as the rollback request reaches the intake.
+
+Every register that a reset does not clear must take no value that the
+reset's assertion changes within the cycle. The check ``make
+reset-crossings`` lists each path from a register of one reset set into a
+register, memory or macro input outside it, and passes only those that end
+at the first stage of ``rmu_sync`` or ``rmu_reset_sync`` (section 9.5).
 
 The stop logic of clk_a and clk_b has a reset synchronizer of its own on the
 ungated clock. The minimum reset lengths and what each reset does at the ports
@@ -629,8 +656,9 @@ Each domain runs a stop handshake on its ungated clock with the states RUN,
 DRAIN, CLOSING, STOPPED and OPENING. The synchronized request moves the domain
 to DRAIN and raises its ``stopping`` signal, after which the domain accepts no
 new transfer and finishes what it has accepted. The gate stays open for at
-least three cycles in DRAIN, which covers a beat or a RESTART pulse that was
-already under way, and then closes once the domain is idle. The acknowledge
+least three cycles in DRAIN (five in clk_a and clk_b), which covers a beat or
+a RESTART pulse that was already under way, and then closes once the domain
+is idle. The acknowledge
 rises one edge after the gate enable falls, so the gate latch holds the
 closed state before the source clock may stop. When the request falls the
 gate opens, and one edge later the acknowledge and ``stopping`` fall together.
@@ -645,14 +673,26 @@ clk_a       no accepted store, write or record is still to be written to the
             request is seen but not acknowledged or about to be seen
 clk_b       the same for the checker intakes
 clk_fab     no record, write or release is in a pipeline, the output queue
-            and skid are empty and no AW or W is valid on AXI4
+            and skid are empty, no AW or W is valid on AXI4 and no channel
+            captures its restart values in the cycle
 ==========  ================================================================
 
-The fast intake registers its idle flag a cycle ahead, so the stop logic
-starts from a flop. A request that its crossing will show at the next edge
-clears the flag, because it would otherwise start the intake's rollback in
-the last edge before the gate closes. A parked write whose slot is freed in
-that cycle can still go into the crossing at that edge, whole.
+The intake domains' idle is cleared by a clk_fab reset, which their stop
+logic does not take, so that logic samples it through a two-flop synchronizer
+and sees it two cycles late. This is why they stay two cycles longer in
+DRAIN. The fast intake registers its idle flag a cycle ahead, and a request
+that its crossing will show at the next edge clears the flag. A rollback
+request that the intake sees in the last two edges before the gate closes
+still starts the intake's rollback, which then ends after the restart, as
+for a request that arrives while the domain is stopped. A parked write whose
+slot is freed in the last cycle before the gate closes can still go into the
+crossing at that edge, whole.
+
+The compare's rollback event is a register on the gated clock, which the
+register block counts on the ungated one. A capture in the last edge before
+the gate closed would hold the event high through the stop and count it in
+every cycle, so the clk_fab domain is not idle in a cycle in which a channel
+captures.
 
 Draining never waits on another clock, because an intake accepts a beat only
 when its crossing has room for all of it, and a parked write waits on a
@@ -689,46 +729,59 @@ of 4.60 and 5.44 um included).
 =================  ==================================================  ========
 Dimension          Sum                                                 Value
 =================  ==================================================  ========
-box width          fast band 520 + fast column 683.10 + ring channel   4,092.62
-                   130 + checker column 683.10 + fabric area 440 +
+box width          fast band 480 + fast column 683.10 + compare gap    4,122.52
+                   240 + checker column 683.10 + crossing area 400 +
                    two hold SRAMs and their 60 um gap 1,426.20 +
                    release strip 200
 box height         corridor 310 + three ring SRAMs and two 130 um      1,893.12
                    gaps (on the 6.9 um grid) + top margin 50
-west leg width     up to the checker column + channel 140              2,166.14
-lower leg height   two hold SRAMs and their 60 um gap + strips of      1,253.92
-                   170 um to the south edge and to the notch
+west leg width     up to the checker column + channel 140              2,236.06
+lower leg height   two hold SRAMs and their 60 um gap + strips of      1,172.32
+                   130 um to the south edge and to the notch
 =================  ==================================================  ========
 
-The box is 4,092.62 x 1,893.12 um (7.748 mm2), 3.4% over the bound, and the
-L die 6.516 mm2. Release 1.0 had a box of 4,122.52 x 1,893.12 um (7.804
-mm2), with a 240 um compare gap between the ring columns and a 400 um
-crossing area, and 43.5% utilization routed (route-43).
-``runs/place_outline.rst`` gives the outlines that were tried within the
-bound before release 1.0, and ``runs/place_fabric.rst`` those of the fabric
-region. The following table gives why the goal of 55% is not reached.
+The box is 4,122.52 x 1,893.12 um (7.804 mm2), 4.2% over the bound, and the
+L die 6.445 mm2 (core 6.383 mm2). The macros take 2.845 mm2, so the rows
+offer 3.537 mm2, and utilization is 1.435 mm2 / 3.537 mm2 = 40.6% after
+placement in run route-22, 1.527 mm2 / 3.537 mm2 = 43.2% routed in
+route-29, 1.537 mm2 / 3.537 mm2 = 43.5% routed in route-34 and 1.538 mm2 /
+3.537 mm2 = 43.5% routed in route-40 and route-43. ``runs/place_outline.rst`` gives the
+outlines that were tried within the bound. The narrowest, 4,032.36 x 1,852.32 um
+(7.469 mm2), placed with global routing short by 2,573 tracks, but detailed
+routing either stalled between 1,268 and 14,376 violations or, in route-16,
+left 11 shorts that the router could not mend. The widths above took the
+trial route at placement to 146 tracks of overflow, and detailed routing
+converged to a few hundred violations, but neither route-21 nor route-22
+ended clean. With repair buffers kept where repair put them and met5 open to
+signals, route-28, route-29, route-33 to route-40 and route-43 routed clean in this box
+(``runs/route_fences.rst``). A later floorplan held the clk_fab decision logic in
+one region between ring columns set side by side (``runs/place_fabric.rst``).
+Its global routes read clk_fab 0.69 ns short, against 3.52 ns on this floorplan
+(grt-15), but
+overflowed by 816 tracks, and none of four builds routed clean (route-46 to
+route-49).
+The following table gives why the goal of 55% is not reached.
 
 =====================  ==========================================================
 Limit                  Cause
 =====================  ==========================================================
-west leg >= 2,166 um   The fast band, two unrotated ring columns of 683 um, the
-                       ring channel and the channel beside the checker column.
-                       A fast band of 480 um left no room to legalize the
-                       repair on the global routes (grt-02).
-lower leg >= 1,254 um  Two hold SRAM rows of 416.54 um with strips on both
+west leg >= 2,236 um   The fast band, two unrotated ring columns of 683 um, the
+                       compare gap and the channel beside the checker column.
+                       Narrower gaps overflowed global routing (place-24 to
+                       place-30) or did not route in detail.
+lower leg >= 1,172 um  Two hold SRAM rows of 416.54 um with strips on both
                        long sides, where their read data and the buses to the
-                       east edge run. Strips of 130 um overflowed at their
-                       west ends (grt-07), and strips of 30 um by 20,899
+                       east edge run. Strips of 30 um overflowed by 20,899
                        tracks (place-24).
-notch                  At most (4,093 - 2,166) x (1,893 - 1,254) = 1.23 mm2
+notch                  At most (4,123 - 2,236) x (1,893 - 1,172) = 1.36 mm2
 =====================  ==========================================================
 
-The lower leg may grow toward the notch without moving the bounding box,
-so the hold strips were widened there. At 55% the placed cells would need a
-notch of about 2.0 mm2 within the bound of 7.49 mm2, and the legs above
-leave room for none that large. The cell area is about 47% more than
-synthesis gives: timing-driven placement and repair add buffers and larger
-cells for the slew and load limits on the wires between the legs.
+At 55% the 1.435 mm2 of placed cells would need a core of 5.45 mm2, which
+within this box means a notch of about 2.4 mm2, and within the bound of
+7.49 mm2 one of about 2.0 mm2; the legs above leave room for neither. The
+cell area is 47% more than synthesis gives (0.976 mm2): timing-driven
+placement adds 37% as buffers and larger cells for the slew and load limits
+on the long wires between the legs.
 
 6.2 Bands and macro groups
 --------------------------
@@ -739,111 +792,82 @@ following table.
 =============================  ============  ==============================================
 Region                         Size          Place
 =============================  ============  ==============================================
-fast band                      520 um        along the west edge, with one fence a channel
-                                             (420 um wide) beside that channel's pins
+fast band                      480 um        along the west edge, with one fence a channel
+                                             (400 um wide) beside that channel's pins
 corridor under the rings       310 um        west leg, below the ring columns, with the
                                              checker band along the south edge; its top
-                                             50 um is kept free in global placement
-ring channel                   130 um        between the ring columns, facing both read
-                                             ports, kept free in global placement
+                                             100 um is kept free in global placement
+compare gap                    240 um        between the ring columns, with the compare
+                                             region in its lower 900 um
 channel east of the rings      140 um        between the checker column and the notch edge
-fabric area                    440 um        between the checker column and the hold block
+crossing area                  400 um        between the checker column and the hold block
 release strip                  200 um        between the hold block and the east edge
 ring, hold spacing             130, 60 um    between SRAMs of a column and of the hold block
-hold strips                    170 um        south and north of the hold block
+hold strips                    130 um        south and north of the hold block
 =============================  ============  ==============================================
-
-The logic that forms each clk_fab cycle's decision is held in one placement
-region, the fabric region: the compare stage, the ring pipeline, the hold
-block's pointers, walk, boundary and marks, the release arbiter's registers
-and every clk_fab register of the six crossings. It covers the fabric area
-up to the clock and reset controller and the strip of the corridor from the
-fast column to the hold block, 0.45 mm2 in all, and its members took 0.23
-mm2 (50%) after repair on the global routes of grt-09. The hold SRAMs' write ports and the mouth of the ring
-channel face it. Release 1.0 held only the compare stage in a region of the
-compare gap, and placement spread the ring stage and the hold pointers over
-2.1 mm, so that the compare stage's capture waited on a term formed 2.1 mm
-east (signoff-07). The region's shape was chosen among the trials of
-``runs/place_fabric.rst``. On the global routes a U round the checker
-column (grt-04) spread the ring stage over both arms and missed clk_fab by
-3.09 ns, against 0.69 ns for the region beside the checker column (grt-09).
-At placement a compare gap of 400 um holding the region (place-41) missed by
-2.12 ns, against 0.46 ns beside the checker column (place-47).
 
 Each fast fence holds the intake of its channel and the clk_a registers of the
 channel's crossings other than the FIFO words (the synchronizers and the
-registers that decode them). The fast FIFO words stay outside the fences,
-because with them inside every entry bit left the band on its own wire and
-the band's edge overflowed. The checker FIFO words are written on clk_b,
-whose paths have over 2 ns to spare, and from the checker band their read
-multiplexer missed clk_fab by 0.8 ns (grt-09). In the fabric region they
-took that path off the worst ends, but with them (and the pending count of
-the release arbiter) the global routes overflowed by 1,054 tracks against
-816 (grt-11), and a build of that floorplan stopped detailed routing at
-3,044 violations (route-47), so they stay outside
-(``FABRIC_CHECK_WORDS``).
+registers that decode them). Left free, those registers were placed by the
+clk_fab logic in the lower leg, 2 mm from the intake that reads them. The
+FIFO words stay outside the fences, because with them inside every entry bit
+left the band on its own wire and the band's edge overflowed.
 
 The six ring SRAMs form two columns of three that hang from the top of the
-west leg, the fast ring next to the fast band and the checker ring beside it
-across the ring channel. The checker column is mirrored (MY), so that the
-read port of both columns faces the channel: port 1's address pins lie on one
-short edge. Turned to the fabric area in R0, the checker column's top SRAM
-faced the notch channel as well, and global routing overflowed by 4,031
-tracks against 1,087 (grt-06, grt-07). The hold block is two by two next to
-the release strip, with its lower row in MX and its upper row in R0, so the
-write ports of all four meet in the middle channel, whose west mouth faces
-the fabric area. The read data leave at the outer long edges. The SRAMs are
-placed as the following table shows (lower-left corners in um).
+west leg, the fast ring next to the fast band and the checker ring beyond the
+compare gap. The checker column is mirrored (MY), so that the read port of
+both columns faces the gap: port 1's address pins lie on one short edge, and
+in R0 the checker column turned them to the notch, whose mouth then
+overflowed (place-28). The ring pipeline itself is left free, because it
+serves both rings and the hold buffer: held in the gap with the compare stage
+it took global routing from 2,331 to 17,525 tracks of overflow (place-31). The
+hold block is two by two next to the release strip, with its lower row in MX
+and its upper row in R0, so the write ports of all four meet in the middle
+channel, whose west mouth faces the crossings. The read data leave at the
+outer long edges. The SRAMs are placed as the following table shows
+(lower-left corners in um).
 
 ==========================  ======  ========  ========
 Instance                    Orient  x         y
 ==========================  ======  ========  ========
-u_ring.g_ring[0].u_fast     R0      524.86    315.66
-u_ring.g_ring[1].u_fast     R0      524.86    867.66
-u_ring.g_ring[2].u_fast     R0      524.86    1419.66
-u_ring.g_ring[0].u_check    MY      1338.14   315.66
-u_ring.g_ring[1].u_check    MY      1338.14   867.66
-u_ring.g_ring[2].u_check    MY      1338.14   1419.66
-u_hold.g_bank[0].u_bank     MX      2461.46   177.66
-u_hold.g_bank[1].u_bank     MX      3204.82   177.66
-u_hold.g_bank[2].u_bank     R0      2461.46   660.66
-u_hold.g_bank[3].u_bank     R0      3204.82   660.66
+u_ring.g_ring[0].u_fast     R0      484.84    315.66
+u_ring.g_ring[1].u_fast     R0      484.84    867.66
+u_ring.g_ring[2].u_fast     R0      484.84    1419.66
+u_ring.g_ring[0].u_check    MY      1408.06   315.66
+u_ring.g_ring[1].u_check    MY      1408.06   867.66
+u_ring.g_ring[2].u_check    MY      1408.06   1419.66
+u_hold.g_bank[0].u_bank     MX      2491.36   136.26
+u_hold.g_bank[1].u_bank     MX      3234.72   136.26
+u_hold.g_bank[2].u_bank     R0      2491.36   619.26
+u_hold.g_bank[3].u_bank     R0      3234.72   619.26
 ==========================  ======  ========  ========
 
 Soft blockages keep global placement out of the gaps between SRAMs, and a
-routing obstruction covers the notch on every layer. It stands off each
-notch edge by the spacing that the layer's rules ask next to a wide shape
-(0.17 um on li1, 0.28 um on met1 and met2, 0.4 um on met3 and met4 and 1.6
-um on met5), so the pins on the notch edges keep their spacing to it and no
-wire fits between. At 0.1 um each of the 30 pins there gave the router a
-spacing marker and a touch (60 on route-43). The touch remains: the router's
-final check reports each pin as touching the blocked area at the notch edge
-along a line of no width (30 on route-48), and the layout gate counts these
-apart. The clock and reset controller is held in a 150 um
-square below the horizontal notch edge, next to the inner corner. Every SRAM
-read-data pin drives a buffer placed at the pin (``flow/sram_buffers.tcl``),
-so that the pin's own load stays within its 27.56 fF limit whatever the
-distance to the registers it feeds.
+routing obstruction covers the notch on every layer. The clock and reset
+controller is held in a 150 um square below the horizontal notch edge, next
+to the inner corner. Every SRAM read-data pin drives a buffer placed at the
+pin (``flow/sram_buffers.tcl``), so that the pin's own load stays within its
+27.56 fF limit whatever the distance to the registers it feeds.
 
 6.3 Pins
 --------
 
 Port names begin with the prefix of their interface, and the locked limits
-match these prefixes. The pins of each edge at N = 3, as placed on the
-fabric floorplan (route-48), are shown below. Each group is spread evenly
-over its stretch, in channel-major order.
+match these prefixes. The pins of each edge at N = 3, as placed in run
+route-22, are shown below. Each group is spread evenly over its stretch, in
+channel-major order.
 
 =====================  ===================================  =====  =====  =======
 Prefix                 Edge and stretch (um)                Layer  Pins   Pitch
 =====================  ===================================  =====  =====  =======
 ``fast_``              west, y 20 to 1,873.12               met3   720    2.57 um
-``chk_``               south, x 524.86 to 2,461.46          met2   390    4.97 um
-``axi_``, ``ahb_``,    east of the lower leg, y 20 to       met3   272    4.46 um
-``fab_``               1,233.92
-``clk_``, ``rst_``,    horizontal notch edge, x 2,186.14    met2   12     5.00 um
-``stop_``              to 2,246.14
-``scan_``,             vertical notch edge, y 1,273.92      met3   18     5.00 um
-``test_mode``          to 1,363.92
+``chk_``               south, x 484.84 to 2,491.36          met2   390    5.14 um
+``axi_``, ``ahb_``,    east of the lower leg, y 20 to       met3   272    4.16 um
+``fab_``               1,152.32
+``clk_``, ``rst_``,    horizontal notch edge, x 2,256.06    met2   12     5.00 um
+``stop_``              to 2,316.06
+``scan_``,             vertical notch edge, y 1,192.32      met3   18     5.00 um
+``test_mode``          to 1,282.32
 =====================  ===================================  =====  =====  =======
 
 Each fast channel has 240 pins and takes one third of the west edge, with
@@ -916,37 +940,6 @@ clk_a has no room in this budget, and clk_fab has 0.40 ns for skew, which
 the pads of the balance and the routed wires take up. Run cts-04 measured
 5.36, 4.91 and 3.64 ns on trial routes, so the designed trunk is not the
 flow's tree (``runs/clock_trunk.rst``).
-
-On the fabric floorplan the roots stay at the inner corner (2,166, 1,254 um),
-where the clock pins are, and the farthest sink of each domain lies as the
-following table gives, in Manhattan distance. A stage of the tree's upper
-levels takes 0.35 to 0.55 ns at ss_100C_1v60 (clkbuf_16 or clkbuf_8 on up to
-1 mm of met4 and met5, 0.2 pF), and a leaf about 0.35 ns. The count assumes
-one stage for each millimetre up to the last 0.5 mm, three local levels and
-the leaf, after the port's driving cell (0.19 ns) and the root gate (0.5 ns).
-
-==========  ================================  ========  ========  ==========  =====
-Domain      Farthest sinks                    Distance  Stages    Insertion   Cap
-                                                        (long,    estimate
-                                                        local,    (ns)
-                                                        leaf)
-==========  ================================  ========  ========  ==========  =====
-clk_fab     AXI output registers by the       3.2 mm    3, 3, 1   3.1 to 4.3  4.5
-            south-east corner
-clk_a       fast band, south-west corner      3.4 mm    3, 3, 1   3.1 to 4.3  4.0
-clk_b       checker band, west end            2.9 mm    3, 3, 1   3.1 to 4.3  4.0
-==========  ================================  ========  ========  ==========  =====
-
-The fast band lies at the far side of the west leg from the clock pins, so
-clk_a meets its cap of 4.0 ns only with stages nearer 0.35 ns than 0.55 ns,
-and the estimate leaves clk_fab and clk_b little room. The tree builder does
-not build to this count on the fabric floorplan. With leaf clusters of 24 it
-built 17 to 26 levels on clk_fab and 5.3 to 6.1 ns of latency, and no skew
-bound or wire setting changed that. Clusters of 30 to 40 gave 10 to 12
-levels, close to the seven stages above plus the levels that balance the
-dense region against the far sinks, but 0.84 ns of skew and more overflow on
-the global routes, so the flow keeps clusters of 24
-(``runs/place_fabric.rst``).
 
 The leaf cluster follows from the 150 ps limit at tt_025C_1v80 with nominal
 RC. A clkbuf_16 leaf gives a 0.123 ns edge at 0.105 pF and 0.409 ns at 0.402
@@ -1483,8 +1476,11 @@ W waits on its ready. ``clock_stop`` at N = 5 and seed 10 counted the cycles
 of a stopped clk_fab against the fall of ``fab_fault``.
 
 An earlier run of ``clock_stop`` at N = 3 and seed 7 read 36 from ROLLBACKS
-of channel 0 where the bench counted 23 requests. That run passes on the RTL
-and bench both before and after these changes, and its cause was not found.
+of channel 0 where the bench counted 23 requests. That run could not be
+repeated. An over-count of this kind follows from a rollback captured in the
+last edge before the clk_fab gate closes (section 5.3), which the stop bench
+below reproduces on the RTL before that was mended, but the cause of the
+earlier run itself is not shown.
 
 The release rule is also held by the assertion in ``rmu_hold`` on the
 boundary mark (section 3.5), and the release pipeline by the checker modules
@@ -1512,6 +1508,18 @@ rate at B latency 100       309 per 1000
 most writes in flight       5
 most writes outstanding     32
 ==========================  ==============
+
+A directed testbench of the clk_fab stop (``verif/rmu_stop_events_tb.sv``,
+``make unit-stop``) runs at N = 3 in both simulators. It places a RESTART write
+0 to 12 cycles after ``stop_fab_req`` rises with no traffic, and 0 to 2 cycles
+after it with a channel whose interval of 12 held writes has just matched and
+whose boundary is still walking, the request rising 0 to 16 cycles after the
+verdict. After each of its 64 trials it reads ROLLBACKS, VERIFIED and both
+restart outputs against interface section 3.5, and for the whole run it
+requires every event input of the register block to be low while
+``stop_fab_ack`` is high. On the RTL before the capture term was added to the
+clk_fab idle, 10 of its trials failed, each with ROLLBACKS 20 for one RESTART.
+It stops clk_fab only, and only by RESTART writes.
 
 9.3 Protocol models
 -------------------
@@ -1559,6 +1567,22 @@ has a self-test that must see it fail on bad inputs. The hole search of the
 last repair stage (section 6.5) has one too (``make metal-holes-selftest``):
 it must list the hole of its case with the patch, refuse a hole that two
 nets bound, and stop on a missing file.
+
+``make reset-crossings`` elaborates the RTL and lists every reset-domain
+crossing (section 5.2). The reset set of a register is the set of reset pins
+whose assertion clears it asynchronously, traced through logic and through
+the registers of the reset synchronizers. A register of one reset set that
+reaches, through logic, the data, enable or synchronous reset of a register
+outside that set, or any non-clock input of a memory or macro, is a crossing.
+Registers without a reset, memories and macros take the reset set that every
+register with a reset on their clock shares. Only a crossing into the first
+stage of ``rmu_sync`` or ``rmu_reset_sync`` passes. The check is structural,
+so it sees neither a path that is blocked while the reset is asserted nor the
+release of a reset, and it ignores the assertions. It passes with 35
+qualified crossings, and failed with 348 unqualified register pairs on the RTL
+before the mends of section 5.2 and 5.3. Its self-test
+(``make reset-crossings-selftest``) runs nine small designs in ``tests/cases``
+and must see each bad one fail.
 
 Recovery and removal at every reset pin, which give the reset release
 result, are checked by the sign-off timing. The design is flat, so no timing
