@@ -201,6 +201,7 @@ module rmu
     logic [15:0]         fast_rb_interval;
     logic [SEQ_BITS-1:0] fast_rb_wseq;
     logic                fast_rb_ack_a;
+    logic                fast_request_hold;
 
     logic                check_wr_valid;
     logic [CB-1:0]       check_wr_entry;
@@ -210,6 +211,7 @@ module rmu
     logic                check_rb_epoch;
     logic [15:0]         check_rb_interval;
     logic                check_rb_ack_b;
+    logic                check_request_hold;
 
     rmu_fast_intake #(
       .NUM_CHANNELS (N)
@@ -218,6 +220,7 @@ module rmu
       .rst_n           (fast_side_rst_n),
       .stopping        (a_stopping),
       .idle            (fast_idle[c]),
+      .request_hold    (fast_request_hold),
       .valid           (fast_valid[c]),
       .ready           (fast_ready[c]),
       .store_valid     (fast_store_valid[2*c +: 2]),
@@ -256,6 +259,7 @@ module rmu
       .rb_interval_a (fast_rb_interval),
       .rb_wseq_a     (fast_rb_wseq),
       .rb_ack_a      (fast_rb_ack_a),
+      .request_hold  (fast_request_hold),
       .clk_fab       (gclk_fab),
       .rst_fab_n     (fab_rst_n),
       .clear_n       (a_rst_fab_sync_n),
@@ -278,6 +282,7 @@ module rmu
       .rst_n           (check_side_rst_n),
       .stopping        (b_stopping),
       .idle            (check_idle[c]),
+      .request_hold    (check_request_hold),
       .valid           (chk_valid[c]),
       .ready           (chk_ready[c]),
       .store_valid     (chk_store_valid[c]),
@@ -310,6 +315,7 @@ module rmu
       .rb_epoch_b    (check_rb_epoch),
       .rb_interval_b (check_rb_interval),
       .rb_ack_b      (check_rb_ack_b),
+      .request_hold  (check_request_hold),
       .clk_fab       (gclk_fab),
       .rst_fab_n     (fab_rst_n),
       .clear_n       (b_rst_fab_sync_n),

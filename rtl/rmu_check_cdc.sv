@@ -19,6 +19,7 @@ module rmu_check_cdc
   output logic                          rb_epoch_b,
   output logic [15:0]                   rb_interval_b,
   input  logic                          rb_ack_b,
+  input  logic                          request_hold,
 
   // clk_fab side
   input  logic                          clk_fab,
@@ -206,14 +207,14 @@ module rmu_check_cdc
     if (!rst_b_n) begin
       rb_req_b <= 1'b0;
     end else begin
-      rb_req_b <= request_sync;
+      rb_req_b <= request_hold ? rb_req_b : request_sync;
     end
   end
 
   // The payload has been stable since before the request rose, so it is
   // captured without synchronizers when the synchronized request rises.
   always_ff @(posedge clk_b) begin
-    if (request_sync & ~rb_req_b) begin
+    if (request_sync & ~rb_req_b & ~request_hold) begin
       rb_epoch_b    <= rb_epoch;
       rb_interval_b <= rb_interval;
     end

@@ -12,6 +12,7 @@ module rmu_check_intake
   input  logic                        rst_n,
   input  logic                        stopping,
   output logic                        idle,
+  output logic                        request_hold,
 
   input  logic                        valid,
   output logic                        ready,
@@ -305,6 +306,17 @@ module rmu_check_intake
 
   assign rb_busy = rb_start | (rb_state == RB_FLUSH) | (rb_state == RB_SETTLE);
   assign idle    = ~ready & ~beat_valid & ~fold_valid & ~record_valid & ~rb_busy;
+
+  // The stop logic sees idle two cycles late, so once the intake has shown
+  // idle while stopping, its crossing holds back a new rollback request
+  // until the stop ends. The request then waits as when the clock is stopped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_hold <= 1'b0;
+    end else begin
+      request_hold <= stopping & (request_hold | idle);
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Assertions

@@ -22,6 +22,7 @@ module rmu_fast_cdc
   output logic [15:0]                rb_interval_a,
   output logic [SEQ_BITS-1:0]        rb_wseq_a,
   input  logic                       rb_ack_a,
+  input  logic                       request_hold,
 
   // clk_fab side
   input  logic                       clk_fab,
@@ -239,11 +240,11 @@ module rmu_fast_cdc
     if (!rst_a_n) begin
       rb_req_a <= 1'b0;
     end else begin
-      rb_req_a <= request_sync;
+      rb_req_a <= request_hold ? rb_req_a : request_sync;
     end
   end
 
-  assign rb_rising_a = request_sync & ~rb_req_a;
+  assign rb_rising_a = request_sync & ~rb_req_a & ~request_hold;
 
   // The payload has been stable since before the request rose, so it is
   // captured without synchronizers when the synchronized request rises.

@@ -12,6 +12,7 @@ module rmu_fast_intake
   input  logic                       rst_n,
   input  logic                       stopping,
   output logic                       idle,
+  output logic                       request_hold,
 
   input  logic                       valid,
   output logic                       ready,
@@ -726,6 +727,17 @@ module rmu_fast_intake
       idle <= 1'b1;
     end else begin
       idle <= ~accepting & ~beat_valid & ~fold_valid & ((stage_count == '0) | parked) & ~rb_busy & ~rb_rising;
+    end
+  end
+
+  // The stop logic sees idle two cycles late, so once the intake has shown
+  // idle while stopping, its crossing holds back a new rollback request
+  // until the stop ends. The request then waits as when the clock is stopped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_hold <= 1'b0;
+    end else begin
+      request_hold <= stopping & (request_hold | idle);
     end
   end
 
