@@ -681,12 +681,12 @@ The intake domains' idle is cleared by a clk_fab reset, which their stop
 logic does not take, so that logic samples it through a two-flop synchronizer
 and sees it two cycles late. This is why they stay two cycles longer in
 DRAIN. The fast intake registers its idle flag a cycle ahead, and a request
-that its crossing will show at the next edge clears the flag. A rollback
-request that the intake sees in the last two edges before the gate closes
-still starts the intake's rollback, which then ends after the restart, as
-for a request that arrives while the domain is stopped. A parked write whose
-slot is freed in the last cycle before the gate closes can still go into the
-crossing at that edge, whole.
+that its crossing will show at the next edge clears the flag. Once an intake
+has shown idle while its domain is stopping, its crossing holds back the
+rising or falling rollback request (``request_hold``) until ``stopping``
+falls, so the intake stays idle up to the closing edge and the request waits
+as for a stopped clock. A parked write whose slot is freed in the last cycle
+before the gate closes can still go into the crossing at that edge, whole.
 
 The compare's rollback event is a register on the gated clock, which the
 register block counts on the ungated one. A capture in the last edge before
