@@ -77,8 +77,10 @@ after its P-th external store (P = 170 at three channels), and
 ``fast_auto_close`` (``chk_auto_close``) marks that store for one cycle, one
 cycle after its beat was transferred. A core therefore keeps a checkpoint at
 each of its own closes and at each marked store, numbered from the restart
-value, and on a rollback restores the checkpoint of the number shown. Doing
-so, no verified write is issued twice (bench run ``restart_point``, interface
+value, and on a rollback restores the checkpoint of the number shown. After a
+RESTART write of n, or after rst_fab_n (n = 0), software chooses the point
+from which the core reruns, and the core numbers that interval n. Doing so, no
+verified write is issued twice (bench run ``restart_point``, interface
 sections 3.2 and 3.5).
 
 A domain leaves reset at the second rising edge of its own clock after its

@@ -163,6 +163,11 @@ Port                     Dir    Width  Description
                                        DECERR is an error response
 =======================  =====  =====  ==============================================
 
+A write takes CTRL.AWCACHE when it is loaded into the AW and W output
+registers. A write that AWVALID first shows from the second clk_fab cycle
+after a CTRL write's data phase carries the new value, and one shown earlier
+the old.
+
 2.6 AHB-Lite slave (clk_fab, east edge)
 ---------------------------------------
 
@@ -262,8 +267,8 @@ interval on both counts. The beat then gives one close, and the marker tells
 the core that the close was taken at that store. When slot 0 holds the P-th
 external store and the beat is split, marker element 2c is shown and the next
 interval begins with the slot 1 store. A beat that a rollback drops gives no
-marker. This is exactly the case in which the channel's rollback output rises
-at the edge at which the marker would have risen.
+marker. A rollback drops the beats transferred at the edge at which the
+channel's rollback output rises and at the edge before it.
 
 A fast intake may close interval n only while ``(n - V) mod 65536`` is less
 than R, where V is the channel's last verified interval. The checker intake
@@ -303,9 +308,10 @@ A mismatch sets the channel's failed flag in the cycle its compare registers.
 From that cycle every record of the channel already in the pipeline is
 cancelled and no further write of the channel is chosen for release until its
 rollback has completed. Writes chosen before that cycle belong to verified
-intervals and still leave: their AWVALID can rise up to three cycles after
-the mismatch at full rate, and later while AW or W is stalled, with at most
-five writes out of the hold buffer and not yet accepted. Verified writes that
+intervals and still leave. At full rate their AWVALID can rise up to three
+cycles after the edge at which the mismatch's compare registers, and later
+while AW or W is stalled or 32 writes are outstanding, with at most five
+writes out of the hold buffer and not yet accepted. Verified writes that
 were still held are kept and are released after the rollback.
 
 3.5 Rollback
@@ -333,7 +339,9 @@ request once both acknowledgements have arrived and every entry that the two
 crossings held for the channel has been discarded. The failed flag then
 clears, and the intakes resume at the restart interval. The core must rerun its
 task from the restart interval, which is one past the last match that the
-verdict trace showed for the channel. The interval begins at the store after
+verdict trace showed for the channel. After a RESTART write of n, or after
+rst_fab_n (n = 0), software chooses the point from which the core reruns, and
+the core numbers that interval n. The interval begins at the store after
 the close of the interval before it, whether the core asked for that close or
 the interval closed on its own (section 3.2).
 
@@ -344,14 +352,15 @@ loads the request's values. At that edge the rollback output rises, or stays
 high when it is already high after reset. The following table gives the
 cycles in which the output can be read.
 
-==============================================  ===========================
-Cycles of the intake's clock                    Restart output
-==============================================  ===========================
-From reset until the first request is loaded    0, not valid
-From the load edge while rollback stays high    valid and stable
-First cycle in which rollback is low again      valid and stable
-Later cycles until the next load edge           unchanged
-==============================================  ===========================
+=================================================  ===========================
+Cycles of the intake's clock                       Restart output
+=================================================  ===========================
+From a reset of the intake's own domain or of      0, not valid
+clk_fab until the next load edge
+From the load edge while rollback stays high       valid and stable
+First cycle in which rollback is low again         valid and stable
+Later cycles until the next load edge              unchanged
+=================================================  ===========================
 
 The core reads the restart output in the first cycle in which the rollback
 output is low again, because after reset the rollback output is high before
@@ -402,7 +411,11 @@ In reset       Port state
                chk_auto_close 0, stop_b_ack 0
 ``rst_fab_n``  axi_awvalid, axi_wvalid, axi_bready 0; ahb_hreadyout 1,
                ahb_hresp 0, ahb_irq 0; fab_verdict_valid 0, fab_fault 0;
-               stop_fab_ack 0. AHB transfers are ignored.
+               stop_fab_ack 0. AHB transfers are ignored. The ``fast_``
+               and ``chk_`` ports take the state given for rst_a_n and rst_b_n
+               (stop_a_ack and stop_b_ack aside), also while clk_a or clk_b
+               is stopped, and keep it until the rollback that follows the
+               release ends.
 =============  ============================================================
 
 The AXI4 interconnect must be reset together with ``rst_fab_n``. A write
@@ -440,7 +453,9 @@ it.
 Each domain has a root clock gate. A stop handshake runs on the domain's
 ungated clock as a four-phase handshake. On a stop request the domain stops
 accepting transfers, completes what it has accepted into its crossings and any
-handshake step of its own, closes its gate and raises its acknowledge. It never
+handshake step of its own, closes its gate and raises its acknowledge. An
+intake can still take a beat up to the fifth rising edge of its clock after
+stop_X_req rises, and none after until the acknowledge falls. It never
 waits on another domain's clock to do so, because an intake accepts a beat
 only when its crossing has room for all that the beat produces. The one
 exception is a held write that waits for a slot in its partition (section 3.3).
@@ -461,10 +476,11 @@ Stopped        Port state
 =============  ============================================================
 clk_a          fast_ready 0. A rollback request waits until restart.
 clk_b          chk_ready 0. A rollback request waits until restart.
-clk_fab        No record, verdict or new release. Writes already chosen
-               for release (at most five) reach AW and W, and AW and W
-               complete their handshakes before the gate closes, and
-               axi_bready is then 0. Every AHB transfer gets an ERROR
+clk_fab        No record, verdict or new release. Writes are chosen for
+               release up to the fourth clk_fab edge after stop_fab_req
+               rises at the latest, and those already chosen then (at most
+               five) reach AW and W. AW and W complete their handshakes
+               before the gate closes, and axi_bready is then 0. Every AHB transfer gets an ERROR
                response while stop_fab_ack is high; between the request's
                rise and the acknowledge's rise a transfer gets either an
                OKAY or an ERROR response.
@@ -475,7 +491,8 @@ clk_fab        No record, verdict or new release. Writes already chosen
 
 The registers are 32 bits wide and are reached through the AHB-Lite slave at
 the offsets below. A read of an unmapped offset returns 0, and a write to it or
-to a read-only register is ignored. Every access gets an OKAY response, except
+to a read-only register is ignored. Bits outside the fields of the register
+map read 0 and writes to them are ignored, and a read of RESTART returns 0. Every access gets an OKAY response, except
 while the clk_fab domain is stopped. Counters are 32 bits, wrap, and are
 cleared only by rst_fab_n.
 
@@ -507,7 +524,8 @@ Offset      Name            Access  Reset   Description
                                             write rolls back channel c
 0x108+20c   MATCHES         RO      0       match verdicts
 0x10C+20c   MISMATCHES      RO      0       mismatch verdicts
-0x110+20c   RELEASED        RO      0       writes released on AXI4
+0x110+20c   RELEASED        RO      0       writes whose AW handshake has
+                                            completed
 0x114+20c   ROLLBACKS       RO      0       rollback requests raised to the
                                             channel, note 2
 0x118+20c   HELD            RO      0       entries held in the partition
