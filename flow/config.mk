@@ -50,7 +50,11 @@ export RING_SPACING        = 130
 export RING_TOP_MARGIN     = 50
 export CORRIDOR_HEIGHT     = 310
 export CROSSING_WIDTH      = 400
-export HOLD_MARGIN         = 130
+# The hold strips carry the read data of the hold SRAMs to the release strip.
+# At 130 um the south strip's west end asked for up to 228% of its tracks on
+# the global routes (grt-16). Widened toward the notch, they leave the
+# bounding box as it is.
+export HOLD_MARGIN         = 170
 export RELEASE_STRIP_WIDTH = 200
 export CLKRST_REGION_SIZE  = 150
 
