@@ -220,8 +220,6 @@ module rmu_check_cdc
     end
   end
 
-  logic ack_fab;
-
   rmu_sync #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
@@ -229,17 +227,7 @@ module rmu_check_cdc
     .clk   (clk_fab),
     .rst_n (rst_fab_n),
     .d     (rb_ack_b),
-    .q     (ack_fab)
+    .q     (rb_ack)
   );
-
-  // One stage more, as on the write pointer, so that the acknowledge still
-  // trails the last entry that the intake wrote
-  always_ff @(posedge clk_fab or negedge rst_fab_n) begin
-    if (!rst_fab_n) begin
-      rb_ack <= 1'b0;
-    end else begin
-      rb_ack <= ack_fab;
-    end
-  end
 
 endmodule

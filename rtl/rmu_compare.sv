@@ -69,7 +69,7 @@ module rmu_compare
 );
 
   localparam int unsigned N            = NUM_CHANNELS;
-  localparam logic [1:0]  QUIET_CYCLES = 2'd3;
+  localparam logic [2:0]  QUIET_CYCLES = 3'd4;
 
   typedef enum logic [1:0] {
     RUN     = 2'd0,
@@ -177,8 +177,8 @@ module rmu_compare
   logic [N-1:0]    rb_req_q;
   logic [15:0]     rb_interval_q [N];
   logic [SEQ_BITS-1:0] rb_wseq_q [N];
-  logic [1:0]      fast_quiet_q  [N];
-  logic [1:0]      check_quiet_q [N];
+  logic [2:0]      fast_quiet_q  [N];
+  logic [2:0]      check_quiet_q [N];
   logic [N-1:0]    capture;
   logic [N-1:0]    rollback_event_q;
   logic [N-1:0]    reset_request_q;
@@ -289,18 +289,18 @@ module rmu_compare
           again_q[c] <= 1'b1;
         end
 
-        // Crossing drained once rd_valid stays low for three cycles after
-        // ack. The third cycle covers the head register of the crossing,
-        // which shows a late entry one cycle after its pointer arrives.
+        // Crossing drained once rd_valid stays low for four cycles after
+        // ack. The write pointer takes one stage more than the acknowledge,
+        // and the head register shows a late entry one cycle after that.
         if (!fast_rb_ack[c] || fast_rd_valid[c]) begin
           fast_quiet_q[c] <= '0;
         end else if (fast_quiet_q[c] != QUIET_CYCLES) begin
-          fast_quiet_q[c] <= fast_quiet_q[c] + 2'd1;
+          fast_quiet_q[c] <= fast_quiet_q[c] + 3'd1;
         end
         if (!check_rb_ack[c] || check_rd_valid[c]) begin
           check_quiet_q[c] <= '0;
         end else if (check_quiet_q[c] != QUIET_CYCLES) begin
-          check_quiet_q[c] <= check_quiet_q[c] + 2'd1;
+          check_quiet_q[c] <= check_quiet_q[c] + 3'd1;
         end
       end
     end

@@ -256,8 +256,6 @@ module rmu_fast_cdc
     end
   end
 
-  logic ack_fab;
-
   rmu_sync #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
@@ -265,17 +263,7 @@ module rmu_fast_cdc
     .clk   (clk_fab),
     .rst_n (rst_fab_n),
     .d     (rb_ack_a),
-    .q     (ack_fab)
+    .q     (rb_ack)
   );
-
-  // One stage more, as on the write pointer, so that the acknowledge still
-  // trails the last entry that the intake wrote
-  always_ff @(posedge clk_fab or negedge rst_fab_n) begin
-    if (!rst_fab_n) begin
-      rb_ack <= 1'b0;
-    end else begin
-      rb_ack <= ack_fab;
-    end
-  end
 
 endmodule
