@@ -216,8 +216,7 @@ crossing, so it does not hold off a clock stop.
 Every crossing into clk_fab is an asynchronous FIFO with Gray-coded pointers
 and two-flop synchronizers (``rmu_sync``). The write side updates its Gray
 pointer in the same edge as it writes the entry. The write pointer takes a
-third register in clk_fab, and the rollback acknowledge one more as well, for
-the reset case given in section 5.2. The read side holds its head entry in a
+third register in clk_fab, for the reset case given in section 5.2. The read side holds its head entry in a
 register, so the arbiters behind it start from flops, and a slot is freed when
 its entry moves into the head. The fast side of each channel has
 one FIFO that carries held writes and records in program order, so a record
@@ -630,8 +629,10 @@ therefore passes a third register in clk_fab before the read side uses it.
 A pointer taken apart at the first or second edge after the assertion reaches
 the read side no earlier than the edge at which the clear holds, provided that
 the assertion reaches the report's first stage less than one clk_fab period
-after it reaches the write pointer. The rollback acknowledge takes a third
-register as well, so that it trails the intake's last entry as before.
+after it reaches the write pointer. Because the pointer now takes one stage
+more than the rollback acknowledge, the compare counts a crossing as drained
+once its head has stayed empty for four cycles after the acknowledge, not
+three.
 
 The clk_fab registers that send ``rel_seq`` and V to the intakes in Gray code
 are reset by ``fab_rst_n`` alone, like the values they carry. Held at their

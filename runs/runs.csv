@@ -131,3 +131,8 @@ route-47,2026-12-26,f57c0c5,8192b7b,make signoff from an empty build (stages as 
 route-49,2026-12-26,9342e54,8192b7b,make signoff from an empty build with every fabric cell padded by a site and the region 80 um below the clock and reset controller; stopped in detailed routing,-8.771,0.266,3.285,-383.4,0.069,6384,-,6.5164,-
 rcfit-01,2026-12-26,uncommitted,1d766de,timer session on route-44's final database: wire estimates at placement and on global routes against the extraction (runs/rc_fit.rst),-3.240,-,-,-,-,-,-,6.4447,-
 route-48,2026-12-26,1952927,8192b7b,make signoff from an empty build at six threads (stages as place-47 and grt-09); detailed routing ended its calls at 552 and 1191 violations and the routing stage at 764 markers and 152 antenna violations; its extraction refused the layout (677 faults) and the run stopped,-,-,-,-,-,816,764,6.5164,-
+grt-15,2026-12-27,uncommitted,59ddac3,global route with the floorplan files of release 1.0 (ddd8b25) at six threads,-3.519,-1.475,4.515,-175.9,0.077,175,-,6.4447,-
+route-50,2026-12-27,f640576,f640576,make signoff from an empty build at eight threads (floorplan of release 1.0); its global routes (grt-16) overflowed by 1183 tracks (up to 228% at the south hold strip's west end); stopped in detailed routing,-4.850,-4.345,4.159,-319.6,0.041,1183,-,6.4447,-
+route-51,2026-12-27,22c9ffd,f640576,make signoff from an empty build at six threads; global routes as route-50; stopped in detailed routing,-4.850,-4.345,4.159,-319.6,0.041,1183,-,6.4447,-
+route-52,2026-12-27,335d1b7,f640576,make signoff from an empty build at six threads with hold strips of 170 um; stopped in detailed routing for an RTL change,-3.064,-1.912,5.050,-1267.8,0.043,159,-,6.5986,-
+route-54,2026-12-27,5d87a84,20eeb7f,make signoff from an empty build at six threads with hold strips of 130 um (trial beside route-53); stopped after global routing,-3.087,-3.046,-,-119.3,-,1080,-,6.4447,-
