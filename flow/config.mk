@@ -204,6 +204,11 @@ export ROUTE_REPAIR_SETUP  = 0
 # Two rounds of repair on the routed wires ended short of their target; a
 # round takes about a minute.
 export ROUTED_REPAIR_ROUNDS = 6
+# route-53 ended its detailed routing with 77 violations, 14 of them shorts
+# at the checker column's west pins between its first two SRAMs, and its
+# extraction refused the layout. Further starts with other seeds follow a
+# route that has not closed.
+export ROUTE_EXTRA_STARTS  = 4
 # The repair round of the stage after routing destroyed and routed again
 # 1,420 nets of route-28 and left 891 router violations, with setup no
 # better, so it is off; the stage then mends the antennas that routing left.

@@ -53,6 +53,28 @@ if {[check_antennas] > 0} {
   detailed_route -output_drc $::env(RESULTS_DIR)/drc.rpt -verbose 1
 }
 
+# A route that has not closed gets further starts with other seeds. The
+# router keeps the sound wires and rests once its starts stop gaining, and a
+# new seed gives it new starts. A missing report stops the starts, and the
+# markers left are counted below either way.
+proc route_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set stream [open $report]
+  set count [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+set drc_report $::env(RESULTS_DIR)/drc.rpt
+for {set seed 1} {$seed <= $::env(ROUTE_EXTRA_STARTS)} {incr seed} {
+  set left [route_violations $drc_report]
+  if {$left == 0} break
+  puts "route: $left violations left, start with seed $seed"
+  detailed_route -or_seed $seed -output_drc $drc_report -verbose 1
+}
+
 # ----------------------------------------------------------------------------
 # Repair on the routed wires
 # ----------------------------------------------------------------------------
