@@ -65,6 +65,9 @@ export MACRO_PLACE_HALO    = 2 2
 
 # Depth (um) of the strip under the rings kept free in global placement
 export MOUTH_DEPTH         = 100
+# Margin (um) round the compare-gap mouths of the channels between ring SRAMs
+# kept free in global placement
+export RING_MOUTH_MARGIN   = 40
 
 export RING_FAST_MACROS    = *u_ring*fast*
 export RING_CHECK_MACROS   = *u_ring*check*

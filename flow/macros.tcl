@@ -100,6 +100,19 @@ set gap_x0 [expr {$fast_x + $sram_width}]
 channel_blockage $gap_x0 [expr {$ring_bottom + $::env(COMPARE_REGION_HEIGHT)}] $check_x $ring_top
 channel_blockage $fast_x [expr {$ring_bottom - $::env(MOUTH_DEPTH)}] [expr {$check_x + $sram_width}] $ring_bottom
 
+# Mouths of the ring channels on the compare gap
+# The channels between the ring SRAMs open into the compare region, whose
+# cells crowded their west mouths on the checker side, where detailed routing
+# did not close (route-53). Global placement keeps out of a margin round each
+# mouth on both sides of the gap.
+set mouth $::env(RING_MOUTH_MARGIN)
+foreach below [lrange $ring_y 0 end-1] above [lrange $ring_y 1 end] {
+  set y0 [expr {$below + $sram_height - $mouth}]
+  set y1 [expr {$above + $mouth}]
+  channel_blockage $gap_x0 $y0 [expr {$gap_x0 + $mouth}] $y1
+  channel_blockage [expr {$check_x - $mouth}] $y0 $check_x $y1
+}
+
 # ----------------------------------------------------------------------------
 # Placement regions
 # ----------------------------------------------------------------------------
