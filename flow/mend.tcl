@@ -110,6 +110,17 @@ proc size_up_load_drivers {report} {
   }
 }
 
+# A trial that breaks the wiring can leave a layout that the extraction
+# refuses. The trial is then taken back, not the stage stopped.
+proc trial_extracted {report round} {
+  if {[catch {extract_corners $::env(RESULTS_DIR)/$::env(DESIGN_NAME)} message]} {
+    puts $report "$round: extraction refused the layout ($message)"
+    puts "mend: $round: extraction refused the layout"
+    return 0
+  }
+  return 1
+}
+
 set registers [dict create]
 foreach inst [all_registers -cells] {
   dict set registers [get_name $inst] 1
@@ -122,11 +133,11 @@ if {$::env(MEND_LOAD_STEPS) > 0 && $load_before > 0} {
   } $::env(RESULTS_DIR)/drc.rpt]
   set markers [hook_finish_route]
   set antennas [check_antennas]
-  extract_corners $::env(RESULTS_DIR)/$::env(DESIGN_NAME)
-  set load_after [llength [load_violators]]
+  set extracted [trial_extracted $report "load round"]
+  set load_after [expr {$extracted ? [llength [load_violators]] : $load_before}]
   puts $report [format "load round: %d nets routed again, drivers over their load limit %d before and %d after, router markers %d, antenna violations %d" \
     $changed $load_before $load_after $markers $antennas]
-  set kept [expr {$markers == 0 && $antennas == 0 && $load_after < $load_before}]
+  set kept [expr {$extracted && $markers == 0 && $antennas == 0 && $load_after < $load_before}]
   hook_end_trial $kept
   if {!$kept} {
     puts "mend: load round taken back"
@@ -277,9 +288,9 @@ if {$::env(MEND_RESET_ROUND) && [llength $late] > 0} {
   } $::env(RESULTS_DIR)/drc.rpt]
   set markers [hook_finish_route]
   set antennas [check_antennas]
-  extract_corners $::env(RESULTS_DIR)/$::env(DESIGN_NAME)
-  set kept [expr {$markers == 0 && $antennas == 0}]
-  foreach item $late {
+  set extracted [trial_extracted $report "reset round"]
+  set kept [expr {$extracted && $markers == 0 && $antennas == 0}]
+  foreach item [expr {$extracted ? $late : {}}] {
     lassign $item pin before
     set after [pin_slack $pin max $slow]
     set removal [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {pin_slack $pin min $corner}]]
