@@ -737,8 +737,8 @@ box width          fast band 480 + fast column 683.10 + compare gap    4,122.52
 box height         corridor 310 + three ring SRAMs and two 130 um      1,893.12
                    gaps (on the 6.9 um grid) + top margin 50
 west leg width     up to the checker column + channel 140              2,236.06
-lower leg height   two hold SRAMs and their 60 um gap + strips of      1,172.32
-                   130 um to the south edge and to the notch
+lower leg height   two hold SRAMs and their 60 um gap + strips of      1,253.92
+                   170 um to the south edge and to the notch
 =================  ==================================================  ========
 
 The box is 4,122.52 x 1,893.12 um (7.804 mm2), 4.2% over the bound, and the
@@ -746,7 +746,9 @@ L die 6.445 mm2 (core 6.383 mm2). The macros take 2.845 mm2, so the rows
 offer 3.537 mm2, and utilization is 1.435 mm2 / 3.537 mm2 = 40.6% after
 placement in run route-22, 1.527 mm2 / 3.537 mm2 = 43.2% routed in
 route-29, 1.537 mm2 / 3.537 mm2 = 43.5% routed in route-34 and 1.538 mm2 /
-3.537 mm2 = 43.5% routed in route-40 and route-43. ``runs/place_outline.rst`` gives the
+3.537 mm2 = 43.5% routed in route-40 and route-43. With hold strips of 170 um
+the L die is 6.599 mm2 (core 6.536 mm2), the rows offer 3.691 mm2, and
+route-57 routed 1.628 mm2 of cells, 44.1%. ``runs/place_outline.rst`` gives the
 outlines that were tried within the bound. The narrowest, 4,032.36 x 1,852.32 um
 (7.469 mm2), placed with global routing short by 2,573 tracks, but detailed
 routing either stalled between 1,268 and 14,376 violations or, in route-16,
@@ -770,11 +772,12 @@ west leg >= 2,236 um   The fast band, two unrotated ring columns of 683 um, the
                        compare gap and the channel beside the checker column.
                        Narrower gaps overflowed global routing (place-24 to
                        place-30) or did not route in detail.
-lower leg >= 1,172 um  Two hold SRAM rows of 416.54 um with strips on both
+lower leg >= 1,254 um  Two hold SRAM rows of 416.54 um with strips on both
                        long sides, where their read data and the buses to the
                        east edge run. Strips of 30 um overflowed by 20,899
-                       tracks (place-24).
-notch                  At most (4,123 - 2,236) x (1,893 - 1,172) = 1.36 mm2
+                       tracks (place-24), and strips of 130 um by up to 1,183
+                       at the south strip's west end (grt-16, route-54).
+notch                  At most (4,123 - 2,236) x (1,893 - 1,254) = 1.21 mm2
 =====================  ==========================================================
 
 At 55% the 1.435 mm2 of placed cells would need a core of 5.45 mm2, which
@@ -804,7 +807,7 @@ channel east of the rings      140 um        between the checker column and the 
 crossing area                  400 um        between the checker column and the hold block
 release strip                  200 um        between the hold block and the east edge
 ring, hold spacing             130, 60 um    between SRAMs of a column and of the hold block
-hold strips                    130 um        south and north of the hold block
+hold strips                    170 um        south and north of the hold block
 =============================  ============  ==============================================
 
 Each fast fence holds the intake of its channel and the clk_a registers of the
@@ -837,14 +840,18 @@ u_ring.g_ring[2].u_fast     R0      484.84    1419.66
 u_ring.g_ring[0].u_check    MY      1408.06   315.66
 u_ring.g_ring[1].u_check    MY      1408.06   867.66
 u_ring.g_ring[2].u_check    MY      1408.06   1419.66
-u_hold.g_bank[0].u_bank     MX      2491.36   136.26
-u_hold.g_bank[1].u_bank     MX      3234.72   136.26
-u_hold.g_bank[2].u_bank     R0      2491.36   619.26
-u_hold.g_bank[3].u_bank     R0      3234.72   619.26
+u_hold.g_bank[0].u_bank     MX      2491.36   177.66
+u_hold.g_bank[1].u_bank     MX      3234.72   177.66
+u_hold.g_bank[2].u_bank     R0      2491.36   660.66
+u_hold.g_bank[3].u_bank     R0      3234.72   660.66
 ==========================  ======  ========  ========
 
-Soft blockages keep global placement out of the gaps between SRAMs, and a
-routing obstruction covers the notch on every layer. The clock and reset
+Soft blockages keep global placement out of the gaps between SRAMs and out of
+a 40 um margin round the mouths of the ring channels on the compare gap, and a
+routing obstruction covers the notch on every layer. Without the margin the
+compare region's cells crowded the west mouth of the checker column's lower
+channel, and detailed routing ended at 77 to 101 violations there (route-53,
+route-55). The clock and reset
 controller is held in a 150 um square below the horizontal notch edge, next
 to the inner corner. Every SRAM read-data pin drives a buffer placed at the
 pin (``flow/sram_buffers.tcl``), so that the pin's own load stays within its
@@ -855,7 +862,7 @@ pin (``flow/sram_buffers.tcl``), so that the pin's own load stays within its
 
 Port names begin with the prefix of their interface, and the locked limits
 match these prefixes. The pins of each edge at N = 3, as placed in run
-route-22, are shown below. Each group is spread evenly over its stretch, in
+route-57, are shown below. Each group is spread evenly over its stretch, in
 channel-major order.
 
 =====================  ===================================  =====  =====  =======
@@ -863,12 +870,12 @@ Prefix                 Edge and stretch (um)                Layer  Pins   Pitch
 =====================  ===================================  =====  =====  =======
 ``fast_``              west, y 20 to 1,873.12               met3   720    2.57 um
 ``chk_``               south, x 484.84 to 2,491.36          met2   390    5.14 um
-``axi_``, ``ahb_``,    east of the lower leg, y 20 to       met3   272    4.16 um
-``fab_``               1,152.32
+``axi_``, ``ahb_``,    east of the lower leg, y 20 to       met3   272    4.46 um
+``fab_``               1,233.92
 ``clk_``, ``rst_``,    horizontal notch edge, x 2,256.06    met2   12     5.00 um
 ``stop_``              to 2,316.06
-``scan_``,             vertical notch edge, y 1,192.32      met3   18     5.00 um
-``test_mode``          to 1,282.32
+``scan_``,             vertical notch edge, y 1,273.92      met3   18     5.00 um
+``test_mode``          to 1,363.92
 =====================  ===================================  =====  =====  =======
 
 Each fast channel has 240 pins and takes one third of the west edge, with
