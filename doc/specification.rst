@@ -38,8 +38,8 @@ Channels                        ``NUM_CHANNELS`` = 3 (P = R = 170),           fi
 Clocks                          clk_fab 100 MHz, clk_a 120 MHz, clk_b 60      --
                                 MHz, mutually asynchronous
 Memories                        10 x ``sky130_sram_2kbyte_1rw1r_32x512_8``    --
-Cells                           84,952 at the first synthesis, 90,695 in      synthesis
-                                the latest netlist (commit 4673b86)
+Cells                           84,952 at the first synthesis, 90,475 in      synthesis
+                                the latest netlist (commit 20eeb7f)
 Held writes in and out          1000 and 1000 per 1,000 clk_fab cycles        testbench, workload
 Verdicts                        500 per 1,000 clk_fab cycles                  testbench, workload
 Release latency                 6 cycles, limit 8                             testbench, workload
@@ -97,8 +97,8 @@ RTL and script at each value are given below.
 
 Three channels give P = R = floor(512 / 3) = 170, which leaves two slots of
 each 512-entry SRAM group unused. The timing changes made to the RTL since then
-have brought the latest netlist at three channels (commit 4673b86) to 90,695
-cells and 17,374 registers. No per-module count of that netlist is recorded.
+have brought the latest netlist at three channels (commit 20eeb7f) to 90,475
+cells and 17,380 registers. No per-module count of that netlist is recorded.
 
 SRAMs, clock gates and synchronizers are reached only through the wrappers
 ``rmu_sram``, ``rmu_clock_gate``, ``rmu_sync`` and ``rmu_reset_sync``.
