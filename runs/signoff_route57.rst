@@ -92,7 +92,12 @@ and the clocks check pass.
 
 Slack failed, not open, because recovery and the output had no row in
 ``signoff/pending``. Rows for both, and the new figures on the other rows,
-were written after the run.
+were written after the run. A run of the sign-off command on route-57's
+build with these rows and ``--only slack,electrical,goals`` read slack and
+electrical as open. Its goals check could not run (error, no figure),
+because the bench and size figures that it reads come from checks that a
+run with ``--only`` leaves out, so the goals stay as signoff-09 gave them
+(open on the die area).
 
 3 Project Checks
 ================
