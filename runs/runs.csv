@@ -136,7 +136,7 @@ route-50,2026-12-27,f640576,f640576,make signoff from an empty build at eight th
 route-51,2026-12-27,22c9ffd,f640576,make signoff from an empty build at six threads; global routes as route-50; stopped in detailed routing,-4.850,-4.345,4.159,-319.6,0.041,1183,-,6.4447,-
 route-52,2026-12-27,335d1b7,f640576,make signoff from an empty build at six threads with hold strips of 170 um; stopped in detailed routing for an RTL change,-3.064,-1.912,5.050,-1267.8,0.043,159,-,6.5986,-
 route-54,2026-12-27,5d87a84,20eeb7f,make signoff from an empty build at six threads with hold strips of 130 um (trial beside route-53); stopped after global routing,-3.087,-3.046,-,-119.3,-,1080,-,6.4447,-
-route-53,2026-12-27,20eeb7f,20eeb7f,make signoff from an empty build at six threads (hold strips of 170 um); global routes as given; detailed routing ended at 77 violations and finish_route at 12 markers with 120 antenna violations; extraction refused 14 shorts and the run stopped,-2.986,-1.465,3.948,-1700.8,0.057,255,12,6.5986,-
+route-53,2026-12-27,20eeb7f,20eeb7f,make signoff from an empty build at six threads (hold strips of 170 um); global routes as given; detailed routing ended at 77 violations and the router's closing step at 12 markers with 120 antenna violations; extraction refused 14 shorts and the run stopped,-2.986,-1.465,3.948,-1700.8,0.057,255,12,6.5986,-
 route-55,2026-12-27,336c743,20eeb7f,make signoff from an empty build at eight threads with four further starts of detailed routing on other seeds; they took 102 violations to 101 and the run was stopped,-2.986,-1.465,3.948,-1700.8,0.057,255,-,6.5986,-
 route-56,2026-12-27,336c743,20eeb7f,as route-55 at six threads (the same global routes and violations); stopped,-2.986,-1.465,3.948,-1700.8,0.057,255,-,6.5986,-
 route-57,2026-12-27,c8a0d05+7d67fad,20eeb7f,final (make signoff from an empty build at eight threads with the ring-channel mouths kept free; stopped in the last repair stage and continued from it with 7d67fad; signoff-09),-1.911,-3.491,3.075,-42.9,0.052,33,0,6.5986,44.1
