@@ -720,7 +720,7 @@ CTS_CLOCK_ARGS = CLOCK_TREE_NETLIST=$(CTS_NETLIST) \
 ci:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants,coverage \
 	  --out $(BUILD)/signoff_function
-	$(MAKE) sim-channels sim-channels-selftest unit-release unit-stop
+	$(MAKE) sim-channels sim-channels-selftest unit-release unit-stop unit-clear
 	$(MAKE) reset-crossings reset-crossings-selftest
 	$(MAKE) cts
 	$(MAKE) early check-floorplan check-floorplan-selftest utilization

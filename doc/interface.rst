@@ -431,7 +431,8 @@ running or stopped. Assertion clears every control register and every
 synchronizer that reports the reset to the other domains at once, so no clock
 has to run during reset. The clk_fab side of the crossings of clk_a or clk_b
 is cleared at the third or fourth clk_fab edge after that domain's reset
-asserts, or once clk_fab runs again. The length covers the release of the domain's
+asserts, or once clk_fab runs again, and the intakes of that domain write
+nothing into their crossings before that clear. The length covers the release of the domain's
 synchronizer and the reset tree behind it, so that release reaches the whole
 domain in one cycle. A reset may start and end in any cycle of a transfer
 between clocks.

@@ -620,8 +620,32 @@ outputs clear the read side of the channel's crossings (read pointer, Gray
 pointer and head valid) synchronously and hold it clear until the report is
 released, and they are the compare's view of the other domain's reset. The
 read side is cleared at the third or fourth clk_fab edge after assertion, or
-once clk_fab runs again when it is stopped. The intake, whose rollback
-state keeps it from writing into the crossing, leaves reset later than that.
+once clk_fab runs again when it is stopped.
+
+The write side of a crossing can leave reset before that clear, while clk_fab
+is stopped, and its synchronizer would then take a read pointer from before
+the reset. Each crossing therefore runs a four-phase clear handshake of its
+own, listed below. The write side counts no free entry (``wr_free`` 0) from
+its reset until the handshake ends, so it never takes a read pointer that the
+clear has not reached, and the intake cannot write into the crossing until
+clk_fab has run again.
+
+=====  ==========  ==========================================================
+Step   Clock       Action
+=====  ==========  ==========================================================
+1      write       reset sets ``clear_request``
+2      clk_fab     the synchronized request clears the read side while it is
+                   high
+3      clk_fab     ``clear_ack`` rises in the edge that clears the read
+                   pointer
+4      write       the synchronized acknowledge drops the request
+5      clk_fab     the read side leaves its clear, and the acknowledge falls
+6      write       the synchronized acknowledge is low, ``clear_done`` rises
+                   and ``wr_free`` follows the read pointer
+=====  ==========  ==========================================================
+
+Waiting for the acknowledge to fall also lets an acknowledge left from an
+earlier request run out before the write side trusts the pointer.
 
 The intake's reset clears its crossing write pointer at the assertion, so the
 synchronizer can take the pointer apart in that cycle. The write pointer
@@ -1528,6 +1552,18 @@ requires every event input of the register block to be low while
 ``stop_fab_ack`` is high. On the RTL before the capture term was added to the
 clk_fab idle, 10 of its trials failed, each with ROLLBACKS 20 for one RESTART.
 It stops clk_fab only, and only by RESTART writes.
+
+A directed testbench of the crossing clear (``verif/rmu_clear_order_tb.sv``,
+``make unit-clear``) runs at N = 3 in both simulators. It places the read
+pointers of channel N - 1 at 1 to 7 (fast) and 1 to 3 (checker), stops clk_fab
+through the stop handshake, pulses rst_a_n (35 and 17 ns) or rst_b_n (35 and
+34 ns), and keeps clk_fab stopped for 200 cycles of the reset's clock. At every
+edge of clk_a and clk_b while an intake is out of reset, each crossing's
+``wr_free`` must not exceed its depth (8 fast, 4 checker). After clk_fab runs
+again, it reads VERIFIED, both restart outputs and ROLLBACKS (one more on every
+channel) and requires a matching verdict on every channel. Two further trials
+reset rst_a_n and rst_b_n with clk_fab running. It covers rated frequencies and
+one phase relation of the clocks only.
 
 9.3 Protocol models
 -------------------

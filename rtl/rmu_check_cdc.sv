@@ -56,6 +56,12 @@ module rmu_check_cdc
   logic [PTR_BITS-1:0]        read_next;
   logic [PTR_BITS-1:0]        read_gray;
   logic [PTR_BITS-1:0]        write_gray_fab;
+  logic                       clear_request;
+  logic                       clear_request_fab;
+  logic                       clear_ack;
+  logic                       clear_ack_b;
+  logic                       clear_done;
+  logic                       read_clear_n;
 
   always_ff @(posedge clk_b) begin
     if (wr_valid) begin
@@ -79,18 +85,72 @@ module rmu_check_cdc
   assign free_next      = PTR_BITS'(DEPTH) - (write_next - read_pointer_b);
 
   // The Gray pointer moves in the same edge as the memory write, and the
-  // free count only ever lags the read side.
+  // free count only ever lags the read side. No entry is counted free until
+  // the read side has taken its clear, because until then the synchronized
+  // read pointer can be one from before the reset.
   always_ff @(posedge clk_b or negedge rst_b_n) begin
     if (!rst_b_n) begin
       write_pointer <= '0;
       write_gray    <= '0;
-      wr_free       <= 4'(DEPTH);
+      wr_free       <= '0;
     end else begin
       write_pointer <= write_next;
       write_gray    <= PTR_BITS'(gray_encode(16'(write_next)));
-      wr_free       <= 4'(free_next);
+      wr_free       <= clear_done ? 4'(free_next) : 4'd0;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Read-side clear handshake
+  // --------------------------------------------------------------------------
+  // Every reset of the write side raises a clear request that clk_fab answers
+  // on its own edges, so a stopped clk_fab holds the write side at no free
+  // entries. The write side waits for the whole four-phase handshake, which
+  // also lets an acknowledge left from an earlier request run out first.
+  rmu_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_clear_ack_sync (
+    .clk   (clk_b),
+    .rst_n (rst_b_n),
+    .d     (clear_ack),
+    .q     (clear_ack_b)
+  );
+
+  always_ff @(posedge clk_b or negedge rst_b_n) begin
+    if (!rst_b_n) begin
+      clear_request <= 1'b1;
+      clear_done    <= 1'b0;
+    end else begin
+      if (clear_ack_b) begin
+        clear_request <= 1'b0;
+      end
+      if (!clear_request && !clear_ack_b) begin
+        clear_done <= 1'b1;
+      end
+    end
+  end
+
+  rmu_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_clear_request_sync (
+    .clk   (clk_fab),
+    .rst_n (rst_fab_n),
+    .d     (clear_request),
+    .q     (clear_request_fab)
+  );
+
+  // The acknowledge rises in the edge that clears the read pointer
+  always_ff @(posedge clk_fab or negedge rst_fab_n) begin
+    if (!rst_fab_n) begin
+      clear_ack <= 1'b0;
+    end else begin
+      clear_ack <= clear_request_fab;
+    end
+  end
+
+  assign read_clear_n = clear_n & ~clear_request_fab;
 
   // --------------------------------------------------------------------------
   // Read pointer and head register (clk_fab)
@@ -124,7 +184,7 @@ module rmu_check_cdc
   logic memory_valid;
   logic head_load;
 
-  assign memory_valid = (read_gray != write_gray_late) & clear_n;
+  assign memory_valid = (read_gray != write_gray_late) & read_clear_n;
   assign head_load    = memory_valid & (~rd_valid | rd_pop);
   assign read_next    = read_pointer + PTR_BITS'(1);
 
@@ -133,7 +193,7 @@ module rmu_check_cdc
       read_pointer <= '0;
       read_gray    <= '0;
       rd_valid     <= 1'b0;
-    end else if (!clear_n) begin
+    end else if (!read_clear_n) begin
       read_pointer <= '0;
       read_gray    <= '0;
       rd_valid     <= 1'b0;

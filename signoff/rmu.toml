@@ -144,8 +144,8 @@ reason = "Gray-coded FIFO pointers, hold release pointers and verified interval 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_compare.rb_req_q", "g_channel[*].u_fast_intake.rb_ack", "g_channel[*].u_check_intake.rb_ack"]
-reason = "Four-phase rollback request and acknowledge levels, each through a two-flop synchronizer."
+from = ["u_compare.rb_req_q", "g_channel[*].u_fast_intake.rb_ack", "g_channel[*].u_check_intake.rb_ack", "g_channel[*].u_fast_cdc.clear_request", "g_channel[*].u_fast_cdc.clear_ack", "g_channel[*].u_check_cdc.clear_request", "g_channel[*].u_check_cdc.clear_ack"]
+reason = "Four-phase rollback and crossing clear request and acknowledge levels, each through a two-flop synchronizer."
 
 [[crossing]]
 scheme = "qualified"
