@@ -282,3 +282,53 @@ unit-stop: $(UNIT_STOP_BINARY) $(UNIT_STOP_LIST)
 	  status=1; grep -E '^ERROR' $$log | head -n 6 | sed 's/^/  /'; \
 	fi; \
 	exit $$status
+
+# ============================================================================
+# Directed testbench of crossing free counts across intake resets with
+# clk_fab stopped, in Verilator with assertions and Poppy
+# ============================================================================
+
+# Set up as unit-stop, with the design list and RTL read from
+# UNIT_CLEAR_RTL_ROOT
+UNIT_CLEAR_RTL_ROOT ?= $(CURDIR)
+UNIT_CLEAR_DIR      ?= $(SIM_DIR)/unit-clear
+UNIT_CLEAR_RTL      := $(addprefix $(UNIT_CLEAR_RTL_ROOT)/,$(shell $(PYTHON) -c \
+                         'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                         $(UNIT_CLEAR_RTL_ROOT)/design.json))
+UNIT_CLEAR_SOURCES  := $(SIM_CELLS) $(SIM_MACROS) $(UNIT_CLEAR_RTL) verif/rmu_clear_order_tb.sv
+UNIT_CLEAR_LIST     := $(UNIT_CLEAR_DIR)/sources.f
+UNIT_CLEAR_BINARY   := $(UNIT_CLEAR_DIR)/verilator/Vrmu_clear_order_tb
+
+$(UNIT_CLEAR_LIST): FORCE
+	@mkdir -p $(@D)
+	@printf "%s\n" $(SIM_DEFINES) $(UNIT_CLEAR_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(UNIT_CLEAR_BINARY): $(UNIT_CLEAR_LIST) $(UNIT_CLEAR_SOURCES)
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
+	  -f $(UNIT_CLEAR_LIST) --top-module rmu_clear_order_tb -j $(SIM_JOBS) --threads 1 \
+	  --Mdir $(@D) -o Vrmu_clear_order_tb
+
+# Verilator runs on past an error, so its log is searched as well
+.PHONY: unit-clear
+unit-clear: $(UNIT_CLEAR_BINARY) $(UNIT_CLEAR_LIST)
+	@echo "RTL from $(UNIT_CLEAR_RTL_ROOT)"
+	@status=0; \
+	log=$(UNIT_CLEAR_DIR)/verilator.log; rc=0; \
+	$(UNIT_CLEAR_BINARY) +verilator+error+limit+1000000 > $$log 2>&1 || rc=$$?; \
+	result=$$(grep -E '^BENCH' $$log | tail -n 1); \
+	echo "verilator: $${result:-no bench result}, exit $$rc"; \
+	if [ $$rc -ne 0 ] || [ "$$result" != "BENCH PASS" ] || grep -q '%Error' $$log; then \
+	  status=1; grep -E '%Error' $$log | head -n 6 | sed 's/^/  /'; \
+	fi; \
+	log=$(UNIT_CLEAR_DIR)/poppy.log; rc=0; \
+	$(POPPY) sim -f $(UNIT_CLEAR_LIST) --top rmu_clear_order_tb --seed $(SIM_SEED) \
+	  --threads 1 --build-threads $(SIM_JOBS) \
+	  --cache $(UNIT_CLEAR_DIR)/poppy-cache > $$log 2>&1 || rc=$$?; \
+	result=$$(grep -E '^BENCH' $$log | tail -n 1); \
+	echo "poppy: $${result:-no bench result}, exit $$rc"; \
+	if [ $$rc -ne 0 ] || [ "$$result" != "BENCH PASS" ]; then \
+	  status=1; grep -E '^ERROR' $$log | head -n 6 | sed 's/^/  /'; \
+	fi; \
+	exit $$status
