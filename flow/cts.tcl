@@ -37,8 +37,12 @@ set_placement_padding -masters $tie_master -left $::env(CELL_PAD_CONB) -right $:
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ *sdlclkp*"]
 set_dont_touch $clock_gates
 
+# Every non-inverting single-input cell counts. With bufbuf left out, three
+# reset nets of clk_fab were taken for roots of their own, and their trees
+# hung in series from leaves of the first, 15 ns from the synchronizer.
 proc is_buffer {inst} {
-  return [regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]
+  return [regexp {^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} \
+    [[$inst getMaster] getName]]
 }
 
 proc driver_of {net} {
