@@ -485,9 +485,10 @@ the following steps.
    the restart interval into the register behind its restart port, which
    holds it until the next request.
 6. When both acknowledges are high and each crossing has shown no entry for
-   three cycles after its acknowledge rose, the channel moves to RELEASE and
-   ``rb_req`` falls. The third cycle covers the head register, which shows a
-   late entry one cycle after its pointer arrives. Between the fall of the
+   four cycles after its acknowledge rose, the channel moves to RELEASE and
+   ``rb_req`` falls. The fourth cycle covers the write pointer's third
+   register and the head register, which shows a late entry one cycle after
+   its pointer arrives. Between the fall of the
    request and the fall of both acknowledges the channel's crossings are
    neither popped nor discarded.
 7. When both acknowledges are low the channel returns to RUN, the failed flag
@@ -653,10 +654,9 @@ therefore passes a third register in clk_fab before the read side uses it.
 A pointer taken apart at the first or second edge after the assertion reaches
 the read side no earlier than the edge at which the clear holds, provided that
 the assertion reaches the report's first stage less than one clk_fab period
-after it reaches the write pointer. Because the pointer now takes one stage
-more than the rollback acknowledge, the compare counts a crossing as drained
-once its head has stayed empty for four cycles after the acknowledge, not
-three.
+after it reaches the write pointer. The compare's count of quiet cycles
+after the rollback acknowledge allows for this register (section 3.6, step
+6).
 
 The clk_fab registers that send ``rel_seq`` and V to the intakes in Gray code
 are reset by ``fab_rst_n`` alone, like the values they carry. Held at their
@@ -1549,9 +1549,7 @@ whose boundary is still walking, the request rising 0 to 16 cycles after the
 verdict. After each of its 64 trials it reads ROLLBACKS, VERIFIED and both
 restart outputs against interface section 3.5, and for the whole run it
 requires every event input of the register block to be low while
-``stop_fab_ack`` is high. On the RTL before the capture term was added to the
-clk_fab idle, 10 of its trials failed, each with ROLLBACKS 20 for one RESTART.
-It stops clk_fab only, and only by RESTART writes.
+``stop_fab_ack`` is high. It stops clk_fab only, and only by RESTART writes.
 
 A directed testbench of the crossing clear (``verif/rmu_clear_order_tb.sv``,
 ``make unit-clear``) runs at N = 3 in both simulators. It places the read
@@ -1622,9 +1620,8 @@ Registers without a reset, memories and macros take the reset set that every
 register with a reset on their clock shares. Only a crossing into the first
 stage of ``rmu_sync`` or ``rmu_reset_sync`` passes. The check is structural,
 so it sees neither a path that is blocked while the reset is asserted nor the
-release of a reset, and it ignores the assertions. It passes with 35
-qualified crossings, and failed with 348 unqualified register pairs on the RTL
-before the mends of section 5.2 and 5.3. Its self-test
+release of a reset, and it ignores the assertions. It passes with 41
+qualified crossings. Its self-test
 (``make reset-crossings-selftest``) runs nine small designs in ``tests/cases``
 and must see each bad one fail.
 
