@@ -75,6 +75,9 @@ export HOLD_MACROS         = *u_hold*
 export CLKRST_INSTANCES    = u_clkrst*
 export COMPARE_INSTANCES   = u_compare*
 export COMPARE_REGION_HEIGHT = 900
+export CROSSING_INSTANCES  = g_channel*u_*_cdc*
+export CROSSING_HEAD_ENTRY = *rd_entry*
+export CROSSING_HEADS_IN_COMPARE = 1
 export FAST_INTAKE_INSTANCES = g_channel*u_fast_intake*
 export FAST_CLOCK          = clk_a
 export FAST_CDC_INSTANCES  = g_channel*u_fast_cdc*
@@ -203,7 +206,11 @@ export HOLD_SLACK_MARGIN   = 0.15
 # are cut, which kept met5 wires within the side-area rule.
 export MIN_ROUTING_LAYER   = met1
 export MAX_ROUTING_LAYER   = met5
-export ROUTE_REPAIR_SETUP  = 0
+# Setup is repaired on the global routes too. On route-58 clk_fab fell from
+# -0.59 ns at the tree step to -4.63 ns there, and clk_a from -0.09 to -2.82
+# ns, on long wires that repair had cut with small repeaters, and nothing
+# repaired setup before the routed wires.
+export ROUTE_REPAIR_SETUP  = 1
 # Two rounds of repair on the routed wires ended short of their target; a
 # round takes about a minute.
 export ROUTED_REPAIR_ROUNDS = 6

@@ -164,6 +164,29 @@ if {$::env(COMPARE_REGION_HEIGHT) > 0} {
     $check_x [expr {$ring_bottom + $::env(COMPARE_REGION_HEIGHT)}]
 }
 
+# The crossings' clk_fab control registers (head valid, read pointers and
+# the synchronizers into clk_fab) join the compare region, whose state reads
+# them. Left free on route-58, the checker heads sat by the hold block, 1.0 to
+# 1.4 mm from the compare registers, and clk_fab missed by 4.6 ns at global
+# routing. The head entries stay free: with them in the region, the checker
+# words' read data crowded round the foot of the checker column to 2,311% of
+# its tracks (route-60).
+if {$::env(COMPARE_REGION_HEIGHT) > 0 && $::env(CROSSING_HEADS_IN_COMPARE)} {
+  set compare_group [$block findGroup compare]
+  set head_count 0
+  foreach cell [all_registers -clock [get_clocks clk_fab] -cells] {
+    set name [get_full_name $cell]
+    if {[string match $::env(CROSSING_INSTANCES) $name] && ![string match $::env(CROSSING_HEAD_ENTRY) $name]} {
+      $compare_group addInst [sta::sta_to_db_inst $cell]
+      incr head_count
+    }
+  }
+  if {$head_count == 0} {
+    error "no clk_fab register of the crossings matches $::env(CROSSING_INSTANCES)"
+  }
+  puts "region: $head_count clk_fab control registers of the crossings in the compare region"
+}
+
 # Each fast intake is held in the stretch of the fast band beside its own
 # pins, which are placed channel by channel along the west edge. Left free,
 # an intake can be pushed out of the band, far from its pins. The fence stops
