@@ -1593,6 +1593,25 @@ Mutant runs start with the first landing whose testbench passes, and every
 survivor is answered with a better test. Line and branch coverage is held
 from RTL freeze on. Both are measured by the sign-off command.
 
+Besides the testbench, the mutant and coverage checks run four directed
+testbenches on the design's own parameters: the stop bench, the crossing
+clear bench, a release-order bench (``verif/rmu_release_order_tb.sv``, round
+robin between channels and the order of each channel's writes once AW and W
+are let go) and an intake stop bench (``verif/rmu_intake_stop_tb.sv``,
+``fast_ready`` and ``chk_ready`` low while the stop acknowledge is high and
+in the cycle after it falls, and back within 4 cycles). The mutant check runs
+them on a flat netlist, so only their port checks count there. Their checks
+inside the design are compiled only with ``RMU_INTERNAL_PROBES``, which ``make
+unit-stop`` and ``make unit-clear`` define.
+
+Three mutants of the sample survive every bench. A checker record that
+ignores ``rb_start`` is written with the old epoch after the compare has
+flipped it, so the compare drops it. A ring ``busy`` without stage 2 moves
+the start of a rollback by one clk_fab cycle, which no figure fixes. A
+``clear_done`` that toggles during the clear handshake changes ``wr_free``
+only while the intake is held in rollback and cannot write. The last is an
+argument from counting edges, not a proof.
+
 9.5 Checks of the project
 -------------------------
 

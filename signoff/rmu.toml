@@ -63,14 +63,33 @@ stage = "layout"
 reason = "The scan chains are stitched after placement. scan_en and test_mode are held low in functional use."
 
 # ----------------------------------------------------------------------------
-# Bench runs beyond the twelve of design.json
+# Bench runs beyond the twelve of design.json, and the directed benches
 # ----------------------------------------------------------------------------
 
-# These count in the mutant and coverage checks only.
+# These count in the mutant and coverage checks only. The mutant check runs
+# the directed benches on a flat netlist, where only their port checks apply.
+# Their checks inside the design need RMU_INTERNAL_PROBES, which the unit
+# targets of the simulation makefile define.
 [[extra_bench]]
 top = "rmu_tb"
 files = ["tb/rmu_tb.sv"]
 plusargs = ["+test=stop_order_a", "+test=stop_order_fab", "+test=restart_point"]
+
+[[extra_bench]]
+top = "rmu_stop_events_tb"
+files = ["verif/rmu_stop_events_tb.sv"]
+
+[[extra_bench]]
+top = "rmu_clear_order_tb"
+files = ["verif/rmu_clear_order_tb.sv"]
+
+[[extra_bench]]
+top = "rmu_release_order_tb"
+files = ["verif/rmu_release_order_tb.sv"]
+
+[[extra_bench]]
+top = "rmu_intake_stop_tb"
+files = ["verif/rmu_intake_stop_tb.sv"]
 
 # ----------------------------------------------------------------------------
 # Fixed and unread ports

@@ -5,8 +5,13 @@
 
 `timescale 1ns / 1ps
 
-`ifndef RMU_CHANNELS
+// Sign-off builds the bench on the design's own parameters, so the channel
+// count is passed only when RMU_CHANNELS is defined.
+`ifdef RMU_CHANNELS
+  `define RMU_PARAMETERS #(.NUM_CHANNELS(`RMU_CHANNELS))
+`else
   `define RMU_CHANNELS 3
+  `define RMU_PARAMETERS
 `endif
 
 module rmu_clear_order_tb;
@@ -136,9 +141,7 @@ module rmu_clear_order_tb;
   logic              fab_verdict_match;
   logic [N-1:0]      fab_fault;
 
-  rmu #(
-    .NUM_CHANNELS (N)
-  ) dut (
+  rmu `RMU_PARAMETERS dut (
     .clk_fab              (clk_fab),
     .clk_a                (clk_a),
     .clk_b                (clk_b),
@@ -234,6 +237,14 @@ module rmu_clear_order_tb;
   // Free count checks
   // ==========================================================================
 
+  // The free counts are read inside the design. A netlist without its
+  // hierarchy runs the trials with the port checks alone.
+`ifdef RMU_INTERNAL_PROBES
+  localparam bit PROBES = 1'b1;
+`else
+  localparam bit PROBES = 1'b0;
+`endif
+
   // Checks while an intake is out of reset, and those of them taken while
   // clk_fab was stopped. A trial with clk_fab stopped must see some of the
   // latter, or it has not tested the case.
@@ -246,6 +257,7 @@ module rmu_clear_order_tb;
   int fast_excess          = 0;
   int check_excess         = 0;
 
+`ifdef RMU_INTERNAL_PROBES
   initial begin
     if (dut.g_channel[0].u_fast_cdc.DEPTH != FAST_DEPTH || dut.g_channel[0].u_check_cdc.DEPTH != CHECK_DEPTH)
       fail($sformatf("crossing depths %0d and %0d, the bench checks against %0d and %0d",
@@ -315,6 +327,10 @@ module rmu_clear_order_tb;
       end
     end
   end
+`else
+  initial
+    $display("Internal probes off: crossing free counts and depths are not checked");
+`endif
 
   // ==========================================================================
   // AXI4 write slave
@@ -475,6 +491,7 @@ module rmu_clear_order_tb;
       chk_interval(c, next_number[c], stores);
       wait_verdict(c, next_number[c]);
     join
+    count_interval(c, stores);
     next_number[c]++;
     intervals_done++;
   endtask
@@ -483,32 +500,57 @@ module rmu_clear_order_tb;
   // Read pointer placement
   // ==========================================================================
 
-  int fast_pointer;
-  int check_pointer;
+  // The read pointers of the trial channel are counted from the entries that
+  // the bench sends. A fast interval of s stores takes s held writes and a
+  // record, a checker interval one record, and an intake reset clears the
+  // pointers of its own crossings.
+  int fast_pointer  = 0;
+  int check_pointer = 0;
 
-  function automatic void read_pointers();
-    fast_pointer  = int'(dut.g_channel[CHANNEL].u_fast_cdc.read_pointer);
-    check_pointer = int'(dut.g_channel[CHANNEL].u_check_cdc.read_pointer);
+  task automatic count_interval(int c, int stores);
+    if (c == CHANNEL) begin
+      fast_pointer  = (fast_pointer + stores + 1) % (2 * FAST_DEPTH);
+      check_pointer = (check_pointer + 1) % (2 * CHECK_DEPTH);
+    end
+  endtask
+
+  task automatic count_reset(int domain);
+    if (domain == DOMAIN_A)
+      fast_pointer = 0;
+    else
+      check_pointer = 0;
+  endtask
+
+  // The count is held to the design's pointers where they can be read
+  function automatic void compare_pointers();
+`ifdef RMU_INTERNAL_PROBES
+    int fast_read;
+    int check_read;
+    fast_read  = int'(dut.g_channel[CHANNEL].u_fast_cdc.read_pointer);
+    check_read = int'(dut.g_channel[CHANNEL].u_check_cdc.read_pointer);
+    if (fast_read != fast_pointer || check_read != check_pointer)
+      fail($sformatf("channel %0d: read pointers %0d (fast) and %0d (checker), counted %0d and %0d",
+                     CHANNEL, fast_read, check_read, fast_pointer, check_pointer));
+`endif
   endfunction
 
   // A write side cleared to zero against these read pointers counts more
   // free entries than the crossing has
   function automatic bit fast_exposed();
-    return fast_pointer % (2 * FAST_DEPTH) inside {[1:FAST_DEPTH-1]};
+    return fast_pointer inside {[1:FAST_DEPTH-1]};
   endfunction
 
   function automatic bit check_exposed();
-    return check_pointer % (2 * CHECK_DEPTH) inside {[1:CHECK_DEPTH-1]};
+    return check_pointer inside {[1:CHECK_DEPTH-1]};
   endfunction
 
-  // A fast interval of s stores takes s held writes and a record, a checker
-  // interval one record. The checker pointer is brought to 1 or 2 first, and
-  // one interval sized to land the fast pointer on 4 moves it to 2 or 3.
+  // The checker pointer is brought to 1 or 2 first, and one interval sized
+  // to land the fast pointer on 4 moves it to 2 or 3
   task automatic place_pointers(int c);
     int stores;
-    read_pointers();
+    compare_pointers();
     for (int attempt = 0; attempt < PLACE_LIMIT && !(fast_exposed() && check_exposed()); attempt++) begin
-      if (!(check_pointer % (2 * CHECK_DEPTH) inside {1, 2})) begin
+      if (!(check_pointer inside {1, 2})) begin
         stores = 1;
       end else begin
         stores = (3 - fast_pointer) % (2 * FAST_DEPTH);
@@ -516,7 +558,7 @@ module rmu_clear_order_tb;
           stores += 2 * FAST_DEPTH;
       end
       pass_interval(c, stores);
-      read_pointers();
+      compare_pointers();
     end
     if (!(fast_exposed() && check_exposed()))
       fail($sformatf("channel %0d: read pointers %0d and %0d not placed within %0d intervals",
@@ -666,12 +708,13 @@ module rmu_clear_order_tb;
       repeat (STOPPED_CYCLES)
         @(posedge clk_b);
     end
+    count_reset(domain);
 
     if (stopped) begin
       int seen;
       seen = domain == DOMAIN_A ? fast_stopped_checks - stopped_before
                                 : check_stopped_checks - stopped_before;
-      if (seen == 0)
+      if (PROBES && seen == 0)
         fail("no free count was checked out of reset while clk_fab was stopped");
       restart_fab();
     end
@@ -680,9 +723,10 @@ module rmu_clear_order_tb;
     for (int c = 0; c < N; c++)
       pass_interval(c, 4);
 
-    $display("%0.3f ns %s: %0d fast and %0d checker free counts checked, peaks %0d and %0d",
-             $realtime, phase_name, fast_checks - fast_checks_before,
-             check_checks - check_checks_before, fast_peak, check_peak);
+    if (PROBES)
+      $display("%0.3f ns %s: %0d fast and %0d checker free counts checked, peaks %0d and %0d",
+               $realtime, phase_name, fast_checks - fast_checks_before,
+               check_checks - check_checks_before, fast_peak, check_peak);
     if (fast_excess > 0 || check_excess > 0)
       $display("%0.3f ns %s: %0d fast and %0d checker samples above depth",
                $realtime, phase_name, fast_excess, check_excess);
@@ -723,7 +767,7 @@ module rmu_clear_order_tb;
     reset_trial(DOMAIN_A, 35.0, 1'b0);
     reset_trial(DOMAIN_B, 35.0, 1'b0);
 
-    if (fast_checks == 0 || check_checks == 0)
+    if (PROBES && (fast_checks == 0 || check_checks == 0))
       fail($sformatf("free counts checked %0d (fast) and %0d (checker) times", fast_checks, check_checks));
 
     finish_bench();

@@ -5,8 +5,13 @@
 
 `timescale 1ns / 1ps
 
-`ifndef RMU_CHANNELS
+// Sign-off builds the bench on the design's own parameters, so the channel
+// count is passed only when RMU_CHANNELS is defined.
+`ifdef RMU_CHANNELS
+  `define RMU_PARAMETERS #(.NUM_CHANNELS(`RMU_CHANNELS))
+`else
   `define RMU_CHANNELS 3
+  `define RMU_PARAMETERS
 `endif
 
 module rmu_stop_events_tb;
@@ -127,9 +132,7 @@ module rmu_stop_events_tb;
   logic              fab_verdict_match;
   logic [N-1:0]      fab_fault;
 
-  rmu #(
-    .NUM_CHANNELS (N)
-  ) dut (
+  rmu `RMU_PARAMETERS dut (
     .clk_fab              (clk_fab),
     .clk_a                (clk_a),
     .clk_b                (clk_b),
@@ -222,6 +225,9 @@ module rmu_stop_events_tb;
   // Register block events while stopped
   // ==========================================================================
 
+  // The events are read inside the design, so a netlist without its
+  // hierarchy runs the bench without this check.
+`ifdef RMU_INTERNAL_PROBES
   localparam int EVENT_KINDS = 5;
 
   logic [N-1:0] match_event;
@@ -267,6 +273,10 @@ module rmu_stop_events_tb;
       event_high[kind] = high;
     end
   end
+`else
+  initial
+    $display("Internal probes off: register block events are not checked during the stop");
+`endif
 
   // ==========================================================================
   // AXI4 write slave
@@ -461,7 +471,9 @@ module rmu_stop_events_tb;
       begin
         repeat (offset)
           @(negedge clk_fab);
+`ifdef RMU_INTERNAL_PROBES
         walking = dut.walk_pending[c];
+`endif
         ahb_transfer(1'b1, channel_reg(REG_RESTART, c), {16'd0, number}, unused, error);
       end
       begin
