@@ -240,8 +240,11 @@ unit-release: $(UNIT_RELEASE_BINARY) $(UNIT_RELEASE_DIR)/poppy.f
 # The design list and RTL are read from UNIT_STOP_RTL_ROOT, so the run can be
 # pointed at another copy of the repository. The list file is rewritten only
 # when it changes, which rebuilds the bench when the root is switched.
+# RMU_INTERNAL_PROBES turns on the checks that read inside the design, which
+# sign-off's flat netlist leaves out. Both simulators take it from the list.
 UNIT_STOP_RTL_ROOT ?= $(CURDIR)
 UNIT_STOP_DIR      ?= $(SIM_DIR)/unit-stop
+UNIT_STOP_DEFINES  := $(SIM_DEFINES) -DRMU_INTERNAL_PROBES
 UNIT_STOP_RTL      := $(addprefix $(UNIT_STOP_RTL_ROOT)/,$(shell $(PYTHON) -c \
                         'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
                         $(UNIT_STOP_RTL_ROOT)/design.json))
@@ -251,7 +254,7 @@ UNIT_STOP_BINARY   := $(UNIT_STOP_DIR)/verilator/Vrmu_stop_events_tb
 
 $(UNIT_STOP_LIST): FORCE
 	@mkdir -p $(@D)
-	@printf "%s\n" $(SIM_DEFINES) $(UNIT_STOP_SOURCES) > $@.new
+	@printf "%s\n" $(UNIT_STOP_DEFINES) $(UNIT_STOP_SOURCES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(UNIT_STOP_BINARY): $(UNIT_STOP_LIST) $(UNIT_STOP_SOURCES)
@@ -289,9 +292,10 @@ unit-stop: $(UNIT_STOP_BINARY) $(UNIT_STOP_LIST)
 # ============================================================================
 
 # Set up as unit-stop, with the design list and RTL read from
-# UNIT_CLEAR_RTL_ROOT
+# UNIT_CLEAR_RTL_ROOT and the internal checks on
 UNIT_CLEAR_RTL_ROOT ?= $(CURDIR)
 UNIT_CLEAR_DIR      ?= $(SIM_DIR)/unit-clear
+UNIT_CLEAR_DEFINES  := $(SIM_DEFINES) -DRMU_INTERNAL_PROBES
 UNIT_CLEAR_RTL      := $(addprefix $(UNIT_CLEAR_RTL_ROOT)/,$(shell $(PYTHON) -c \
                          'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
                          $(UNIT_CLEAR_RTL_ROOT)/design.json))
@@ -301,7 +305,7 @@ UNIT_CLEAR_BINARY   := $(UNIT_CLEAR_DIR)/verilator/Vrmu_clear_order_tb
 
 $(UNIT_CLEAR_LIST): FORCE
 	@mkdir -p $(@D)
-	@printf "%s\n" $(SIM_DEFINES) $(UNIT_CLEAR_SOURCES) > $@.new
+	@printf "%s\n" $(UNIT_CLEAR_DEFINES) $(UNIT_CLEAR_SOURCES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(UNIT_CLEAR_BINARY): $(UNIT_CLEAR_LIST) $(UNIT_CLEAR_SOURCES)
