@@ -82,6 +82,14 @@ proc split_antenna_pins {report_file} {
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name antenna_split -net_name antenna_split
   }
+  # A buffer put at a pin inside a full fence joins that fence, and the
+  # legalizer found no room for one in route-61 (DPL-0036). The buffers leave
+  # their fences and take the nearest free site.
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match antenna_split* [$inst getName]] && [$inst getGroup] ne "NULL"} {
+      [$inst getGroup] removeInst $inst
+    }
+  }
   puts "eco: [llength $pins] antenna pins get a buffer of their own"
 }
 
