@@ -15,16 +15,19 @@ The block ``rmu`` is the redundant-execution matching unit at three channels
 MHz, clk_a at 120 MHz and clk_b at 60 MHz, all mutually asynchronous, in the
 func mode, and all three at 25 MHz in the shift mode. It is one flat hardened
 block on sky130hd with ten 512x32 SRAMs, in an L of 4,122.52 x 1,893.12 um
-(bounding box 7.804 mm2, L die 6.445 mm2). The figures below are from
-run route-43, built by ``make signoff`` from a clean checkout of commit
-1b68f7e into an empty build folder, and from its sign-off run signoff-07;
-release 1.0 carries the same layout.
+(bounding box 7.804 mm2, L die 6.599 mm2). The figures below are from
+run route-61 of the main line, built by ``make final`` at seven threads from
+commit 059f02e into an empty build folder, with its stage after routing run
+again from commit 598e5ab, and from its sign-off run signoff-10 (``make
+signoff`` on the same build). The views of ``make handoff`` were built from
+that layout. Release 1.0 carries route-43's layout, whose figures are in
+``runs/signoff_route43.rst``.
 
-The block is not signed off. Sign-off gave SIGNOFF OPEN, with 25 checks
-passed, among them DRC, LVS, routing, antenna, IR drop (0.077%, 1.39 mV at
-377.9 mW), the clock checks, crossings, equivalence, the testbench and the
-netlist runs, and with slack, electrical and goals open on the misses that
-section 4 lists. Hold, recovery and removal are met in both modes at every
+The block is not signed off. Sign-off gave SIGNOFF FAIL, with 24 checks
+passed, among them DRC, LVS, routing, antenna, IR drop (0.078%, 1.40 mV at
+389.8 mW), crossings, equivalence, the testbench and the netlist runs. The
+clocks check failed on clock-pin slew at tt_025C_1v80, and slack, electrical
+and goals were open on the misses that section 4 lists. Hold, recovery and removal are met in both modes at every
 corner, and setup in the shift mode and at tt_025C_1v80 and
 ff_n40C_1v95.
 
@@ -33,27 +36,26 @@ ff_n40C_1v95.
 
 Recovery and removal are met on every asynchronous reset and set pin in
 both modes at all three corners. The following table gives the worst slack
-of each, from signoff-07.
+of each, from signoff-10.
 
 ===============  ===============  ===============  ===============
 Mode, check      ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
 ===============  ===============  ===============  ===============
-func recovery    +0.650 ns        +4.051 ns        +5.529 ns
-func removal     +0.203 ns        +0.102 ns        +0.056 ns
-shift recovery   +39.858 ns       +39.902 ns       +39.917 ns
+func recovery    +0.692 ns        +4.115 ns        +5.572 ns
+func removal     +0.204 ns        +0.096 ns        +0.055 ns
+shift recovery   +39.527 ns       +39.718 ns       +39.810 ns
 ===============  ===============  ===============  ===============
 
-Two reset pins, ``rd_valid`` of the fast crossings of channels 0 and 2,
-missed recovery by 0.607 ns on route-40, reached through about twenty tree
-buffers by way of the centroid of their tree's loads. The last repair stage
-drives them from the net into their tree over repeaters of their own
-(specification 6.4).
+Each reset synchronizer drives one reset tree, traced back through every
+non-inverting buffer that synthesis and repair put on its net (specification
+6.4). The last repair stage found no reset pin late on route-61, so its
+reset round changed nothing.
 
 In the shift mode ``test_mode`` holds every synchronized reset inactive, so
 only the reset ports' own synchronizer stages are timed there, and removal
 has no path.
 
-``make reset-release`` (``scripts/reset_release.tcl``) times, on route-43 at
+``make reset-release`` (``scripts/reset_release.tcl``) times, on route-61 at
 ss_100C_1v60 with the max-rule extraction, the latest arrival of the release
 edge of each domain's synchronized reset at each reset pin, counted from the
 synchronizer's clock pin, and fails where one reaches the domain's period.
@@ -63,9 +65,9 @@ the whole domain within one cycle.
 =========  ==========  ===========  ===========  ===========
 Domain     Reset pins  Latest (ns)  Period (ns)  Margin (ns)
 =========  ==========  ===========  ===========  ===========
-clk_fab    2,570       8.498        10.000       1.502
-clk_a      553         7.285        8.333        1.048
-clk_b      295         5.170        16.667       11.497
+clk_fab    2,621       8.146        10.000       1.854
+clk_a      571         7.342        8.333        0.991
+clk_b      313         5.205        16.667       11.462
 =========  ==========  ===========  ===========  ===========
 
 3 Clock Stop and Restart
@@ -102,20 +104,20 @@ stop_order_fab    clk_fab stopped with the fast crossings full,   --        --  
 4 Open Items
 ============
 
-The following misses of signoff-07 and of the project's own checks remain,
-each with its entry in ``signoff/pending`` where sign-off judges it.
+The following misses of signoff-10 and of the project's own checks remain,
+each with its entry in ``signoff/pending``.
 
-* Setup at ss_100C_1v60: -3.237 ns on 200 endpoints, worst from the compare
-  stage's match register through the hold block's walk term back to the
-  compare stage (clk_fab); clk_a misses by 0.135 ns at 10 ends and the
-  crossings' bound by 0.161 ns at 8. The block does not meet 100 and 120 MHz
-  at the slow corner. It meets setup at tt_025C_1v80 and ff_n40C_1v95
-  (+2.039 ns and +2.853 ns).
-* Slew and load: 1,170 pins over 0.5 ns at ss_100C_1v60 (159 at
-  tt_025C_1v80, 28 at ff_n40C_1v95) and 2 over their load limit at
-  ss_100C_1v60.
-* Clock trees: insertion delay of clk_fab 4.567 ns (cap 4.5) and clk_a
-  4.595 ns (cap 4.0), skew of clk_fab 0.638 ns (limit 0.6), and one SRAM
-  clock pin at 191 ps of slew at tt_025C_1v80 by the project's script,
-  which sign-off's clock check passes. clk_b meets its limits.
-* Die area 7.804 mm2 against 7.49 mm2, utilization 43.5% against 55%.
+* Setup at ss_100C_1v60: -0.583 ns on 326 endpoints, nearly all in clk_a
+  from the fast intakes' stage registers to the fast FIFO words; clk_fab
+  misses by 0.317 ns at 8 ends. The block does not meet 120 MHz on clk_a at
+  the slow corner. It meets setup at tt_025C_1v80 and ff_n40C_1v95 (+2.278
+  ns and +3.031 ns).
+* Slew and load: 1,298 pins over 0.5 ns at ss_100C_1v60 (139 at
+  tt_025C_1v80, none at ff_n40C_1v95) and two SRAM outputs over their load
+  limit at ss_100C_1v60.
+* Clock trees: insertion delay of clk_a 5.322 ns (cap 4.0), skew of clk_a
+  0.989 ns (limit 0.6) and clock-pin slew of 197.9 ps on 142 clk_a pins at
+  tt_025C_1v80 (limit 150 ps), all at the fast intake of channel 0 in the
+  far corner of the west leg. clk_fab (4.071 ns, 0.475 ns) and clk_b meet
+  their limits.
+* Die area 7.804 mm2 against 7.49 mm2, utilization 45.4% against 55%.

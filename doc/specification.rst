@@ -772,7 +772,7 @@ placement in run route-22, 1.527 mm2 / 3.537 mm2 = 43.2% routed in
 route-29, 1.537 mm2 / 3.537 mm2 = 43.5% routed in route-34 and 1.538 mm2 /
 3.537 mm2 = 43.5% routed in route-40 and route-43. With hold strips of 170 um
 the L die is 6.599 mm2 (core 6.536 mm2), the rows offer 3.691 mm2, and
-route-57 routed 1.628 mm2 of cells, 44.1%. ``runs/place_outline.rst`` gives the
+route-57 routed 1.628 mm2 of cells, 44.1%, and route-61 1.674 mm2, 45.4%. ``runs/place_outline.rst`` gives the
 outlines that were tried within the bound. The narrowest, 4,032.36 x 1,852.32 um
 (7.469 mm2), placed with global routing short by 2,573 tracks, but detailed
 routing either stalled between 1,268 and 14,376 violations or, in route-16,
@@ -1010,7 +1010,9 @@ but sign-off's own extraction read -0.016 ns at one scan data pin at that
 corner, so the round is a guard, not a margin.
 
 The release of each synchronized reset is rebuilt by ``flow/cts.tcl`` as a
-buffer tree by location from the synchronizer or the gate behind it: loads in
+buffer tree by location from the synchronizer or the gate behind it, traced
+back through every non-inverting buffer that synthesis and repair put on its
+net, so that each synchronizer drives one tree: loads in
 clusters of at most 32 within 150 um, buf_12 stages every 300 um, on met3 and
 met4. The tree's cells and nets are kept from later repairs, which had sized
 its buffers down and put small slew buffers between its stages (recovery

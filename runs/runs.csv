@@ -140,3 +140,9 @@ route-53,2026-12-27,20eeb7f,20eeb7f,make signoff from an empty build at six thre
 route-55,2026-12-27,336c743,20eeb7f,make signoff from an empty build at eight threads with four further starts of detailed routing on other seeds; they took 102 violations to 101 and the run was stopped,-2.986,-1.465,3.948,-1700.8,0.057,255,-,6.5986,-
 route-56,2026-12-27,336c743,20eeb7f,as route-55 at six threads (the same global routes and violations); stopped,-2.986,-1.465,3.948,-1700.8,0.057,255,-,6.5986,-
 route-57,2026-12-27,c8a0d05+7d67fad,20eeb7f,final (make signoff from an empty build at eight threads with the ring-channel mouths kept free; stopped in the last repair stage and continued from it with 7d67fad; signoff-09),-1.911,-3.491,3.075,-42.9,0.052,33,0,6.5986,44.1
+route-58,2026-12-27,4a46608,99dc84c,make final at seven threads from an empty build (RTL with the crossing clear; one reset tree a synchronizer); figures at global routing; stopped in detailed routing,-4.627,-2.818,3.899,-,-0.013,135,-,6.5986,-
+route-59,2026-12-27,4a46608,99dc84c,route-58's stages to the tree step then global routing with setup repair (ROUTE_REPAIR_SETUP = 1 on the command line); figures at global routing; detailed routing stood at 404 to 1814 violations after 18 iterations and was stopped,-2.106,-2.125,3.858,-,-0.011,113,-,6.5986,-
+route-60,2026-12-27,uncommitted,99dc84c,every clk_fab register of the crossings in the compare region with setup repair on the global routes; figures at global routing; stopped,-10.946,-0.417,0.761,-,0.067,28592,-,6.5986,-
+route-61,2026-12-27,059f02e+598e5ab,99dc84c,final (make final at seven threads from an empty build; the stage after routing stopped on DPL-0036 and was run again in the same build with 598e5ab; make signoff on that build gave signoff-10),-0.317,-0.615,3.883,-85.3,0.028,265,0,6.5986,45.4
+route-62,2026-12-27,598e5ab,99dc84c,route-61's routed layout with the slew and load round of the stage after routing (ECO_LIMIT_ROUND = 1 on the command line); its 587 buffers found no room in the full fences (DPL-0038) and the stage stopped,-,-,-,-,-,-,-,6.5986,-
+route-63,2026-12-27,uncommitted,99dc84c,as route-62 with the repair's new cells taken out of their fences; the cells that it resized in the fences found no room (DPL-0036) and the stage stopped,-,-,-,-,-,-,-,6.5986,-
