@@ -878,15 +878,17 @@ channel, and detailed routing ended at 77 to 101 violations there (route-53,
 route-55). The clock and reset
 controller is held in a 150 um square below the horizontal notch edge, next
 to the inner corner. Every SRAM read-data pin drives a buffer placed at the
-pin (``flow/sram_buffers.tcl``), so that the pin's own load stays within its
-27.56 fF limit whatever the distance to the registers it feeds.
+pin (``flow/sram_buffers.tcl``), so that the pin's own load stays near its
+27.56 fF limit whatever the distance to the registers it feeds. On route-61
+two pins of the hold block's SRAMs read 29.61 and 29.49 fF at ss_100C_1v60
+(signoff-10).
 
 6.3 Pins
 --------
 
 Port names begin with the prefix of their interface, and the locked limits
-match these prefixes. The pins of each edge at N = 3, as placed in run
-route-57, are shown below. Each group is spread evenly over its stretch, in
+match these prefixes. The pins of each edge at N = 3, as placed in runs
+route-57 and route-61, are shown below. Each group is spread evenly over its stretch, in
 channel-major order.
 
 =====================  ===================================  =====  =====  =======
