@@ -142,7 +142,11 @@ The stages to the final layout and ``make signoff`` on the same build
 
 The clocks check failed because clock-pin slew had no row in
 ``signoff/pending``. The rows for it and for the project's clock slew check
-were written after the run, with sign-off's own figures on the other rows.
+were written after the run, with sign-off's own figures on the other rows. A
+run of the sign-off command on route-61's build with those rows and ``--only
+clocks,slack,electrical,goals,bench,size`` read clocks, slack, electrical and
+goals as open (SIGNOFF PARTIAL, 34 minutes). No whole sign-off run was made
+with the new rows.
 
 The table sets route-61 against route-57 and release 1.0. Figures are
 sign-off's at ss_100C_1v60 unless the column says otherwise.
