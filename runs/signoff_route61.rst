@@ -189,6 +189,10 @@ stage, and route-61's layout is the one signed off.
 The hand-off views were built on route-61 (``make handoff
 HANDOFF_RUN=route-61``), and all nine read-backs pass.
 
+The test command (``.ci/run``) passed from a fresh clone of a60376a with an
+empty home folder in 1,216 s. The later commits change documents and
+records only.
+
 5 What Was Not Done
 ===================
 
