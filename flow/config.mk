@@ -82,11 +82,7 @@ export FAST_INTAKE_INSTANCES = g_channel*u_fast_intake*
 export FAST_CLOCK          = clk_a
 export FAST_CDC_INSTANCES  = g_channel*u_fast_cdc*
 export FAST_CDC_MEMORY     = *entry_memory*
-# The strip (um) between the fast fences and the ring column. At 80 um the
-# fences were 90 to 95% full after placement (route-61), and the repair on the
-# routed wires found no room for its buffers (DPL-0038, 587 sites short), so
-# none of its rounds was kept. At 40 um the fences are 10.5% larger.
-export FAST_FENCE_GAP      = 40
+export FAST_FENCE_GAP      = 80
 # Strip (um) between the west core edge and the fast fences, where the pins'
 # buffers and port registers stay beside their pins
 export FAST_FENCE_EDGE     = 20
