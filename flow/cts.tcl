@@ -45,92 +45,6 @@ proc is_buffer {inst} {
     [[$inst getMaster] getName]]
 }
 
-# The tree builder puts its cells only on free sites that no fence holds, and
-# the fast fences are 90 to 95% full after placement. On route-61 the leaf
-# buffers of the fast intakes' registers came to rest in the strips beside
-# the fences, up to 190 um from their registers, and clock-pin slew reached
-# 198 ps at the typical corner. The fences are lifted while the trees are
-# built, and set again afterwards, each taking every cell that then stands in
-# it: its own members and the tree cells placed on its free sites.
-proc lift_fences {} {
-  set block [ord::get_db_block]
-  set fences {}
-  foreach group [$block getGroups] {
-    set region [$group getRegion]
-    if {$region eq "NULL"} {
-      continue
-    }
-    set boxes {}
-    foreach box [$region getBoundaries] {
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    lappend fences [list [$group getName] [$region getName] $boxes [$group getInsts]]
-  }
-  foreach group [$block getGroups] {
-    set region [$group getRegion]
-    if {$region eq "NULL"} {
-      continue
-    }
-    foreach inst [$group getInsts] {
-      $group removeInst $inst
-    }
-    odb::dbGroup_destroy $group
-    odb::dbRegion_destroy $region
-  }
-  puts "fences: [llength $fences] fences lifted"
-  return $fences
-}
-
-proc set_fences {fences} {
-  set block [ord::get_db_block]
-  set members [dict create]
-  set regions {}
-  foreach fence $fences {
-    lassign $fence group_name region_name boxes insts
-    set region [odb::dbRegion_create $block $region_name]
-    foreach box $boxes {
-      odb::dbBox_create $region {*}$box
-    }
-    set group [odb::dbGroup_create $region $group_name]
-    foreach inst $insts {
-      $group addInst $inst
-      dict set members $inst 1
-    }
-    lappend regions [list $group $boxes [llength $insts]]
-  }
-  # Cells that stand inside a fence without belonging to one: the new tree
-  # cells
-  set taken [dict create]
-  foreach inst [$block getInsts] {
-    if {[dict exists $members $inst] || [[$inst getMaster] isBlock] || [$inst isFixed]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    foreach entry $regions {
-      lassign $entry group boxes
-      set inside 0
-      foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-          set inside 1
-          break
-        }
-      }
-      if {$inside} {
-        $group addInst $inst
-        dict incr taken [$group getName]
-        break
-      }
-    }
-  }
-  foreach entry $regions {
-    lassign $entry group boxes count
-    set name [$group getName]
-    puts [format "fences: %-8s %6d members, %4d tree cells taken in" $name $count \
-      [expr {[dict exists $taken $name] ? [dict get $taken $name] : 0}]]
-  }
-}
-
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -391,7 +305,6 @@ if {$::env(CTS_DESIGNED_TRUNK)} {
   # The upper levels, which reach no register, go on the top layers with a
   # wide rule; the tree builder balances every domain from its port.
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CTS_TRUNK_LAYERS)
-  set fences [lift_fences]
   clock_tree_synthesis \
     -buf_list $::env(CTS_BUF_LIST) \
     -root_buf $::env(CTS_TRUNK_BUFFER) \
@@ -401,7 +314,6 @@ if {$::env(CTS_DESIGNED_TRUNK)} {
     -apply_ndr half
   set trunk_names {}
   hook_balance_clock_trees $::env(CTS_MAX_SKEW)
-  set_fences $fences
 }
 legalize
 
