@@ -229,6 +229,11 @@ export ECO_REPAIR_ROUND    = 0
 # routed 1,179 nets again and left 554 router violations after 12 rounds,
 # so it is off.
 export ECO_LIMIT_ROUND     = 0
+# Clock leaf buffers that stand more than ECO_LEAF_DISTANCE um from the
+# centre of their registers are put at that centre, kept only if routing ends
+# clean and the clock pins gain.
+export ECO_CLOCK_LEAF_ROUND = 1
+export ECO_LEAF_DISTANCE   = 50
 export ECO_CLOCK_ROUND     = 1
 export ECO_CLOCK_SKEW      = 0.5
 export ECO_CLOCK_SLEW      = 0.2

@@ -126,6 +126,161 @@ if {$::env(ECO_LIMIT_ROUND) && $markers == 0 && $antennas == 0} {
     set antennas [check_antennas]
   }
 }
+# Leaf buffers of the clock trees. The tree builder puts no cell on the
+# sites of a fence, so where a fence is full, a leaf buffer of its registers
+# stands outside it, up to 200 um from them, and drives them over a long
+# wire with slow edges. Each leaf buffer that stands more than
+# ECO_LEAF_DISTANCE um from the centre of its registers is replaced by one of
+# the same cell at that centre, in the fence of its registers. The round is
+# kept only if routing ends clean, the slowest clock-pin edge gets faster and
+# no clock's latest arrival or skew grows.
+proc clock_figures {} {
+  set figures [dict create]
+  foreach clock [all_clocks] {
+    set early ""
+    set late ""
+    set slew 0.0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set arrival [sta::pin_property $pin arrival_max_rise]
+      if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+        continue
+      }
+      set early [expr {$early eq "" ? $arrival : min($early, $arrival)}]
+      set late  [expr {$late eq "" ? $arrival : max($late, $arrival)}]
+      set slew  [expr {max($slew, [sta::pin_property $pin slew_max_rise])}]
+    }
+    if {$late eq ""} {
+      error "eco: no register clock pin of [get_name $clock] is timed"
+    }
+    dict set figures [get_name $clock] [list $early $late $slew]
+  }
+  return $figures
+}
+
+proc report_clock_figures {report label figures} {
+  dict for {clock figure} $figures {
+    lassign $figure early late slew
+    puts $report [format "clock leaves %-6s %-8s latest %.3f ns, skew %.3f ns, slowest clock pin %.3f ns" \
+      $label $clock $late [expr {$late - $early}] $slew]
+  }
+}
+
+proc relocate_clock_leaves {distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clock_pins [dict create]
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set clock_pins $iterm 1
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set inst [$driver getInst]
+        if {[regexp {^sky130_fd_sc_hd__clkbuf_[0-9]+$} [[$inst getMaster] getName]]} {
+          dict set leaves $inst $net
+        }
+      }
+    }
+  }
+  set moved 0
+  dict for {inst net} $leaves {
+    # A leaf drives register clock pins alone.
+    set loads {}
+    set leaf [expr {[llength [$net getBTerms]] == 0}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {![dict exists $clock_pins $iterm]} {
+        set leaf 0
+      }
+      lappend loads [$iterm getInst]
+    }
+    if {!$leaf || [llength $loads] == 0} {
+      continue
+    }
+    set sx 0.0
+    set sy 0.0
+    set group NULL
+    foreach load $loads {
+      set box [$load getBBox]
+      set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+      if {$group eq "NULL"} {
+        set group [$load getGroup]
+      }
+    }
+    set cx [expr {$sx / [llength $loads]}]
+    set cy [expr {$sy / [llength $loads]}]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set away [expr {(abs($x - $cx) + abs($y - $cy)) / $dbu}]
+    if {$away <= $distance} {
+      continue
+    }
+    set master [$inst getMaster]
+    set input [[$inst findITerm A] getNet]
+    set name [$inst getName]
+    [$inst findITerm A] disconnect
+    [$inst findITerm X] disconnect
+    odb::dbInst_destroy $inst
+    set new [odb::dbInst_create $block $master "${name}_near"]
+    $new setLocation [expr {round($cx - [$master getWidth] / 2.0)}] [expr {round($cy - [$master getHeight] / 2.0)}]
+    $new setPlacementStatus PLACED
+    [$new findITerm A] connect $input
+    [$new findITerm X] connect $net
+    if {$group ne "NULL"} {
+      $group addInst $new
+    }
+    incr moved
+  }
+  global_connect
+  puts "eco: [dict size $leaves] clock leaf buffers, $moved of them moved to their registers"
+  return $moved
+}
+
+if {$::env(ECO_CLOCK_LEAF_ROUND) && $markers == 0 && $antennas == 0} {
+  extract_corners $::env(RESULTS_DIR)/$::env(DESIGN_NAME)
+  set leaves_before [clock_figures]
+  report_clock_figures $report before $leaves_before
+  hook_begin_trial
+  set changed [eco_round {
+    relocate_clock_leaves $::env(ECO_LEAF_DISTANCE)
+  } $::env(RESULTS_DIR)/drc.rpt]
+  set markers [hook_finish_route]
+  set antennas [check_antennas]
+  extract_corners $::env(RESULTS_DIR)/$::env(DESIGN_NAME)
+  set leaves_after [clock_figures]
+  report_clock_figures $report after $leaves_after
+  set gains 1
+  set slowest_before 0.0
+  set slowest_after 0.0
+  dict for {clock figure} $leaves_before {
+    lassign $figure early late slew
+    lassign [dict get $leaves_after $clock] early_after late_after slew_after
+    set slowest_before [expr {max($slowest_before, $slew)}]
+    set slowest_after  [expr {max($slowest_after, $slew_after)}]
+    if {$late_after > $late + 0.005 || $late_after - $early_after > $late - $early + 0.005} {
+      set gains 0
+    }
+  }
+  if {$slowest_after >= $slowest_before} {
+    set gains 0
+  }
+  puts $report "clock leaf round: $changed nets routed again, router markers $markers, antenna violations $antennas"
+  set kept [expr {$markers == 0 && $antennas == 0 && $gains}]
+  hook_end_trial $kept
+  if {!$kept} {
+    puts "eco: clock leaf round taken back"
+    set markers [hook_finish_route]
+    set antennas [check_antennas]
+  }
+}
 # Clock trees evened out on their routed wires, toward the skew limit of
 # the specification with some margin, kept only if routing ends clean
 if {$::env(ECO_CLOCK_ROUND) && $markers == 0 && $antennas == 0} {
