@@ -223,12 +223,11 @@ export ROUTE_EXTRA_STARTS  = 4
 # 1,420 nets of route-28 and left 891 router violations, with setup no
 # better, so it is off; the stage then mends the antennas that routing left.
 export ECO_REPAIR_ROUND    = 0
-# A round of slew and load repair alone, and one that evens out the routed
-# clock trees (skew and slew at the slow corner), each kept only if it ends
-# clean. The first repaired 420 slew and 5 load violations on route-33 but
-# routed 1,179 nets again and left 554 router violations after 12 rounds,
-# so it is off.
-export ECO_LIMIT_ROUND     = 0
+# A round of slew and load repair alone, with the fences' members held at
+# their size and its new buffers free of the fences, and one that evens out
+# the routed clock trees (skew and slew at the slow corner), each kept only
+# if it ends clean and gains.
+export ECO_LIMIT_ROUND     = 1
 # Clock leaf buffers that stand more than ECO_LEAF_DISTANCE um from the
 # centre of their registers are put at that centre, kept only if routing ends
 # clean and the clock pins gain.

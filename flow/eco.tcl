@@ -107,20 +107,85 @@ if {$antennas > 0} {
     set antennas [check_antennas]
   }
 }
-# Slew and load limits on the extracted wires. The whole repair round above
-# rerouted 1,420 nets; repair_design alone touches only the drivers of nets
-# over a limit. It is kept only if the router and the antenna check end clean.
+# Slew and load limits on the extracted wires. repair_design alone touches
+# only the drivers of nets over a limit. In the full fast fences a cell that
+# it sizes up finds no room (DPL-0036), so the members of every fence keep
+# their size in this round, and the buffers that it adds leave their fences
+# and take the nearest free sites. It is kept only if routing and the
+# antenna check end clean with fewer pins over the slew limit at the slow
+# corner; a round that stops, as on a legalization error, is taken back.
+proc hold_fence_members {} {
+  set held {}
+  foreach group [[ord::get_db_block] getGroups] {
+    if {[$group getRegion] eq "NULL"} {
+      continue
+    }
+    foreach inst [$group getInsts] {
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held [$inst getName]
+      }
+    }
+  }
+  return $held
+}
+
+proc free_fence_members {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setDoNotTouch 0
+    }
+  }
+}
+
+proc release_new_cells {names} {
+  set released 0
+  foreach group [[ord::get_db_block] getGroups] {
+    if {[$group getRegion] eq "NULL"} {
+      continue
+    }
+    foreach inst [$group getInsts] {
+      if {![dict exists $names [$inst getName]]} {
+        $group removeInst $inst
+        incr released
+      }
+    }
+  }
+  puts "eco: $released new cells leave their fences"
+}
+
 if {$::env(ECO_LIMIT_ROUND) && $markers == 0 && $antennas == 0} {
   extract_corners $::env(RESULTS_DIR)/$::env(DESIGN_NAME)
+  set slow_corner [lindex $::env(CORNERS) 0]
+  set slew_before [dict get [limit_violations $slow_corner] slew]
+  set held [hold_fence_members]
+  set ::limit_names [dict create]
+  foreach inst [$block getInsts] {
+    dict set ::limit_names [$inst getName] 1
+  }
   hook_begin_trial
-  set changed [eco_round {
-    repair_design
-  } $::env(RESULTS_DIR)/drc.rpt]
-  set markers [hook_finish_route]
-  set antennas [check_antennas]
-  puts $report "limit round: $changed nets routed again, router markers $markers, antenna violations $antennas"
-  hook_end_trial [expr {$markers == 0 && $antennas == 0}]
-  if {$markers > 0 || $antennas > 0} {
+  set stopped [catch {
+    set changed [eco_round {
+      repair_design
+      release_new_cells $::limit_names
+    } $::env(RESULTS_DIR)/drc.rpt]
+  } message]
+  if {$stopped} {
+    puts $report "limit round: stopped: $message"
+    set kept 0
+  } else {
+    set markers [hook_finish_route]
+    set antennas [check_antennas]
+    extract_corners $::env(RESULTS_DIR)/$::env(DESIGN_NAME)
+    set slew_after [dict get [limit_violations $slow_corner] slew]
+    puts $report "limit round: $changed nets routed again, router markers $markers, antenna violations $antennas, slew pins at $slow_corner $slew_before before and $slew_after after"
+    set kept [expr {$markers == 0 && $antennas == 0 && $slew_after < $slew_before}]
+  }
+  hook_end_trial $kept
+  free_fence_members $held
+  if {!$kept} {
     puts "eco: limit round taken back"
     set markers [hook_finish_route]
     set antennas [check_antennas]
@@ -249,31 +314,38 @@ if {$::env(ECO_CLOCK_LEAF_ROUND) && $markers == 0 && $antennas == 0} {
   set leaves_before [clock_figures]
   report_clock_figures $report before $leaves_before
   hook_begin_trial
-  set changed [eco_round {
-    relocate_clock_leaves $::env(ECO_LEAF_DISTANCE)
-  } $::env(RESULTS_DIR)/drc.rpt]
-  set markers [hook_finish_route]
-  set antennas [check_antennas]
-  extract_corners $::env(RESULTS_DIR)/$::env(DESIGN_NAME)
-  set leaves_after [clock_figures]
-  report_clock_figures $report after $leaves_after
-  set gains 1
-  set slowest_before 0.0
-  set slowest_after 0.0
-  dict for {clock figure} $leaves_before {
-    lassign $figure early late slew
-    lassign [dict get $leaves_after $clock] early_after late_after slew_after
-    set slowest_before [expr {max($slowest_before, $slew)}]
-    set slowest_after  [expr {max($slowest_after, $slew_after)}]
-    if {$late_after > $late + 0.005 || $late_after - $early_after > $late - $early + 0.005} {
+  set stopped [catch {
+    set changed [eco_round {
+      relocate_clock_leaves $::env(ECO_LEAF_DISTANCE)
+    } $::env(RESULTS_DIR)/drc.rpt]
+  } message]
+  if {$stopped} {
+    puts $report "clock leaf round: stopped: $message"
+    set kept 0
+  } else {
+    set markers [hook_finish_route]
+    set antennas [check_antennas]
+    extract_corners $::env(RESULTS_DIR)/$::env(DESIGN_NAME)
+    set leaves_after [clock_figures]
+    report_clock_figures $report after $leaves_after
+    set gains 1
+    set slowest_before 0.0
+    set slowest_after 0.0
+    dict for {clock figure} $leaves_before {
+      lassign $figure early late slew
+      lassign [dict get $leaves_after $clock] early_after late_after slew_after
+      set slowest_before [expr {max($slowest_before, $slew)}]
+      set slowest_after  [expr {max($slowest_after, $slew_after)}]
+      if {$late_after > $late + 0.005 || $late_after - $early_after > $late - $early + 0.005} {
+        set gains 0
+      }
+    }
+    if {$slowest_after >= $slowest_before} {
       set gains 0
     }
+    puts $report "clock leaf round: $changed nets routed again, router markers $markers, antenna violations $antennas"
+    set kept [expr {$markers == 0 && $antennas == 0 && $gains}]
   }
-  if {$slowest_after >= $slowest_before} {
-    set gains 0
-  }
-  puts $report "clock leaf round: $changed nets routed again, router markers $markers, antenna violations $antennas"
-  set kept [expr {$markers == 0 && $antennas == 0 && $gains}]
   hook_end_trial $kept
   if {!$kept} {
     puts "eco: clock leaf round taken back"
