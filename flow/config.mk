@@ -233,6 +233,8 @@ export ECO_LIMIT_ROUND     = 1
 # clean and the clock pins gain.
 export ECO_CLOCK_LEAF_ROUND = 1
 export ECO_LEAF_DISTANCE   = 50
+# Fence members within this many um of a moved leaf may move aside for it.
+export ECO_LEAF_ROOM       = 15
 export ECO_CLOCK_ROUND     = 1
 export ECO_CLOCK_SKEW      = 0.5
 export ECO_CLOCK_SLEW      = 0.2

@@ -252,6 +252,8 @@ proc relocate_clock_leaves {distance} {
     }
   }
   set moved 0
+  set members [dict create]
+  set room [expr {round($::env(ECO_LEAF_ROOM) * $dbu)}]
   dict for {inst net} $leaves {
     # A leaf drives register clock pins alone.
     set loads {}
@@ -302,10 +304,28 @@ proc relocate_clock_leaves {distance} {
     if {$group ne "NULL"} {
       $group addInst $new
     }
+    # A full fence leaves no piece of row wide enough for the buffer, so
+    # the members of the fence near its place may move aside.
+    if {$group ne "NULL"} {
+      if {![dict exists $members $group]} {
+        set places {}
+        foreach member [$group getInsts] {
+          if {![$member isFixed]} {
+            lappend places [$member getName] {*}[$member getLocation]
+          }
+        }
+        dict set members $group $places
+      }
+      foreach {neighbour nx ny} [dict get $members $group] {
+        if {abs($nx - $cx) <= $room && abs($ny - $cy) <= $room} {
+          dict set ::eco_movable $neighbour 1
+        }
+      }
+    }
     incr moved
   }
   global_connect
-  puts "eco: [dict size $leaves] clock leaf buffers, $moved of them moved to their registers"
+  puts "eco: [dict size $leaves] clock leaf buffers, $moved of them moved to their registers, [dict size $::eco_movable] cells free to make room"
   return $moved
 }
 

@@ -9,6 +9,7 @@
 # changed nets.
 proc eco_round {repairs drc_report} {
   set block [ord::get_db_block]
+  set ::eco_movable [dict create]
 
   # Cells and pins before the repair
   set cells [dict create]
@@ -24,11 +25,13 @@ proc eco_round {repairs drc_report} {
   uplevel #0 $repairs
 
   # Legalize what the repair added or resized. Unchanged cells are locked
-  # around the placer so that none of them moves.
+  # around the placer so that none of them moves, except those that the
+  # repair names in ::eco_movable to make room.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name] &&
+        ![dict exists $::eco_movable $name] &&
         [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
