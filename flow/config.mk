@@ -226,12 +226,17 @@ export ECO_REPAIR_ROUND    = 0
 # A round of slew and load repair alone, with the fences' members held at
 # their size and its new buffers free of the fences, and one that evens out
 # the routed clock trees (skew and slew at the slow corner), each kept only
-# if it ends clean and gains.
-export ECO_LIMIT_ROUND     = 1
+# if it ends clean and gains. On route-61's routed layout the first added 659
+# buffers, moved 201 of them out of the fences, up to 399 um, and routed
+# 1,513 nets again, which left 1,852 router violations after the first call,
+# so it is off.
+export ECO_LIMIT_ROUND     = 0
 # Clock leaf buffers that stand more than ECO_LEAF_DISTANCE um from the
 # centre of their registers are put at that centre, kept only if routing ends
-# clean and the clock pins gain.
-export ECO_CLOCK_LEAF_ROUND = 1
+# clean and the clock pins gain. On route-61's routed layout the fast fences
+# had no room for the 383 buffers that it moved (DPL-0036, and DPL-0038 with
+# their neighbours free to move), so it is off.
+export ECO_CLOCK_LEAF_ROUND = 0
 export ECO_LEAF_DISTANCE   = 50
 # Fence members within this many um of a moved leaf may move aside for it.
 export ECO_LEAF_ROOM       = 15
