@@ -178,8 +178,14 @@ if {$::env(ECO_LIMIT_ROUND) && $markers == 0 && $antennas == 0} {
   } else {
     set markers [hook_finish_route]
     set antennas [check_antennas]
-    extract_corners $::env(RESULTS_DIR)/$::env(DESIGN_NAME)
-    set slew_after [dict get [limit_violations $slow_corner] slew]
+    # Extraction refuses a layout with router markers (RCX-0577), so the
+    # slew is judged only on a clean one.
+    if {$markers == 0 && $antennas == 0} {
+      extract_corners $::env(RESULTS_DIR)/$::env(DESIGN_NAME)
+      set slew_after [dict get [limit_violations $slow_corner] slew]
+    } else {
+      set slew_after $slew_before
+    }
     puts $report "limit round: $changed nets routed again, router markers $markers, antenna violations $antennas, slew pins at $slow_corner $slew_before before and $slew_after after"
     set kept [expr {$markers == 0 && $antennas == 0 && $slew_after < $slew_before}]
   }
@@ -345,8 +351,12 @@ if {$::env(ECO_CLOCK_LEAF_ROUND) && $markers == 0 && $antennas == 0} {
   } else {
     set markers [hook_finish_route]
     set antennas [check_antennas]
-    extract_corners $::env(RESULTS_DIR)/$::env(DESIGN_NAME)
-    set leaves_after [clock_figures]
+    if {$markers == 0 && $antennas == 0} {
+      extract_corners $::env(RESULTS_DIR)/$::env(DESIGN_NAME)
+      set leaves_after [clock_figures]
+    } else {
+      set leaves_after $leaves_before
+    }
     report_clock_figures $report after $leaves_after
     set gains 1
     set slowest_before 0.0
