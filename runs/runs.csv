@@ -146,3 +146,10 @@ route-60,2026-12-27,uncommitted,99dc84c,every clk_fab register of the crossings 
 route-61,2026-12-27,059f02e+598e5ab,99dc84c,final (make final at seven threads from an empty build; the stage after routing stopped on DPL-0036 and was run again in the same build with 598e5ab; make signoff on that build gave signoff-10),-0.317,-0.615,3.883,-85.3,0.028,265,0,6.5986,45.4
 route-62,2026-12-27,598e5ab,99dc84c,route-61's routed layout with the slew and load round of the stage after routing (ECO_LIMIT_ROUND = 1 on the command line); its 587 buffers found no room in the full fences (DPL-0038) and the stage stopped,-,-,-,-,-,-,-,6.5986,-
 route-63,2026-12-27,uncommitted,99dc84c,as route-62 with the repair's new cells taken out of their fences; the cells that it resized in the fences found no room (DPL-0036) and the stage stopped,-,-,-,-,-,-,-,6.5986,-
+route-64,2026-12-27,a08f75c,99dc84c,fences lifted while the clock trees are built and set again with the tree cells inside; figures at global routing; detailed routing stood at 57488 violations before its fifth iteration and was stopped,-2.593,-1.664,3.995,-871.4,0.005,191,-,6.5986,-
+route-65,2026-12-27,f0167af,99dc84c,as route-64 with the strip beside the fast fences at 40 um; figures at global routing; detailed routing left 8901 violations after its first call and about 6500 after each further start and was stopped,-0.754,-0.569,4.148,-24.2,0.068,1183,-,6.5986,-
+route-66,2026-12-27,790bfea,99dc84c,as route-64 with the strip beside the fast fences at 60 um (branch fence-gap-60); figures at global routing; detailed routing stood at 1771 violations before its twentieth iteration (311 at best) and was stopped,-1.195,-0.963,4.250,-72.5,0.057,274,-,6.5986,-
+eco-05,2026-12-27,678ee81,99dc84c,route-61's routed layout with the clock leaf round alone (ECO_CLOCK_ROUND = 0 and ECO_HOLD_ROUND = 0 on the command line); 383 leaf buffers moved; the legalizer placed none of the first 100 in the fast fences (DPL-0036) and the stage stopped,-,-,-,-,-,-,-,6.5986,-
+eco-06,2026-12-27,99cb774,99dc84c,the output of route-61's stage after routing with the clock leaf round alone (the other rounds off on the command line) and the fence members within 15 um free to move; one fence 1148 sites short (DPL-0038); the round was taken back,-,-,-,-,-,-,-,6.5986,-
+eco-07,2026-12-27,05e8e7f,99dc84c,route-61's routed layout with the slew and load round alone (fence members held at their size and its new buffers let out of the fences; the clock rounds and the hold round off on the command line); 659 buffers and 293 resized cells; 1513 nets routed again; 1852 router violations after the first call and 993 markers after the closing step; the extraction that was to judge the round refused the layout (RCX-0577) and the stage stopped,-,-,-,-,-,-,-,6.5986,-
+route-67,2026-12-27,e5b3fe2,99dc84c,final (make final and then make signoff at seven threads from a clean clone into an empty build folder; the same layout as route-61; signoff-11),-0.317,-0.615,3.883,-85.3,0.028,265,0,6.5986,45.4
