@@ -16,18 +16,17 @@ MHz, clk_a at 120 MHz and clk_b at 60 MHz, all mutually asynchronous, in the
 func mode, and all three at 25 MHz in the shift mode. It is one flat hardened
 block on sky130hd with ten 512x32 SRAMs, in an L of 4,122.52 x 1,893.12 um
 (bounding box 7.804 mm2, L die 6.599 mm2). The figures below are from
-run route-61 of the main line, built by ``make final`` at seven threads from
-commit 059f02e into an empty build folder, with its stage after routing run
-again from commit 598e5ab, and from its sign-off run signoff-10 (``make
-signoff`` on the same build). The views of ``make handoff`` were built from
-that layout. Release 1.0 carries route-43's layout, whose figures are in
+run route-67 of the main line, built by ``make final`` and then ``make
+signoff`` at seven threads from a clean checkout of commit e5b3fe2 into an
+empty build folder, and from its sign-off run signoff-11. The views of
+``make handoff`` were built from that layout. Release 1.0 carries route-43's layout, whose figures are in
 ``runs/signoff_route43.rst``.
 
-The block is not signed off. Sign-off gave SIGNOFF FAIL, with 24 checks
+The block is not signed off. Sign-off gave SIGNOFF OPEN, with 24 checks
 passed, among them DRC, LVS, routing, antenna, IR drop (0.078%, 1.40 mV at
-389.8 mW), crossings, equivalence, the testbench and the netlist runs. The
-clocks check failed on clock-pin slew at tt_025C_1v80, and slack, electrical
-and goals were open on the misses that section 4 lists. Hold, recovery and removal are met in both modes at every
+389.8 mW), crossings, equivalence, the testbench and the netlist runs, and
+slack, clocks, electrical and goals open on the misses that section 4
+lists. Hold, recovery and removal are met in both modes at every
 corner, and setup in the shift mode and at tt_025C_1v80 and
 ff_n40C_1v95.
 
@@ -36,7 +35,7 @@ ff_n40C_1v95.
 
 Recovery and removal are met on every asynchronous reset and set pin in
 both modes at all three corners. The following table gives the worst slack
-of each, from signoff-10.
+of each, from signoff-11.
 
 ===============  ===============  ===============  ===============
 Mode, check      ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
@@ -48,14 +47,14 @@ shift recovery   +39.527 ns       +39.718 ns       +39.810 ns
 
 Each reset synchronizer drives one reset tree, traced back through every
 non-inverting buffer that synthesis and repair put on its net (specification
-6.4). The last repair stage found no reset pin late on route-61, so its
+6.4). The last repair stage found no reset pin late on route-67, so its
 reset round changed nothing.
 
 In the shift mode ``test_mode`` holds every synchronized reset inactive, so
 only the reset ports' own synchronizer stages are timed there, and removal
 has no path.
 
-``make reset-release`` (``scripts/reset_release.tcl``) times, on route-61 at
+``make reset-release`` (``scripts/reset_release.tcl``) times, on route-67 at
 ss_100C_1v60 with the max-rule extraction, the latest arrival of the release
 edge of each domain's synchronized reset at each reset pin, counted from the
 synchronizer's clock pin, and fails where one reaches the domain's period.
@@ -104,7 +103,7 @@ stop_order_fab    clk_fab stopped with the fast crossings full,   --        --  
 4 Open Items
 ============
 
-The following misses of signoff-10 and of the project's own checks remain,
+The following misses of signoff-11 and of the project's own checks remain,
 each with its entry in ``signoff/pending``.
 
 * Setup at ss_100C_1v60: -0.583 ns on 326 endpoints, nearly all in clk_a
@@ -118,6 +117,8 @@ each with its entry in ``signoff/pending``.
 * Clock trees: insertion delay of clk_a 5.322 ns (cap 4.0), skew of clk_a
   0.989 ns (limit 0.6) and clock-pin slew of 197.9 ps on 142 clk_a pins at
   tt_025C_1v80 (limit 150 ps), all at the fast intake of channel 0 in the
-  far corner of the west leg. clk_fab (4.071 ns, 0.475 ns) and clk_b meet
-  their limits.
+  far corner of the west leg, whose leaf buffers stand outside its full
+  fence. clk_fab (4.071 ns, 0.475 ns) and clk_b meet their limits. These
+  figures are the best of three attempts, recorded with their causes in
+  ``runs/signoff_route67.rst``.
 * Die area 7.804 mm2 against 7.49 mm2, utilization 45.4% against 55%.

@@ -13,10 +13,10 @@ Amberjack-RMU Integration Notes
 The RMU is delivered as one hardened block, ``rmu``, on sky130hd with three
 channels (``NUM_CHANNELS`` = 3), so it serves three core pairs, and ten ``sky130_sram_2kbyte_1rw1r_32x512_8``
 macros inside it. Its outline is an L, the bounding box less its top-right
-part. As routed in run route-61, the box is 4,122.52 by 1,893.12 um with a
+part. As routed in run route-67, the box is 4,122.52 by 1,893.12 um with a
 notch of 1,886.46 by 639.20 um above the point (2,236.06, 1,253.92), and the
-L covers 6.599 mm2. The figures below are those of route-61 and its sign-off
-run signoff-10, and the hand-off views were built from route-61. Release
+L covers 6.599 mm2. The figures below are those of route-67 and its sign-off
+run signoff-11, and the hand-off views were built from route-67. Release
 1.0 (route-43) has a notch 720.80 um high above (2,236.06, 1,172.32) and an L
 of 6.445 mm2. The ports and registers are
 specified in the Amberjack-RMU Interface and the design in the
@@ -45,7 +45,7 @@ and 60%, because the SRAMs give their read data after its falling edge. The
 block's Liberty views (``make handoff``) carry the insertion delay of its
 trees in their arcs. ``make clock-tree`` reads it at 3.60 to 4.07 ns on
 clk_fab, 4.33 to 5.32 ns on clk_a and 3.71 to 3.85 ns on clk_b at
-ss_100C_1v60 on route-61, over the cap of the table on clk_a. Port timing counts from the mean clock arrival
+ss_100C_1v60 on route-67, over the cap of the table on clk_a. Port timing counts from the mean clock arrival
 at the port registers, as given in the specification, section 7.3.
 
 A clock may be stopped at its source only after the domain's stop
@@ -235,6 +235,6 @@ pass over the block, and the LEF blocks every layer over the L.
 The static IR drop limit is 3% of the supply on each rail, counted from the
 block's met5 pins, with each SRAM taken at 10 mW (estimate). The block used
 0.078% of it (1.40 mV on VDD, 1.36 mV on VSS) at 389.8 mW of the sustained
-workload in signoff-10 (route-61), fed over all 69 met5 pin shapes of each supply as
+workload in signoff-11 (route-67), fed over all 69 met5 pin shapes of each supply as
 ideal sources. The chip's own drop to those pins adds to it and must be
 budgeted at the chip level.
