@@ -38,8 +38,9 @@ was taken back whole, so no routed repair of setup or slew was kept.
 2 Attempts
 ==========
 
-Each run below is ``make final`` at seven threads from a clean clone of the
-commit named, in an empty build folder. The figures at the tree step are
+Each run below but route-61 (see ``runs/signoff_route61.rst``) is ``make
+final`` at seven threads from a clean clone of the commit named, in an
+empty build folder. The figures at the tree step are
 the tree builder's own estimates for clk_a (latency range, skew, slowest
 register clock pin at the slow corner).
 
