@@ -172,8 +172,14 @@ Load pins (ss)             2                       2 (SRAM outputs)
 
 Every open item has its row in ``signoff/pending``; the rows of route-61
 stood in the commit that was built, and their text was brought to route-67
-afterwards, with the same figures and names; no sign-off run was made with
-the new text. The project's own checks of ``make
+afterwards, with the same figures and names. A run of the sign-off command
+on route-67's build with the new text and ``--only
+clocks,slack,electrical,goals,bench,size`` (20 minutes) read clocks, slack
+and electrical as open, and goals as open because that run measures no die
+area (SIGNOFF PARTIAL); its bench figures are those of the stated goals:
+one held write in and one out a cycle (1000 and 1000 per mille), a verdict
+every two cycles (500 per mille) and a release latency of 6 cycles against
+8. The project's own checks of ``make
 signoff`` read: the layout gate passes; the clock tree script fails on
 clk_a's insertion (5.322 ns) and skew (0.989 ns), and the clock slew script
 on 145 clock pins over 0.150 ns, both listed; reset release passes in every
